@@ -30,3 +30,4 @@ cases:
 
 clean:
 	rm -rf build/*
+-include scripts/own.mk
