@@ -36,14 +36,15 @@ set lanes [by_index {^u_lane([0-3])$} $lanes]
 set srams [by_index {u_sbuf([0-3])[./]u_macro$} $srams]
 
 # LANES ALONG THE NORTH EDGE
-# The channel is what the core leaves between the four lanes, a whole number
-# of sites no wider than 40 um.
+# The channels are 83 sites (39.84 um), the widest whole number of sites within 40 um. The lane row is centred,
+# and the strips that the outline left at its ends hold top logic.
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
-set channel [expr { ($core_x1 - $core_x0 - 4 * $lane_width) / 3 }]
+set channel [expr { ((40 * $dbu) / $site_width) * $site_width }]
+set strip [expr { (($core_x1 - $core_x0 - 4 * $lane_width - 3 * $channel) / 2 / $site_width) * $site_width }]
 set lane_y [expr { $core_y1 - $lane_height }]
-set x $core_x0
+set x [expr { $core_x0 + $strip }]
 foreach lane $lanes {
   $lane setOrient R0
   $lane setLocation $x $lane_y
@@ -85,4 +86,5 @@ foreach lane $lanes {
 }
 
 puts "macros: lanes at y [expr { double($lane_y) / $dbu }] um, channel [expr { double($channel) / $dbu }] um,\
+  end strips [expr { double($strip) / $dbu }] um,\
   SRAMs at x [lmap x $sram_x { expr { double($x) / $dbu } }] um"
