@@ -154,18 +154,31 @@ module top_carrier
     return 24'((sum <<< 12) >>> shift);
   endfunction
 
+  // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_error_to_filter : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(err_valid, 2) && $past(cfg_car_en)) || prop == filtered($past(err_phase, 2), $past(cfg_car_kp))
   );
 
   a_nco_in_one_cycle : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !$past(core_rst_n) || phase == $past(phase) + $past(prop) + ($past(car_group) ? {$past(car_omega[21:0]), 2'b00} : 24'd0)
   );
 
   a_look_ahead_with_nco : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(core_rst_n) && $past(car_group)) || car_phase[0] == $past(on_sum[0][23:12])
   );
 

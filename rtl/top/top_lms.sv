@@ -179,20 +179,32 @@ module top_lms
   end
 
   // WRITE PRECEDENCE
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_ring_write_wins : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(core_rst_n) && $past(|ring_written))
     || tap_value[$past(tap_wr_index[$clog2(COMPONENTS)-1:0])] == $past(tap_wr_data)
   );
 
   a_ring_write_sent_next : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(core_rst_n, 2) && $past(|ring_written, 2))
     || (eq_wr_en && eq_wr_index == $past(tap_wr_index, 2) && eq_wr_data == $past(tap_wr_data, 2))
   );
 
   a_centre_imaginary_zero : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     tap_value[CENTRE_IM] == '0
   );
 

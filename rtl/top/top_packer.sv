@@ -387,13 +387,26 @@ module top_packer
     end
   end
 
+  // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_held_word_free : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(words_new && held && extra_new)
   );
 
   a_valid_lowest : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     sym_valid == 4'b0000 || sym_valid == 4'b0001 || sym_valid == 4'b0011 || sym_valid == 4'b0111 || sym_valid == 4'b1111
   );
 

@@ -212,28 +212,40 @@ module top_timing
   end
 
   // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Loop stages: lane error, top input register, filter, NCO, look-ahead, one edge each.
-  a_input_stage: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_input_stage: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     err_in_valid == $past(err_valid));
 
-  a_filter_stage: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_filter_stage: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     prop == 0 || $past(err_in_valid && cfg_tim_en));
 
-  a_integrator_stage: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_integrator_stage: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     integ == $past(integ) || ($past(integ_update) && $past(err_in_valid && cfg_tim_en, 2)));
 
-  a_nco_stage: assert property (@(posedge core_clk) disable iff (!window_rst_n)
+  a_nco_stage: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     position == POS_W'($past(position) + ($past(issue) ? POS_W'($past(group_inc)) : '0) - POS_W'($past(prop))
                        - (POS_W'($past(drop_words)) << (POS_FRAC + 3))));
 
-  a_lookahead_stage: assert property (@(posedge core_clk) disable iff (!window_rst_n)
+  a_lookahead_stage: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     tim_base[0] == 4'd1 && tim_mu[0] == $past(position[POS_FRAC-1:6]));
 
   // The window never starts before the oldest staged word, nor beyond the shifter's reach.
-  a_position_range: assert property (@(posedge core_clk) disable iff (!window_rst_n)
+  a_position_range: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     position[POS_W-1:POS_FRAC] >= POS_INT_W'(1) && position[POS_W-1:POS_FRAC] <= POS_INT_W'(12));
 
-  a_integ_range: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  a_integ_range: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     integ <= 15'(LIMIT) && integ >= -15'(LIMIT) && 32'(group_inc) == GROUP_STEP - 32'(integ));
 
 endmodule

@@ -149,13 +149,25 @@ module top_window (
   end
 
   // ASSERTIONS
-  a_window_in_staging: assert property (@(posedge core_clk) disable iff (!window_rst_n)
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !window_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_window_in_staging: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     !issue || (int'(window_offset) + 12 <= 8 * int'(stage_words) && int'(window_offset) + 12 <= 24));
 
-  a_slot_free: assert property (@(posedge core_clk) disable iff (!window_rst_n)
+  a_slot_free: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     !word_valid || stage_words < 3'(SLOTS));
 
-  a_reserved: assert property (@(posedge core_clk) disable iff (!window_rst_n)
+  a_reserved: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     stage_words <= reserved && reserved <= 3'(SLOTS) && 3'(drop_words) <= stage_words);
 
 endmodule
