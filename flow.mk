@@ -19,7 +19,7 @@ ORFS_LANE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_LANE_RESULTS = $(LANE_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_lane/base
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-placed lane-place lane-timing lane-checks lane-early \
-  lane-abstract lane-trial
+  lane-abstract lane-trial lane-stitch lane-cts lane-grt lane-route lane-final lane-gds lane-views lane
 
 # SYNTHESIS
 lane-synth:
@@ -70,6 +70,62 @@ lane-place: lane-checks
 
 lane-early: lane-placed
 	signoff run signoff/demod_lane.toml --early $(LANE_BUILD)/placed.odb --out $(LANE_BUILD)/early
+
+# BACK END
+# Chains, clock tree, routing and the final database, each a stage of its own after placement.
+lane-stitch: lane-placed
+	@$(STAGE) $(LANE_BUILD)/stitched.odb $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/stitch.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/stitch.tcl
+
+lane-cts: lane-stitch
+	@$(STAGE) $(LANE_BUILD)/cts.odb $(LANE_BUILD)/stitched.odb $(LANE_TCL) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/cts.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl
+
+lane-grt: lane-cts
+	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/grt.tcl
+
+lane-route: lane-grt
+	@$(STAGE) $(LANE_BUILD)/routed.odb $(LANE_BUILD)/grt.odb $(LANE_TCL) $(LANE_FLOW)/route.tcl \
+	  -- $(LANE_OPENROAD) $(LANE_FLOW)/route.tcl
+
+lane-final: lane-route
+	@$(STAGE) $(LANE_BUILD)/final.odb $(LANE_BUILD)/routed.odb $(LANE_TCL) $(LANE_FLOW)/final.tcl \
+	  -- $(LANE_OPENROAD) $(LANE_FLOW)/final.tcl
+
+# GDS
+# KLayout streams the final DEF and merges the kit's cell and SRAM layouts, with the platform's own scripts.
+LANE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_LEFS = $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(LANE_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+LANE_GDS_IN = $(LANE_PLATFORM)/gds/sg13g2_stdcell.gds $(LANE_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+lane-gds: lane-final
+	@$(STAGE) $(LANE_BUILD)/demod_lane.gds $(LANE_BUILD)/final.def -- sh -c '\
+	  mkdir -p $(LANE_BUILD_DIR)/gds && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
+	    --output $(LANE_BUILD_DIR)/gds/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD_DIR) \
+	    --map-files $(LANE_PLATFORM)/sg13g2.map && \
+	  GDS_ALLOW_EMPTY="RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)" \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=demod_lane -rd in_def=$(LANE_BUILD_DIR)/final.def \
+	    -rd in_files="$(LANE_GDS_IN)" -rd seal_file="" -rd out_file=$(LANE_BUILD_DIR)/demod_lane.gds \
+	    -rd tech_file=$(LANE_BUILD_DIR)/gds/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+
+# HAND-OFF VIEWS
+# Liberty one corner a session, the abstract, the netlist and SPEF of the final stage, and the SDC of each mode.
+lane-views: lane-final
+	@$(STAGE) $(LANE_BUILD)/views/demod_lane_slow.lib $(LANE_BUILD)/final.odb $(LANE_TCL) $(LANE_FLOW)/views.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_ENV) VIEW_CORNER=slow openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/views.tcl
+	@$(STAGE) $(LANE_BUILD)/views/demod_lane_typ.lib $(LANE_BUILD)/final.odb $(LANE_TCL) $(LANE_FLOW)/views.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_ENV) VIEW_CORNER=typ openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/views.tcl
+	@$(STAGE) $(LANE_BUILD)/views/demod_lane_fast.lib $(LANE_BUILD)/final.odb $(LANE_TCL) $(LANE_FLOW)/views.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_ENV) VIEW_CORNER=fast openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/views.tcl
+	@$(STAGE) $(LANE_BUILD)/views/demod_lane.func.sdc $(LANE_BUILD)/final.odb $(LANE_TCL) $(LANE_FLOW)/mode_sdc.tcl \
+	  constraints/demod_lane.func.sdc -- $(LANE_ENV) VIEW_MODE=func openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/mode_sdc.tcl
+	@$(STAGE) $(LANE_BUILD)/views/demod_lane.shift.sdc $(LANE_BUILD)/final.odb $(LANE_TCL) $(LANE_FLOW)/mode_sdc.tcl \
+	  constraints/demod_lane.shift.sdc -- $(LANE_ENV) VIEW_MODE=shift openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/mode_sdc.tcl
+
+lane: lane-gds lane-views
 
 # TRIAL SYNTHESIS
 # The lane is synthesised at every accepted equalizer length from a copy of the package, never a committed variant.

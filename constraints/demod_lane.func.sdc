@@ -63,3 +63,6 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 7.2727
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# lane_id is strapped at the top and never changes while the ring runs. Its paths into the ring node take one
+# ring_clk period, because the core_clk bound above also counts the reference arrival of its input delay.
+set_max_delay -ignore_clock_latency -from [get_ports lane_id*] -to [get_clocks ring_clk] 40.0

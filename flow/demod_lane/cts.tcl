@@ -1,0 +1,53 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/report.tcl
+
+read_db $build_dir/stitched.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most eight sinks. The SRAM stays on the
+# core_clk tree with no offset, because its read path meets setup by about 1.1 ns at the slow corner without one.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -apply_ndr none
+estimate_parasitics -placement
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the registers' mean clock arrival once the tree exists. scan_en and test_mode stay
+# free in the flow, so that repair also sees the shift paths. test_mode stays low as in functional mode.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_stage cts_tree
+
+# CLOCK SCHEDULE
+# SRAM clock pins against the mean arrival at the core_clk registers
+set sram [get_full_name [get_cells -hierarchical * -filter "ref_name == $sram_master"]]
+foreach scene {slow fast} {
+  set mean [mean_clock_arrival core_clk $scene]
+  foreach pin {A_CLK B_CLK} {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $sram/$pin] vertices] 0] rise] core_clk $scene]
+    set arrival [sta::time_sta_ui $arrival]
+    puts [format "clock schedule %s %s/%s: arrival %.3f ns, register mean %.3f ns, offset %+.3f ns" $scene $sram $pin \
+      $arrival $mean [expr {$arrival - $mean}]]
+  }
+}
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at slow and hold at fast. Hold buffers and their legalisation
+# lengthen some setup paths, so setup is repaired once more after them.
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -repair_tns 100 -max_passes 50
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage cts
+
+write_db $build_dir/cts.odb

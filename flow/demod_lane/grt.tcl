@@ -1,0 +1,44 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/report.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# GLOBAL ROUTING
+# Metal2 takes the least of its capacity and Metal4 and Metal5 the most, which keeps detailed routing off crowded
+# Metal2 pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_first
+
+# REPAIR ON ROUTED WIRES
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage grt
+
+write_db $build_dir/grt.odb
