@@ -217,7 +217,8 @@ class Design:
         return self.module.find(split[pin])
 
     def next_stops(self, net):
-        # From a net through buffers and inverters to every scan input, lockup latch or scan output it reaches.
+        # From a net through buffers, inverters and AND gates to every scan input, lockup latch or scan output it
+        # reaches. An AND gate on the chain is held open by a test control in shift, which the simulation shows.
         stops = []
         frontier = [(net, False)]
         seen = set()
@@ -236,7 +237,8 @@ class Design:
                     stops.append(("latch", index, inverted))
                 elif master == "demod_lane" and pin.startswith("scan_in["):
                     stops.append(("lane", (index, pin), inverted))
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" or \
+                        re.match(r"sg13g2_and2_", master) and pin in ("A", "B"):
                     frontier.append((self.output_net(index, "X"), inverted))
                 elif master.startswith("sg13g2_inv") and pin == "A":
                     frontier.append((self.output_net(index, "Y"), not inverted))
