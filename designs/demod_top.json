@@ -22,10 +22,10 @@
     "plusargs": [
       "+test=workload +adc_phase=0.23",
       "+test=closed +case=oqpsk_phases +adc_phase=0.61",
-      "+test=closed +case=oqpsk_offset_pos,oqpsk_offset_neg +adc_phase=0.87",
+      "+test=closed +case=oqpsk_offset_pos,oqpsk_offset_neg,paced_oqpsk +adc_phase=0.87",
       "+test=closed +case=lock_states_8psk,lock_states_oqpsk +strict_sync +adc_phase=0.05",
       "+test=open +case=open_8psk,open_oqpsk,open_stress +adc_phase=0.42",
-      "+test=lms +case=lms_multipath +adc_phase=0.74",
+      "+test=lms +case=lms_multipath,paced_8psk +adc_phase=0.74",
       "+test=loop_limits +case=loop_limits +adc_phase=0.33",
       "+test=registers",
       "+test=peak +adc_phase=0.5",

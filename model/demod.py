@@ -431,6 +431,8 @@ class GroupRecord:
     err_phase: int
     decisions: list
     z: list
+    lane_timing: list = None         # err_timing of each lane
+    lane_phase: list = None          # err_phase of each lane
 
 
 @dataclass
@@ -441,13 +443,19 @@ class Result:
     words: list = field(default_factory=list)
     frames: list = field(default_factory=list)
     taps: list = None
+    tim_integ: int = 0               # loop state once every queued update has landed
+    omega: int = 0
 
 
-def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=TIM_LATENCY):
-    """Run the demodulator over a sample stream, one core cycle at a time."""
+def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=TIM_LATENCY, pace=1):
+    """Run the demodulator over a sample stream, one core cycle at a time.
+
+    With pace above 1 a word of eight samples arrives only every pace cycles. Above the longest loop
+    delay every group then sees all earlier loop updates, whatever the bubble pattern.
+    """
     total = len(samples_i)
     if cycles is None:
-        cycles = total // 8 + 64
+        cycles = pace * (total // 8) + 64
     if cfg.correlator_on and max(cfg.delay, 1) < 12:
         raise ValueError("DELAY must be at least 12 with the correlator on")
     samples_i = [int(v) for v in samples_i]
@@ -491,8 +499,13 @@ def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=
         # WINDOW
         window, lanes = lane_positions(position, tim_integ)
         if window + 11 >= total:
+            if pace > 1:
+                continue
             break
-        available = min(8 * (cycle + 1) - STAGING_LAG, total)
+        if pace > 1:
+            available = min(8 * ((cycle - STAGING_LAG // 8) // pace + 1), total) if cycle >= STAGING_LAG // 8 else 0
+        else:
+            available = min(8 * (cycle + 1) - STAGING_LAG, total)
         if window + 11 >= available:
             continue
 
@@ -515,7 +528,8 @@ def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=
         tim_queue[cycle + tim_latency] = tim_sum
         car_queue[cycle + CAR_LATENCY] = car_sum
         result.groups.append(GroupRecord(cycle, position, tim_integ, phi, omega, tim_sum, car_sum,
-                                         [s.dec for s in symbols], [s.z for s in symbols] if record_z else None))
+                                         [s.dec for s in symbols], [s.z for s in symbols] if record_z else None,
+                                         [s.err_timing for s in symbols], [s.err_phase for s in symbols]))
 
         # LMS GRADIENT BLOCKS
         for s in symbols:
@@ -560,5 +574,7 @@ def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=
     result.output = packer.output
     result.words = packer.words
     result.taps = taps
+    result.tim_integ = tim_integ
+    result.omega = omega
     result.frames = packer.frames
     return result

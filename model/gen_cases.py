@@ -22,6 +22,8 @@ STRESS_HZ = -6.65e6
 STRESS_SYNC = tuple(demod.RTL[name] ^ 0xFFFFFFFF for name in ("REG_DEFAULT_SYNC_I", "REG_DEFAULT_SYNC_Q",
                                                               "REG_DEFAULT_SYNC_X"))
 
+# Cycles from one ADC word to the next in the paced cases, above the longest loop delay.
+PACE = 20
 # A closed-loop check starts at the first frame this many symbols after the model's lock.
 LOCK_MARGIN = 256
 # The last symbols of a record lie too close to its end for a window.
@@ -47,6 +49,11 @@ class Case:
     segments: list
     open_loop: bool = False
     taps: list = None
+    pace: int = 0                    # cycles from one ADC word to the next, 0 for every cycle
+
+    @property
+    def exact(self):
+        return self.open_loop or self.pace > 0
 
 
 def omega_for(hz):
@@ -66,6 +73,12 @@ def register_writes(case, config):
         writes.append((0, 0x02, config.soft_scale))
     if config.ref_amp != defaults.ref_amp:
         writes.append((0, 0x03, config.ref_amp))
+    if config.delay != defaults.delay:
+        writes.append((0, 0x04, config.delay))
+    if (config.tim_kp, config.tim_ki) != (defaults.tim_kp, defaults.tim_ki):
+        writes.append((0, 0x05, config.tim_ki << 4 | config.tim_kp))
+    if (config.car_kp, config.car_ki) != (defaults.car_kp, defaults.car_ki):
+        writes.append((0, 0x06, config.car_ki << 4 | config.car_kp))
     if config.lms_step != defaults.lms_step:
         writes.append((0, 0x07, config.lms_step))
     if config.car_freq:
@@ -112,7 +125,7 @@ def run_segment(case, segment):
     config = Config(**settings)
     samples_i, samples_q, data, starts, clipped = adc_samples(link, count)
     started = time.time()
-    result = simulate(config, samples_i, samples_q)
+    result = simulate(config, samples_i, samples_q, pace=max(case.pace, 1))
     seconds = time.time() - started
     usable = usable_symbols(link, count)
     data = data[:usable]
@@ -141,12 +154,14 @@ def verify(case, segment, run):
     config = run["config"]
     if (config.sync_i, config.sync_q, config.sync_x) != (segment.link.sync_i, segment.link.sync_q, segment.link.sync_x):
         raise AssertionError("%s: the frames do not use the sync word the registers get" % name)
+    if case.exact and not result.output:
+        raise AssertionError("%s: no output symbols" % name)
     if case.open_loop:
-        if not result.output:
-            raise AssertionError("%s: no output symbols" % name)
         if segment.stress:
             verify_stress(name, run)
         return
+    if case.pace and case.pace <= max(demod.TIM_LATENCY, demod.CAR_LATENCY, demod.LMS_LATENCY + 2 * demod.EQ_TAPS - 1):
+        raise AssertionError("%s: a pace of %d cycles does not cover the loop delays" % (name, case.pace))
     lock = lock_index(run)
     late_errors = [t for t in check.errors + check.slips + check.missed_starts + check.false_starts if t >= lock]
     if late_errors:
@@ -212,7 +227,7 @@ def write_lines(path, lines):
 def write_case(case, runs):
     directory = os.path.join(CASES, case.name)
     os.makedirs(directory, exist_ok=True)
-    for stale in ("sym.hex", "segments.hex"):
+    for stale in ("sym.hex", "segments.hex", "regs_end.hex"):
         if os.path.exists(os.path.join(directory, stale)):
             os.remove(os.path.join(directory, stale))
 
@@ -234,19 +249,43 @@ def write_case(case, runs):
     write_lines(os.path.join(directory, "regs.hex"), ["%x%02x%04x" % w for w in writes])
 
     sym = []
-    if case.open_loop:
+    if case.exact:
         for flag, soft_i, soft_q, _ in runs[0]["result"].output:
             sym.append("%x%02x%02x" % (flag, soft_q & 0xFF, soft_i & 0xFF))
         write_lines(os.path.join(directory, "sym.hex"), sym)
+        write_lines(os.path.join(directory, "regs_end.hex"),
+                    ["%x%02x%04x%04x" % check for check in end_registers(runs[0]["result"])])
     if len(case.segments) > 1:
         write_lines(os.path.join(directory, "segments.hex"),
                     ["%08x" % value for entry in segments for value in entry])
 
     lock = 0 if case.open_loop else segments[0][2]
     carrier = int(round(case.segments[0].link.carrier_hz))
-    params = [len(adc), len(tx), len(frames), len(sym), case.mode, lock, carrier & 0xFFFFFFFF]
+    params = [len(adc), len(tx), len(frames), len(sym), case.mode, lock, carrier & 0xFFFFFFFF, case.pace]
     write_lines(os.path.join(directory, "params.hex"), ["%08x" % p for p in params])
     return dict(lines=len(adc), symbols=len(tx), frames=len(frames), sym=len(sym), lock=lock, segments=segments)
+
+
+def end_registers(result):
+    """Register reads once the stream has drained: (node, address, value, mask)."""
+    checks = []
+    last = result.groups[-1]
+    status = 0
+    if result.events:
+        event = result.events[-1]
+        status = 0x02 | (event.rho << 4) | (event.skew << 7)
+    checks.append((0, 0x20, status, 0x00F7))
+    checks.append((0, 0x21, result.tim_integ & 0xFFFF, 0xFFFF))
+    checks.append((0, 0x22, len(result.groups) & 0xFFFF, 0xFFFF))
+    checks.append((0, 0x08, result.omega & 0xFFFF, 0xFFFF))
+    checks.append((0, 0x09, (result.omega >> 16) & 0xFF, 0x00FF))
+    for index in range(2 * demod.EQ_TAPS):
+        value = result.taps[index // 2][index % 2] & 0xFFFF
+        checks.append((0, 0x30 + index, value, 0xFFFF))
+    for lane in range(4):
+        checks.append((lane + 1, 0x02, last.lane_timing[lane] & 0xFFFF, 0xFFFF))
+        checks.append((lane + 1, 0x03, last.lane_phase[lane] & 0xFFFF, 0xFFFF))
+    return checks
 
 
 # CASE LIST
@@ -271,15 +310,18 @@ def case_list():
             [Segment(Link(mode=1, ppm=100, carrier_hz=sign * 500e3, phase_deg=23, esn0_db=16, frame_length=512,
                           first_frame=100, timing_offset=0.45, seed=300 + sign), 3500)]))
 
+    # Frames of 253 and 255 symbols move the frame alignment at every frame, one way in 8PSK and the
+    # other in OQPSK, so that the packer realigns in every lock state.
     cases.append(Case(
-        "lock_states_8psk", "8PSK in each of its eight lock states, one segment each", 0,
-        [Segment(Link(mode=0, ppm=100, carrier_hz=0, phase_deg=45 * k + 8, esn0_db=22, frame_length=256,
+        "lock_states_8psk", "8PSK in each of its eight lock states, one segment each, frames of 253 symbols", 0,
+        [Segment(Link(mode=0, ppm=100, carrier_hz=0, phase_deg=45 * k + 8, esn0_db=22, frame_length=253,
                       first_frame=60, timing_offset=0.1 + 0.25 * k, seed=401 + k), 1000, rotation=k)
          for k in range(8)]))
 
     cases.append(Case(
-        "lock_states_oqpsk", "OQPSK in each of its four lock states (two of them skewed), one segment each", 1,
-        [Segment(Link(mode=1, ppm=100, carrier_hz=0, phase_deg=90 * k + 8, esn0_db=16, frame_length=256,
+        "lock_states_oqpsk", "OQPSK in each of its four lock states (two of them skewed), one segment each, "
+        "frames of 255 symbols", 1,
+        [Segment(Link(mode=1, ppm=100, carrier_hz=0, phase_deg=90 * k + 8, esn0_db=16, frame_length=255,
                       first_frame=60, timing_offset=0.2 + 0.5 * k, seed=501 + k), 1200, rotation=k)
          for k in range(4)]))
 
@@ -318,6 +360,26 @@ def case_list():
         [Segment(Link(mode=0, ppm=100, carrier_hz=100e3, phase_deg=33, esn0_db=24, frame_length=1024,
                       first_frame=200, timing_offset=0.8, seed=801,
                       paths=[(0.5, 0.45 * np.exp(1j * 1.0)), (-0.5, 0.25 * np.exp(-2j))]), 5000, needs_lms=True)]))
+
+    # One ADC word every PACE cycles puts every loop update ahead of the next group, so that the
+    # closed loops and LMS are bit-exact whatever the RTL's bubble pattern.
+    cases.append(Case(
+        "paced_8psk", "8PSK through two echoes, one word every %d cycles, all loops, LMS and the correlator on, "
+        "bit-exact, frames of 509 symbols" % PACE, 0,
+        [Segment(Link(mode=0, ppm=100, carrier_hz=120e3, phase_deg=123, esn0_db=24, frame_length=509,
+                      first_frame=80, timing_offset=0.35, seed=1101,
+                      paths=[(0.5, 0.35 * np.exp(0.7j)), (-0.5, 0.2 * np.exp(-1.9j))]), 1600)],
+        pace=PACE))
+
+    cases.append(Case(
+        "paced_oqpsk", "OQPSK through the crosstalk channel s + 0.2j s(t - T/2), one word every %d cycles, "
+        "all loops, LMS and the correlator on, written gains, step, delay, scale and radius, bit-exact, "
+        "frames of 511 symbols" % PACE, 1,
+        [Segment(Link(mode=1, ppm=-150, carrier_hz=-250e3, phase_deg=100, esn0_db=16, frame_length=511,
+                      first_frame=70, timing_offset=0.7, paths=[(0.5, 0.2j)], seed=1201), 1400,
+                 config=dict(tim_kp=3, tim_ki=10, car_kp=4, car_ki=11, lms_step=9, delay=13, soft_scale=40,
+                             ref_amp=300))],
+        pace=PACE))
 
     ramp = [(0, 0), (8 * 500, 0), (8 * 2500, 17500), (8 * 3000, 17500), (8 * 7000, -17500), (8 * 7500, -17500)]
     cases.append(Case(
@@ -377,9 +439,11 @@ def readme(records, scurves, total_seconds):
                "group that sees the result: %d cycles for a timing error, %d for a phase error, and %d to %d for "
                "the tap components of an LMS update, counted from the last group of its gradient block. The RTL's "
                "bubble pattern is not the model's, so closed-loop cases are checked against the transmitted symbols "
-               "only. Open-loop cases depend on neither and are bit-exact."
+               "only. Open-loop cases depend on neither and are bit-exact. So are the paced cases, in which one ADC "
+               "word arrives every %d cycles: that is more than the longest loop delay, so every group sees every "
+               "update of the groups before it, whatever the bubble pattern."
                % (demod.TIM_LATENCY, demod.CAR_LATENCY, demod.LMS_LATENCY,
-                  demod.LMS_LATENCY + 2 * demod.EQ_TAPS - 1))
+                  demod.LMS_LATENCY + 2 * demod.EQ_TAPS - 1, PACE))
     out.append("")
     out.append("Settings")
     out.append("--------")
@@ -404,9 +468,15 @@ def readme(records, scurves, total_seconds):
     out.append("- ``regs.hex`` always writes CTRL first. Registers it does not write keep their defaults.")
     out.append("- ``tx.hex`` stops at the last symbol whose centre lies at least %d samples before the end of the "
                "record, so the symbols it lists can all be demodulated." % END_MARGIN_SAMPLES)
-    out.append("- ``sym.hex`` (open-loop cases) lists exactly the symbols that leave ``sym_*`` once the stream has "
-               "ended and the pipeline has drained. The last soft groups stay in the lane SRAMs, and the symbols of "
-               "the newest soft group from the frame alignment on stay in the packer.")
+    out.append("- ``params.hex`` ends with the pace, the number of cycles from one ADC word to the next (0 for a word "
+               "every cycle). The bench follows every line of ``adc.hex`` with that many words less one with "
+               "``adc_valid`` low.")
+    out.append("- ``sym.hex`` (open-loop and paced cases) lists exactly the symbols that leave ``sym_*`` once the "
+               "stream has ended and the pipeline has drained. The last soft groups stay in the lane SRAMs, and the "
+               "symbols of the newest soft group from the frame alignment on stay in the packer.")
+    out.append("- ``regs_end.hex`` (the same cases) lists register reads once the pipeline has drained, one a line "
+               "as node, address, value and mask (1, 2, 4 and 4 hex digits): STATUS, TIM_INTEG, GROUPS, CAR_FREQ, "
+               "the taps, and ERR_TIMING and ERR_PHASE of every lane, which hold the errors of the last group.")
     out.append("- ``segments.hex`` (cases of several segments) holds three 8-digit values a segment, one a line: the "
                "``adc.hex`` line at which the segment starts, the ``tx.hex`` index of its first symbol, and the "
                "``tx.hex`` index from which every symbol of the segment must be right. ``frames.hex`` and "
@@ -468,16 +538,18 @@ def readme(records, scurves, total_seconds):
                "specified offsets and at the corners of the acquisition range, ``loop_limits`` at the default "
                "TIM_GAIN with the RTL's timing loop delay and with one cycle more, LMS on echoes within three taps, "
                "the model's defaults against ``rtl/demod_pkg.sv`` and ``doc/interface.rst``, and that the cases "
-               "here were written with the current settings and the open-loop ones are what the model makes of "
+               "here were written with the current settings and the bit-exact ones are what the model makes of "
                "them now. Each test was seen to fail on a deliberately broken copy of the model (Gardner sign, "
                "skew pairing, correlator polarity, packer rotation, the earlier loop delays of 12 and 9 cycles, "
                "the LMS error sign, a package parser that accepts a missing constant, a TIM_GAIN default not taken from the package), of the package (TIM_GAIN 0xB5, CAR_GAIN 0xC7, no EQ_TAPS), of ``doc/interface.rst`` (an "
-               "edited default) or of a case (one edited ``sym.hex`` line, one edited settings row above).")
+               "edited default) or of a case (one edited ``sym.hex`` line, one edited ``regs_end.hex`` line, one edited settings row "
+               "above).")
     out.append("")
     out.append("Not covered by these cases: low signal-to-noise operation (every case runs at an Es/N0 where the "
                "model makes no symbol error after lock), a change of DELAY while running, and frames closer than "
                "the packer's minimum distance. In the open-loop cases REF_AMP and the timing and phase detectors "
-               "reach no output, so ``sym.hex`` does not depend on them.")
+               "reach no output, so ``sym.hex`` does not depend on them, but ``regs_end.hex`` holds the detectors' "
+               "last errors. The paced cases carry them to the output.")
     out.append("")
     return "\n".join(out)
 
@@ -528,10 +600,13 @@ def describe(case, runs, record):
             line += ", about %d cycles after lock" % cycles_after
         if case.name == "lms_multipath":
             line += ", final taps %s, and %d wrong symbols after lock with LMS off" % (result.taps, run["without_lms"])
+        if case.pace:
+            line += ", final taps %s, %d output symbols, %d frame starts" % (result.taps, len(result.output),
+                                                                        len(result.frames))
         figures.append(line + ".")
     record["result"] = "; ".join(results)
     record["figures"] = figures
-    record["check_from"] = "sym.hex" if case.open_loop else \
+    record["check_from"] = "sym.hex" if case.exact else \
         ", ".join(str(s[2]) for s in record["segments"]) if len(case.segments) > 1 else str(record["lock"])
 
 

@@ -196,6 +196,9 @@ module demod_tb;
   int           case_mode;       // 0 8PSK, 1 OQPSK
   int           lock_symbols;
   int           case_delay = 0;      // symbol delay D in groups after regs.hex
+  int           case_pace = 1;       // cycles from one ADC word to the next
+  bit           case_timing_on;
+  logic [43:0]  end_checks[$];       // node, address, value and mask read once the stream has drained
   bit           case_is_open = 0;
   bit           case_correlator_on;
   int           segment_line[$];   // first adc.hex line of each segment
@@ -288,6 +291,24 @@ module demod_tb;
       reg_writes.push_back(hex_lines[i][27:0]);
     end
 
+    end_checks.delete();
+    begin
+      int fd;
+      fd = $fopen({directory, "regs_end.hex"}, "r");
+      if (fd != 0) begin
+        $fclose(fd);
+        count = read_hex({directory, "regs_end.hex"}, 11);
+        if (count < 0) return 0;
+        foreach (hex_lines[i]) begin
+          if (hex_lines[i][43:40] > 4) begin
+            fail($sformatf("%s regs_end.hex line %0d: node %0d does not exist", name, i + 1, hex_lines[i][43:40]));
+            return 0;
+          end
+          end_checks.push_back(hex_lines[i][43:0]);
+        end
+      end
+    end
+
     count = read_hex({directory, "tx.hex"}, 1);
     if (count < 0) return 0;
     foreach (hex_lines[i]) tx_symbols.push_back(hex_lines[i][2:0]);
@@ -299,6 +320,11 @@ module demod_tb;
     case_mode = params[4];
     lock_symbols = params[5];
     case_is_open = params[3] > 0;
+    case_pace = params.size() > 7 && params[7] > 1 ? params[7] : 1;
+    if (case_is_open && end_checks.size() == 0) begin
+      fail($sformatf("%s: a bit-exact case needs regs_end.hex", name));
+      return 0;
+    end
     if (case_is_open) begin
       count = read_hex({directory, "sym.hex"}, 5);
       if (count < 0) return 0;
@@ -372,13 +398,17 @@ module demod_tb;
 
     case_delay = 16;
     case_correlator_on = 1'b1;
+    case_timing_on = 1'b1;
     foreach (reg_writes[i]) begin
-      if (reg_writes[i][27:24] == 0 && reg_writes[i][23:16] == REG_CTRL) case_correlator_on = reg_writes[i][4];
+      if (reg_writes[i][27:24] == 0 && reg_writes[i][23:16] == REG_CTRL) begin
+        case_correlator_on = reg_writes[i][4];
+        case_timing_on = reg_writes[i][1];
+      end
       if (reg_writes[i][27:24] == 0 && reg_writes[i][23:16] == REG_DELAY)
         case_delay = reg_writes[i][7:0] == 0 ? 1 : int'(reg_writes[i][7:0]);
     end
-    note($sformatf("case %s: %0d ADC words, %0d ring writes, %0d symbols, %0d frames, %0d expected symbols, %s, lock after %0d, offset %0d Hz, %0d segment(s)",
-                   name, adc_words.size(), reg_writes.size(), tx_symbols.size(), frame_index.size(),
+    note($sformatf("case %s: %0d ADC words, one every %0d cycles, %0d ring writes, %0d symbols, %0d frames, %0d expected symbols, %s, lock after %0d, offset %0d Hz, %0d segment(s)",
+                   name, adc_words.size(), case_pace, reg_writes.size(), tx_symbols.size(), frame_index.size(),
                    expected_symbols.size(), case_mode ? "OQPSK" : "8PSK", lock_symbols, params[6],
                    segment_check.size()));
     tx_low = 0;
@@ -393,6 +423,7 @@ module demod_tb;
   bit  adc_case_done = 0;
   int  adc_words_sent = 0;     // valid words sent in the current stream
   int  adc_junk_edges = 0;     // random valid words ahead of the case stream
+  int  adc_pause = 0;          // idle words left before the next case line
   logic [127:0] adc_constant;
   real adc_rotation = 0.0;       // extra carrier phase in degrees, applied from adc_rotate_line on
   int  adc_rotate_line;
@@ -430,8 +461,13 @@ module demod_tb;
           adc_valid <= 1'b1;
           adc_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
           adc_junk_edges <= adc_junk_edges - 1;
+        end else if (adc_pause > 0) begin
+          adc_valid <= 1'b0;
+          adc_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
+          adc_pause <= adc_pause - 1;
         end else if (adc_next_line < adc_last_line) begin
           word = adc_words[adc_next_line];
+          adc_pause <= case_pace - 1;
           if (adc_rotate_line >= 0 && adc_next_line >= adc_rotate_line)
             word[127:0] = rotate_word(word[127:0], adc_rotation);
           adc_valid <= word[128];
@@ -470,6 +506,7 @@ module demod_tb;
     adc_case_done = 1'b0;
     adc_words_sent = 0;
     adc_junk_edges = junk;
+    adc_pause = 0;
     adc_source = ADC_CASE;
   endtask
 
@@ -1070,12 +1107,14 @@ module demod_tb;
 
   bit watch_integ_on = 0;
 
+  // A case with sym.hex is compared bit for bit in any run.
   task automatic run_case(string name, int flavour, bit first);
     if (!load_case(name)) return;
     if (flavour == CHECK_OPEN && !case_is_open) begin
       fail($sformatf("%s has no sym.hex for a bit-exact run", name));
       return;
     end
+    if (case_is_open) flavour = CHECK_OPEN;
     for (int segment = 0; segment < segment_check.size(); segment++) begin
       string label;
       int last_line;
@@ -1107,34 +1146,41 @@ module demod_tb;
                          expected_symbols.size()));
         else if (open_compare_errors == 0)
           note($sformatf("%s: all %0d symbols equal sym.hex", label, received.size()));
-        ring_read(0, REG_GROUPS, "GROUPS", groups);
-        expected_groups = groups_for_samples(8 * adc_words_sent);
-        if (groups != 16'(expected_groups))
-          fail($sformatf("%s: GROUPS reads %0d after %0d samples, the window rule gives %0d", label, groups,
-                         8 * adc_words_sent, expected_groups));
+        if (!case_timing_on) begin
+          ring_read(0, REG_GROUPS, "GROUPS", groups);
+          expected_groups = groups_for_samples(8 * adc_words_sent);
+          if (groups != 16'(expected_groups))
+            fail($sformatf("%s: GROUPS reads %0d after %0d samples, the window rule gives %0d", label, groups,
+                           8 * adc_words_sent, expected_groups));
+        end
+        check_end_registers(label);
 
-        // A core reset alone in mid-traffic must leave the design as from power-up, bit for bit
-        start_collection(1'b0);
-        start_stream(0, last_line, 0);
-        wait_symbols(600, 4000);
-        #($urandom_range(0, 9999) / 1000.0);
-        assert_resets(1'b0, 1'b1, 1'b0);
-        adc_source = ADC_IDLE;
-        collect_on = 1'b0;
-        #(RESET_MIN_NS);
-        release_resets(1'b0, 1'b1, 1'b0);
-        load_registers();
-        start_collection(1'b1);
-        start_stream(0, last_line, 0);
-        wait_stream_end();
-        drain(300);
-        collect_on = 1'b0;
-        if (received.size() != expected_symbols.size())
-          fail($sformatf("%s after a core reset: %0d symbols received, sym.hex holds %0d", label, received.size(),
-                         expected_symbols.size()));
-        else if (open_compare_errors == 0)
-          note($sformatf("%s after a core reset in mid-traffic: all %0d symbols equal sym.hex", label,
-                         received.size()));
+        // A core reset alone in mid-traffic must leave the design as from power-up, bit for bit. The paced
+        // cases leave this to the others, because their stream is twenty times as long.
+        if (case_pace == 1) begin
+          start_collection(1'b0);
+          start_stream(0, last_line, 0);
+          wait_symbols(600, 4000);
+          #($urandom_range(0, 9999) / 1000.0);
+          assert_resets(1'b0, 1'b1, 1'b0);
+          adc_source = ADC_IDLE;
+          collect_on = 1'b0;
+          #(RESET_MIN_NS);
+          release_resets(1'b0, 1'b1, 1'b0);
+          load_registers();
+          start_collection(1'b1);
+          start_stream(0, last_line, 0);
+          wait_stream_end();
+          drain(300);
+          collect_on = 1'b0;
+          if (received.size() != expected_symbols.size())
+            fail($sformatf("%s after a core reset: %0d symbols received, sym.hex holds %0d", label, received.size(),
+                           expected_symbols.size()));
+          else if (open_compare_errors == 0)
+            note($sformatf("%s after a core reset in mid-traffic: all %0d symbols equal sym.hex", label,
+                           received.size()));
+          check_end_registers({label, " after a core reset"});
+        end
       end else begin
         logic [15:0] groups;
         int          issued_out;
@@ -1159,6 +1205,13 @@ module demod_tb;
       end
       read_status_after(label, frame_index.size() > 0);
     end
+  endtask
+
+  // Loop state, taps, status and each lane's last errors once a bit-exact stream has drained.
+  task automatic check_end_registers(string label);
+    foreach (end_checks[i])
+      ring_check(int'(end_checks[i][43:40]), end_checks[i][39:32], end_checks[i][31:16], end_checks[i][15:0],
+                 $sformatf("%s regs_end.hex line %0d", label, i + 1));
   endtask
 
   // Runs a comma-separated list of cases, each from a full reset.
@@ -1335,12 +1388,20 @@ module demod_tb;
                 outcome, value);
     ring_access(0, 1'b1, REG_SOFT_SCALE, 16'd45, RING_NOT_READY, 16'h0, 16'h0, "top write behind an open read", 1'b0,
                 outcome, value);
+    for (int node = 1; node <= 4; node++) begin
+      if (node == 2) continue;
+      ring_access(node, 1'b1, LANE_STATUS, 16'h0000, RING_DONE, 16'h0, 16'h0, "lane write with core_clk stopped", 1'b0,
+                  outcome, value);
+      ring_access(node, 1'b1, LANE_STATUS, 16'h0000, RING_NOT_READY, 16'h0, 16'h0, "lane write behind an open write",
+                  1'b0, outcome, value);
+    end
     core_clock_on = 1'b1;
     repeat (4) @(negedge ring_clk);
     ring_check(2, LANE_ID, 16'd1, 16'h0003, "lane read after core_clk restarts");
     ring_check(0, REG_ID, 16'h4944, 16'hFFFF, "top read after core_clk restarts");
     ring_check(0, REG_SOFT_SCALE, 16'd21, 16'h003F, "SOFT_SCALE after a refused write");
     write_read(0, REG_SOFT_SCALE, 16'd45, 16'h003F, "SOFT_SCALE after core_clk restarts");
+    stop_after_read_issue();
 
     // Core reset brings every register back
     #($urandom_range(0, 9999) / 1000.0);
@@ -1350,6 +1411,46 @@ module demod_tb;
     repeat (2) @(negedge ring_clk);
     check_top_defaults("core reset");
     check_lane_defaults("core reset");
+  endtask
+
+  // The core clock stops a number of core cycles after the ring edge that issues a read, over about three
+  // ring cycles in single steps, so that one step stops it just after the node has captured the read data.
+  // The read must then return done with its own value or not ready, never the value of the access before.
+  // Reads of each node alternate between two registers that hold different values.
+  task automatic stop_after_read_issue();
+    int          outcome;
+    logic [15:0] value;
+    logic [15:0] pattern;
+    logic [15:0] tap_value;
+    tap_pattern(0, pattern, tap_value);
+    for (int node = 0; node <= 4; node++) begin
+      for (int step = 0; step < 18; step++) begin
+        int          issue_cycle;
+        logic [7:0]  address;
+        logic [15:0] expected;
+        if (step % 2 == 1) begin
+          address = node == 0 ? REG_TAP : LANE_TAP;
+          expected = tap_value;
+        end else begin
+          address = node == 0 ? REG_ID : LANE_ID;
+          expected = node == 0 ? 16'h4944 : 16'(node - 1);
+        end
+        @(negedge ring_clk);
+        issue_cycle = ring_cycle + 1 + 12 + node;
+        fork
+          ring_access(node, 1'b0, address, 16'($urandom()), RING_DONE_OR_NR, expected, 16'hFFFF,
+                      $sformatf("read with core_clk stopped %0d cycles after the issue", step), 1'b1, outcome, value);
+          begin
+            wait (ring_cycle == issue_cycle);
+            repeat (step) @(posedge core_clk);
+            @(negedge core_clk);
+            core_clock_on = 1'b0;
+          end
+        join
+        core_clock_on = 1'b1;
+        repeat (3) @(negedge ring_clk);
+      end
+    end
   endtask
 
   // Writes one tap component with a 16-bit pattern and checks the top and every lane copy.
@@ -1434,6 +1535,7 @@ module demod_tb;
     adc_case_done = 1'b0;
     adc_words_sent = 0;
     adc_junk_edges = 2;
+    adc_pause = 0;
     adc_source = ADC_CASE;
   endtask
 

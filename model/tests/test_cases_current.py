@@ -7,11 +7,11 @@ import gen_cases
 
 
 class CommittedCases(unittest.TestCase):
-    """The open-loop cases in tests/cases must be what the model makes of them now."""
+    """The bit-exact cases in tests/cases must be what the model makes of them now."""
 
-    def test_open_cases(self):
+    def test_exact_cases(self):
         for case in gen_cases.case_list():
-            if not case.open_loop:
+            if not case.exact:
                 continue
             segment = case.segments[0]
             segment.link = replace(segment.link, symbols=int(8 * segment.lines / 2.2 * 1.05) + 64)
@@ -20,6 +20,10 @@ class CommittedCases(unittest.TestCase):
             with open(os.path.join(directory, "sym.hex")) as handle:
                 committed = handle.read().split()
             expected = ["%x%02x%02x" % (flag, q & 0xFF, i & 0xFF) for flag, i, q, _ in run["result"].output]
+            self.assertEqual(committed, expected, case.name)
+            with open(os.path.join(directory, "regs_end.hex")) as handle:
+                committed = handle.read().split()
+            expected = ["%x%02x%04x%04x" % check for check in gen_cases.end_registers(run["result"])]
             self.assertEqual(committed, expected, case.name)
             with open(os.path.join(directory, "adc.hex")) as handle:
                 lines = handle.read().split()
