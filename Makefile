@@ -31,3 +31,4 @@ cases:
 clean:
 	rm -rf build/*
 -include scripts/own.mk
+-include tb/tb.mk
