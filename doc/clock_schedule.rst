@@ -1,0 +1,67 @@
+Clock schedule
+==============
+
+Most ``core_clk`` sinks of the top and the four lanes are balanced to one arrival. A few are clocked early on
+purpose, because an SRAM read does not fit a cycle that starts at the common edge. We measure the achieved
+offsets on the flat design, with the top and all four lanes linked from their final netlists and read with their
+own parasitics.
+
+Schedule
+--------
+
+An offset is the late arrival of the clock's rising edge at the sink, less the mean late arrival at the
+edge-triggered registers of the same clock, over the top and all lanes, at the slow corner (1.08 V, 125 C) with
+5% OCV. Every achieved offset must lie within 150 ps of its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 40 20
+
+   * - sinks
+     - plan (ns)
+     - reason
+     - achieved at slow (ns)
+   * - lane ``u_symbuf`` A_CLK and B_CLK
+     - -1.0
+     - The read access is 5.4 ns at the slow corner, so the read data needs the extra nanosecond to reach the
+       lane's read register. The write port moves with the read port, since its address and data come straight
+       from registers and leave it most of the cycle.
+     - not yet measured
+   * - top ``u_sbuf*`` B_CLK
+     - -1.0
+     - The same read access. The read data is registered beside each SRAM before it crosses to the central block.
+     - not yet measured
+   * - top ``u_sbuf*`` A_CLK
+     - 0
+     - Port A is on ``adc_wclk`` and only writes, so it has no read data to rescue. Its offset is taken against
+       the ``adc_wclk`` registers.
+     - not yet measured
+   * - loop boundary registers
+     - 0
+     - Each lane crossing of the carrier and timing loops has a whole cycle, so no offset is spent on it. These
+       are the first registers on either side of every lane's ``win_*``, ``tim_*``, ``car_*`` and ``err_*``
+       ports, found by tracing the linked netlist.
+     - not yet measured
+
+Achieved offsets: not yet measured, since neither level has a final netlist with a clock tree.
+
+Targets on the whole tree
+-------------------------
+
+Over every ``core_clk`` flop and SRAM clock pin of the top and all four lanes, at the slow corner:
+
+- The insertion delay, the latest arrival at any sink, is at most 4.6 ns.
+- The unscheduled skew is at most 0.7 ns. It is the spread of each sink's arrival less its planned offset, so the
+  SRAMs' early clocks do not count against it.
+
+Lockup latches and clock gates are not sinks of the tree and are left out. The sign-off command times each level
+on its own and counts only a level's own registers, so these figures come from our flat timing script,
+``scripts/flat_timing.tcl`` (``make own-flat``). ``make own-schedule`` runs it and also writes the achieved
+column and the line under the table.
+
+Hazards
+-------
+
+An early SRAM clock takes the same nanosecond from the hold margin of every path that ends at the macro, and the
+fast corner (1.32 V, -40 C) has the least of it. Paths into the SRAMs' address, data and enable pins are therefore
+checked for hold at the fast corner in the same flat run.
