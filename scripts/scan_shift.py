@@ -376,9 +376,19 @@ def simulate(args, level, netlists, module, found, folder):
     text = text.replace("(* blackbox *)", "")
     cells.write_text(text + CLOCK_GATES)
 
+    # Verilator refuses an instance named like a net, which the stitched netlists have (a lockup latch's tie
+    # cell and its net), so the simulated copies give every instance a suffix.
+    copies = []
+    for number, netlist in enumerate(netlists):
+        copy = folder / f"netlist_{number}.v"
+        text = Path(netlist).read_text()
+        copy.write_text(re.sub(r"(?m)^(\s*(?!module\b)[A-Za-z_]\w*\s+)(\\\S+|[A-Za-z_][\w$]*)(\s+\()",
+                               lambda match: match.group(1) + match.group(2) + "__cell" + match.group(3), text))
+        copies.append(copy.name)
+
     run(["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--top-module", "scan_tb", "-Mdir", "obj",
-         str(cells), *[str(Path(netlist).resolve()) for netlist in netlists], "scan_tb.sv"], folder, "verilator")
+         str(cells), *copies, "scan_tb.sv"], folder, "verilator")
     run(["obj/Vscan_tb", "+verilator+rand+reset+2", f"+verilator+seed+{SEED}"], folder, "simulation")
 
     samples = (folder / "scan_out.txt").read_text().split()
@@ -449,8 +459,10 @@ def main():
 
         for chain, result in sorted(found.items()):
             hops = " ".join(f"{lane}:{hop}" for lane, hop in result["lanes"])
-            print(f"      {args.level} chain {chain}: {result['length']} flops, {result['latches']} lockup latches"
-                  f"{', inverted' if result['inverted'] else ''}{', through ' + hops if hops else ''}")
+            own = result["length"] - sum(lane_chains[hop]["length"] for _, hop in result["lanes"])
+            print(f"      {args.level} chain {chain}: {result['length']} flops ({own} at this level), "
+                  f"{result['latches']} lockup latches{', inverted' if result['inverted'] else ''}"
+                  f"{', through lane chains ' + hops if hops else ''}")
 
         # SHIFT
         folder = Path(args.out).resolve()
