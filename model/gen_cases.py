@@ -120,7 +120,8 @@ def run_segment(case, segment):
     count = 8 * segment.lines
     settings = dict(mode=case.mode)
     if case.open_loop:
-        settings.update(timing_on=False, carrier_on=False, lms_on=False, taps=case.taps)
+        settings.update(timing_on=False, carrier_on=False, lms_on=False)
+    settings.update(taps=case.taps)
     settings.update(segment.config)
     config = Config(**settings)
     samples_i, samples_q, data, starts, clipped = adc_samples(link, count)
@@ -362,24 +363,25 @@ def case_list():
                       paths=[(0.5, 0.45 * np.exp(1j * 1.0)), (-0.5, 0.25 * np.exp(-2j))]), 5000, needs_lms=True)]))
 
     # One ADC word every PACE cycles puts every loop update ahead of the next group, so that the
-    # closed loops and LMS are bit-exact whatever the RTL's bubble pattern.
+    # closed loops and LMS are bit-exact whatever the RTL's bubble pattern. One tap component starts
+    # above 512, where its top Booth digit is not zero, and LMS brings it down.
     cases.append(Case(
         "paced_8psk", "8PSK through two echoes, one word every %d cycles, all loops, LMS and the correlator on, "
-        "bit-exact, frames of 509 symbols" % PACE, 0,
+        "tap 0 imaginary preset to 560, bit-exact, frames of 509 symbols" % PACE, 0,
         [Segment(Link(mode=0, ppm=100, carrier_hz=120e3, phase_deg=123, esn0_db=24, frame_length=509,
                       first_frame=80, timing_offset=0.35, seed=1101,
                       paths=[(0.5, 0.35 * np.exp(0.7j)), (-0.5, 0.2 * np.exp(-1.9j))]), 1600)],
-        pace=PACE))
+        taps=[(0, 560), (1024, 0), (0, 0)], pace=PACE))
 
     cases.append(Case(
         "paced_oqpsk", "OQPSK through the crosstalk channel s + 0.2j s(t - T/2), one word every %d cycles, "
-        "all loops, LMS and the correlator on, written gains, step, delay, scale and radius, bit-exact, "
-        "frames of 511 symbols" % PACE, 1,
+        "all loops, LMS and the correlator on, written gains, step, delay, scale and radius, tap 2 imaginary "
+        "preset to -650, bit-exact, frames of 511 symbols" % PACE, 1,
         [Segment(Link(mode=1, ppm=-150, carrier_hz=-250e3, phase_deg=100, esn0_db=16, frame_length=511,
                       first_frame=70, timing_offset=0.7, paths=[(0.5, 0.2j)], seed=1201), 1400,
                  config=dict(tim_kp=3, tim_ki=10, car_kp=4, car_ki=11, lms_step=9, delay=13, soft_scale=40,
                              ref_amp=300))],
-        pace=PACE))
+        taps=[(0, 0), (1024, 0), (0, -650)], pace=PACE))
 
     ramp = [(0, 0), (8 * 500, 0), (8 * 2500, 17500), (8 * 3000, 17500), (8 * 7000, -17500), (8 * 7500, -17500)]
     cases.append(Case(

@@ -1629,6 +1629,13 @@ module demod_tb;
     end_phase("phase B (after an ADC reset, ring reset in mid-traffic)");
     check_top_defaults("core reset");
     ring_check(3, LANE_ID, 16'd2, 16'h0003, "lane 2 after a core reset");
+
+    // The detectors' output registers keep the last errors through the reset, but ERR_TIMING and
+    // ERR_PHASE must read their reset value until a group arrives.
+    for (int node = 1; node <= 4; node++) begin
+      ring_check(node, LANE_ERR_TIMING, 16'h0000, 16'hFFFF, $sformatf("lane %0d ERR_TIMING after a core reset", node - 1));
+      ring_check(node, LANE_ERR_PHASE, 16'h0000, 16'hFFFF, $sformatf("lane %0d ERR_PHASE after a core reset", node - 1));
+    end
     load_registers();
     start_collection(1'b0);
     start_stream(0, stream_lines, 0);
