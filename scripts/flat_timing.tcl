@@ -27,15 +27,22 @@ proc ns {seconds} {
   return [expr {$seconds * 1e9}]
 }
 
-# Unused ports and SRAM outputs carry no parasitics, so only a driver with a load counts.
+# Unused ports and SRAM outputs carry no parasitics, so only an unannotated driver with a load counts, and every
+# partly annotated one.
 proc unannotated {} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated} $text -> count names partial]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $text \
+      -> count names partial partial_names]} {
     error "report_parasitic_annotation printed no count"
   }
   set loaded {}
-  if {$partial > 0} {
-    lappend loaded "$partial partially annotated"
+  foreach line [split $partial_names "\n"] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      lappend loaded "$name (partly)"
+    }
+  }
+  if {[llength $loaded] != $partial} {
+    error "report_parasitic_annotation listed [llength $loaded] of $partial partially annotated drivers"
   }
   foreach name [split $names "\n"] {
     set name [string trim $name]
@@ -299,7 +306,7 @@ foreach mode $modes {
     }
     set unannotated [dict get $results unannotated]
     check [expr {[lindex $unannotated 0] == 0}] \
-      "$mode $corner: [lindex $unannotated 0] loaded drivers without parasitics [lrange $unannotated 1 end]"
+      "$mode $corner: [lindex $unannotated 0] loaded drivers without parasitics, such as [lrange $unannotated 1 end]"
     foreach kind {setup hold} {
       lassign [dict get $results $kind] slack failing
       check [expr {$slack >= 0.0}] [format "%s %s %s: worst slack %.3f ns, %d failing endpoints" \
