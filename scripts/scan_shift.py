@@ -13,7 +13,6 @@ MARGIN = 64
 SEED = 20261
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
-SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The clock gates' Liberty models are state tables, which read_liberty leaves out.
 CLOCK_GATES = """
@@ -47,9 +46,15 @@ def tokens(text):
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
+    position = 0
     for match in TOKEN.finditer(text):
+        if text[position:match.start()].strip():
+            raise Miss(f"unparsed text '{text[position:match.start()].strip()[:40]}'")
+        position = match.end()
         word = match.group(0)
         yield word[1:] if word.startswith("\\") else word
+    if text[position:].strip():
+        raise Miss(f"unparsed text '{text[position:].strip()[:40]}'")
 
 
 def constant_bits(word):
@@ -480,8 +485,9 @@ def main():
                 failed = True
         if failed:
             raise Miss("a chain did not shift its pattern")
-    except Miss as miss:
-        print(f"FAIL  {label}: {miss}")
+    except (Miss, ValueError, IndexError, KeyError, OSError) as miss:
+        kind = "" if isinstance(miss, Miss) else f"{type(miss).__name__}: "
+        print(f"FAIL  {label}: {kind}{miss}")
         print(f"{label}: FAIL")
         return 1
     print(f"{label}: PASS ({CHAINS} chains)")
