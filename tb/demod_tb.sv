@@ -1539,6 +1539,32 @@ module demod_tb;
     adc_source = ADC_CASE;
   endtask
 
+  // BUFFER CAPACITY
+  // An ADC reset empties the buffer, and core_clk then stops with the reader at the first word. The
+  // buffer takes exactly 256 words: 256 leave STATUS[0] clear and 257 set it once the clock runs again.
+  task automatic buffer_capacity();
+    for (int extra = 0; extra <= 1; extra++) begin
+      collect_on = 1'b0;
+      adc_source = ADC_IDLE;
+      @(posedge adc_wclk);
+      #(period_ns * 0.3);
+      assert_resets(1'b1, 1'b0, 1'b0);
+      #(RESET_MIN_NS);
+      release_resets(1'b1, 1'b0, 1'b0);
+      repeat (8) @(posedge core_clk);
+      @(negedge core_clk);
+      core_clock_on = 1'b0;
+      start_stream(0, 256 + extra, 0);
+      wait_stream_end();
+      repeat (8) @(posedge adc_wclk);
+      core_clock_on = 1'b1;
+      repeat (2) @(negedge ring_clk);
+      ring_check(0, REG_STATUS, extra ? 16'h0001 : 16'h0000, 16'h0001,
+                 $sformatf("STATUS after %0d words with core_clk stopped", adc_words_sent));
+      ring_write(0, REG_STATUS, 16'h0001, "STATUS overflow clear");
+    end
+  endtask
+
   task automatic run_resets(string name);
     int          outcome;
     logic [15:0] value;
@@ -1693,6 +1719,7 @@ module demod_tb;
     ring_check(0, REG_STATUS, 16'h0001, 16'h0001, "STATUS after the core clock stopped");
     ring_write(0, REG_STATUS, 16'h0001, "STATUS overflow clear");
     ring_check(0, REG_STATUS, 16'h0000, 16'h0001, "STATUS after the overflow clear");
+    buffer_capacity();
 
     // PHASE E: AN ADC RESET RECOVERS THE STREAM
     adc_reset_and_restart();
