@@ -23,11 +23,12 @@ module top_sbuf (
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the Gray bits above it, formed on its own so that the
+  // conversion is a tree of four XOR levels instead of a chain of eight.
   function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] gray);
     logic [PTR_W-1:0] value;
-    value[PTR_W-1] = gray[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) begin
-      value[i] = value[i + 1] ^ gray[i];
+    for (int i = 0; i < PTR_W; i++) begin
+      value[i] = ^(gray >> i);
     end
     return value;
   endfunction
@@ -58,9 +59,11 @@ module top_sbuf (
   logic [PTR_W-1:0] read_gray;
   logic             buffer_full;
   logic             write_accept;
+  logic [PTR_W-1:0] write_ptr_next;
 
-  assign buffer_full  = write_ptr == {~read_ptr_seen[PTR_W-1], read_ptr_seen[PTR_W-2:0]};
-  assign write_accept = adc_in_valid && !buffer_full;
+  assign buffer_full    = write_ptr == {~read_ptr_seen[PTR_W-1], read_ptr_seen[PTR_W-2:0]};
+  assign write_accept   = adc_in_valid && !buffer_full;
+  assign write_ptr_next = write_ptr + PTR_W'(1);
 
   // The Gray pointer follows the binary one by an edge, so a word is in the SRAM
   // at least one cycle before the read side can see it.
@@ -71,7 +74,9 @@ module top_sbuf (
       read_ptr_seen <= '0;
       drop_gray     <= '0;
     end else begin
-      write_ptr     <= write_ptr + PTR_W'(write_accept);
+      if (write_accept) begin
+        write_ptr <= write_ptr_next;
+      end
       write_gray    <= to_gray(write_ptr);
       read_ptr_seen <= from_gray(read_gray_sync);
       if (adc_in_valid && buffer_full) begin
@@ -142,8 +147,10 @@ module top_sbuf (
   logic             read_pending;     // SRAM outputs hold a word
   logic [1:0]       drop_sync;
   logic [1:0]       drop_seen;
+  logic [PTR_W-1:0] read_ptr_next;
 
-  assign read_issue = write_ptr_seen != read_ptr && read_room;
+  assign read_issue    = write_ptr_seen != read_ptr && read_room;
+  assign read_ptr_next = read_ptr + PTR_W'(1);
 
   always_ff @(posedge core_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -155,7 +162,9 @@ module top_sbuf (
       drop_seen      <= '0;
       overflow       <= 1'b0;
     end else begin
-      read_ptr       <= read_ptr + PTR_W'(read_issue);
+      if (read_issue) begin
+        read_ptr <= read_ptr_next;
+      end
       read_gray      <= to_gray(read_ptr);
       write_ptr_seen <= from_gray(write_gray_sync);
       read_pending   <= read_issue;
