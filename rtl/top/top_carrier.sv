@@ -71,22 +71,53 @@ module top_carrier
   // LOOP FILTER
   // omega moves here, one edge ahead of the phase, so that the group whose phases load
   // with the proportional step already sees the new omega.
-  // Each error is shifted on its own, with three extra fraction bits that keep the floor
-  // of (e_sum * 4096) >>> shift exact, and the terms meet omega in one carry-save sum.
-  function automatic logic [26:0] scaled(logic [ERR_W-1:0] error, logic [3:0] shift);
-    return 27'((27'($signed(error)) <<< 15) >>> shift);
+  // The four errors are reduced to a carry-save pair first, and each half is then scaled.
+  // Scaling is a left shift by 15 - shift, which is exact and linear modulo 2^27. The
+  // three extra fraction bits keep the floor of (e_sum * 4096) >>> shift exact.
+  function automatic word_t scaled(word_t value, logic [3:0] left);
+    return value << left;
   endfunction
 
+  // The gains are registered beside the filter as left-shift amounts, so that their
+  // fanout across the shifters starts here and not at the register file.
+  logic [3:0] kp_left;
+  logic [3:0] ki_left;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      kp_left <= 4'd15 - REG_DEFAULT_CAR_GAIN[3:0];
+      ki_left <= 4'd15 - REG_DEFAULT_CAR_GAIN[7:4];
+    end else begin
+      kp_left <= 4'd15 - cfg_car_kp;
+      ki_left <= 4'd15 - cfg_car_ki;
+    end
+  end
+
+  word_t [3:0] error_wide;
+  word_t       partial_sum;
+  word_t       partial_carry;
+  word_t       error_sum;          // error_sum + error_carry is e_sum
+  word_t       error_carry;
   logic [23:0] prop_term;
   logic [23:0] omega_step;
   logic        loop_step;
-  logic [23:0] prop;           // zero unless a new error was filtered
+  logic [23:0] prop;               // zero unless a new error was filtered
 
-  assign prop_term  = 24'(add4(scaled(error_held[0], cfg_car_kp), scaled(error_held[1], cfg_car_kp),
-                          scaled(error_held[2], cfg_car_kp), scaled(error_held[3], cfg_car_kp)) >> 3);
-  assign omega_step = 24'(add5({car_omega, 3'b000},
-                          scaled(error_held[0], cfg_car_ki), scaled(error_held[1], cfg_car_ki),
-                          scaled(error_held[2], cfg_car_ki), scaled(error_held[3], cfg_car_ki)) >> 3);
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      error_wide[k] = 27'($signed(error_held[k]));
+    end
+  end
+
+  assign partial_sum   = error_wide[0] ^ error_wide[1] ^ error_wide[2];
+  assign partial_carry = ((error_wide[0] & error_wide[1]) | (error_wide[0] & error_wide[2])
+                         | (error_wide[1] & error_wide[2])) << 1;
+  assign error_sum     = partial_sum ^ partial_carry ^ error_wide[3];
+  assign error_carry   = ((partial_sum & partial_carry) | (partial_sum & error_wide[3])
+                         | (partial_carry & error_wide[3])) << 1;
+
+  assign prop_term  = 24'((scaled(error_sum, kp_left) + scaled(error_carry, kp_left)) >> 3);
+  assign omega_step = 24'(add3({car_omega, 3'b000}, scaled(error_sum, ki_left), scaled(error_carry, ki_left)) >> 3);
   assign loop_step  = error_new && cfg_car_en;
 
   // A CAR_FREQ write wins over the loop's update of omega in the same cycle.
@@ -169,7 +200,7 @@ module top_carrier
 
   a_error_to_filter : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    !($past(err_valid, 2) && $past(cfg_car_en)) || prop == filtered($past(err_phase, 2), $past(cfg_car_kp))
+    !($past(err_valid, 2) && $past(cfg_car_en)) || prop == filtered($past(err_phase, 2), $past(cfg_car_kp, 2))
   );
 
   a_nco_in_one_cycle : assert property (
