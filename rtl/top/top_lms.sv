@@ -57,7 +57,7 @@ module top_lms
   // flagged as an overrun and skipped.
   logic [3:0]                step_shift;
   logic signed [TOTAL_W:0]   rounding;
-  logic signed [TOTAL_W:0]   grad_total;
+  logic signed [TOTAL_W:0]   grad_total;      // with the rounding term
   logic signed [TOTAL_W:0]   step;
   logic [3:0]                step_index;
   logic                      step_valid;
@@ -65,10 +65,54 @@ module top_lms
   assign in_step = &valid_held && index_held[1] == index_held[0] && index_held[2] == index_held[0]
                    && index_held[3] == index_held[0];
 
-  assign step_shift = (cfg_lms_step == 4'd0) ? 4'd1 : cfg_lms_step;
-  assign rounding   = (TOTAL_W+1)'(1) <<< (step_shift - 4'd1);
-  assign grad_total = (TOTAL_W+1)'($signed(grad_held[0])) + (TOTAL_W+1)'($signed(grad_held[1]))
-                    + (TOTAL_W+1)'($signed(grad_held[2])) + (TOTAL_W+1)'($signed(grad_held[3]));
+  // The step and its rounding term are registered beside the adder, so that their
+  // fanout starts here and not at the register file.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      step_shift <= REG_DEFAULT_LMS_STEP;
+      rounding   <= (TOTAL_W+1)'(1) <<< (REG_DEFAULT_LMS_STEP - 4'd1);
+    end else if (cfg_lms_step == 4'd0) begin
+      step_shift <= 4'd1;
+      rounding   <= (TOTAL_W+1)'(1);
+    end else begin
+      step_shift <= cfg_lms_step;
+      rounding   <= (TOTAL_W+1)'(1) <<< (cfg_lms_step - 4'd1);
+    end
+  end
+
+  // The four sums and the rounding term meet in 3:2 compressors and one final adder,
+  // since synthesis chains the adders of a plain sum.
+  typedef logic [TOTAL_W:0] total_t;
+
+  function automatic total_t compress_sum(total_t a, total_t b, total_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic total_t compress_carry(total_t a, total_t b, total_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  total_t [3:0] grad_wide;
+  total_t       sum_a;
+  total_t       carry_a;
+  total_t       sum_b;
+  total_t       carry_b;
+  total_t       sum_c;
+  total_t       carry_c;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      grad_wide[k] = (TOTAL_W+1)'($signed(grad_held[k]));
+    end
+  end
+
+  assign sum_a      = compress_sum(grad_wide[0], grad_wide[1], grad_wide[2]);
+  assign carry_a    = compress_carry(grad_wide[0], grad_wide[1], grad_wide[2]);
+  assign sum_b      = compress_sum(sum_a, carry_a, grad_wide[3]);
+  assign carry_b    = compress_carry(sum_a, carry_a, grad_wide[3]);
+  assign sum_c      = compress_sum(sum_b, carry_b, rounding);
+  assign carry_c    = compress_carry(sum_b, carry_b, rounding);
+  assign grad_total = signed'(sum_c + carry_c);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -80,7 +124,7 @@ module top_lms
       step_valid  <= in_step;
       lms_overrun <= |valid_held && !in_step;
       if (in_step) begin
-        step       <= (grad_total + rounding) >>> step_shift;
+        step       <= grad_total >>> step_shift;
         step_index <= index_held[0];
       end
     end
