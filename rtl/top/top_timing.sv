@@ -90,9 +90,24 @@ module top_timing
   logic                     integ_update;
   logic                     loop_update;
 
+  // The gains are registered beside the filter, so that their fanout across the
+  // shifters starts here and not at the register file.
+  logic [3:0] kp;
+  logic [3:0] ki;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      kp <= REG_DEFAULT_TIM_GAIN[3:0];
+      ki <= REG_DEFAULT_TIM_GAIN[7:4];
+    end else begin
+      kp <= cfg_tim_kp;
+      ki <= cfg_tim_ki;
+    end
+  end
+
   assign error_scaled = {error_sum, 8'd0};
-  assign prop_shifted = error_scaled >>> cfg_tim_kp;
-  assign step_shifted = error_scaled >>> cfg_tim_ki;
+  assign prop_shifted = error_scaled >>> kp;
+  assign step_shifted = error_scaled >>> ki;
   assign loop_update  = err_in_valid && cfg_tim_en;
 
   always_comb begin
