@@ -156,13 +156,29 @@ module top_correlator
   end
 
   // DECISION
-  // The lowest candidate wins, then the lowest rotation.
-  function automatic logic at_least(logic [5:0] count, logic [5:0] threshold);
-    return count >= threshold;
+  // The lowest candidate wins, then the lowest rotation. The threshold is registered
+  // beside the comparators, with 32 - T for the inverted rails, so that their fanout
+  // starts here and not at the register file.
+  logic [5:0] threshold;
+  logic [6:0] threshold_inverted;   // 32 - T, below zero for T above 32
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      threshold          <= REG_DEFAULT_SYNC_THRESH;
+      threshold_inverted <= 7'd32 - 7'(REG_DEFAULT_SYNC_THRESH);
+    end else begin
+      threshold          <= cfg_sync_thresh;
+      threshold_inverted <= 7'd32 - 7'(cfg_sync_thresh);
+    end
+  end
+
+  function automatic logic at_least(logic [5:0] count, logic [5:0] limit);
+    return count >= limit;
   endfunction
 
-  function automatic logic at_most_complement(logic [5:0] count, logic [5:0] threshold);
-    return 6'd32 - count >= threshold;
+  // 32 - count >= T, as count <= 32 - T
+  function automatic logic at_most_complement(logic [5:0] count, logic [6:0] limit);
+    return !limit[6] && 7'(count) <= limit;
   endfunction
 
   logic [3:0]      hit;
@@ -173,19 +189,19 @@ module top_correlator
       hit[a]          = 1'b0;
       hit_rotation[a] = '0;
       if (!cfg_mode) begin
-        hit[a]          = at_least(count_first[a], cfg_sync_thresh);
+        hit[a]          = at_least(count_first[a], threshold);
         hit_rotation[a] = point_rotation[a];
-      end else if (at_least(count_first[a], cfg_sync_thresh) && at_least(count_eq[a], cfg_sync_thresh)) begin
+      end else if (at_least(count_first[a], threshold) && at_least(count_eq[a], threshold)) begin
         hit[a]          = 1'b1;
         hit_rotation[a] = 3'd0;
-      end else if (at_least(count_fi[a], cfg_sync_thresh) && at_most_complement(count_fq[a], cfg_sync_thresh)) begin
+      end else if (at_least(count_fi[a], threshold) && at_most_complement(count_fq[a], threshold_inverted)) begin
         hit[a]          = 1'b1;
         hit_rotation[a] = 3'd1;
-      end else if (at_most_complement(count_first[a], cfg_sync_thresh)
-                   && at_most_complement(count_eq[a], cfg_sync_thresh)) begin
+      end else if (at_most_complement(count_first[a], threshold_inverted)
+                   && at_most_complement(count_eq[a], threshold_inverted)) begin
         hit[a]          = 1'b1;
         hit_rotation[a] = 3'd2;
-      end else if (at_most_complement(count_fi[a], cfg_sync_thresh) && at_least(count_fq[a], cfg_sync_thresh)) begin
+      end else if (at_most_complement(count_fi[a], threshold_inverted) && at_least(count_fq[a], threshold)) begin
         hit[a]          = 1'b1;
         hit_rotation[a] = 3'd3;
       end
