@@ -120,6 +120,9 @@ module top_packer
 
   // sat((u*181 + 128) >>> 8, 8) on a 9-bit u. The product's shifted copies meet in
   // 3:2 compressors and one final adder, since a chain of adders is too slow here.
+  // With negated set it gives negate() of that result in the same depth, as
+  // sat((~u*181 + 308) >>> 8) limited to -127, because -u = ~u + 1 and the negation
+  // of a floor is a ceiling. This keeps a second carry chain off the rotation path.
   typedef logic [17:0] product_t;
 
   function automatic product_t compress_sum(product_t a, product_t b, product_t c);
@@ -130,8 +133,9 @@ module top_packer
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  function automatic logic [7:0] turn_45(logic [8:0] u);
+  function automatic logic [7:0] turn_45(logic [8:0] u, logic negated);
     product_t    wide;
+    product_t    rounding;
     product_t    sum_a;
     product_t    carry_a;
     product_t    sum_b;
@@ -142,19 +146,22 @@ module top_packer
     product_t    carry_d;
     logic signed [17:0] product;
     logic signed [9:0]  scaled;
-    wide    = 18'($signed(u));
-    sum_a   = compress_sum(wide << 7, wide << 5, wide << 4);
-    carry_a = compress_carry(wide << 7, wide << 5, wide << 4);
-    sum_b   = compress_sum(wide << 2, wide, 18'd128);
-    carry_b = compress_carry(wide << 2, wide, 18'd128);
-    sum_c   = compress_sum(sum_a, carry_a, sum_b);
-    carry_c = compress_carry(sum_a, carry_a, sum_b);
-    sum_d   = compress_sum(sum_c, carry_c, carry_b);
-    carry_d = compress_carry(sum_c, carry_c, carry_b);
-    product = sum_d + carry_d;
-    scaled  = 10'(product >>> 8);
+    wide     = negated ? ~18'($signed(u)) : 18'($signed(u));
+    rounding = negated ? 18'd308 : 18'd128;
+    sum_a    = compress_sum(wide << 7, wide << 5, wide << 4);
+    carry_a  = compress_carry(wide << 7, wide << 5, wide << 4);
+    sum_b    = compress_sum(wide << 2, wide, rounding);
+    carry_b  = compress_carry(wide << 2, wide, rounding);
+    sum_c    = compress_sum(sum_a, carry_a, sum_b);
+    carry_c  = compress_carry(sum_a, carry_a, sum_b);
+    sum_d    = compress_sum(sum_c, carry_c, carry_b);
+    carry_d  = compress_carry(sum_c, carry_c, carry_b);
+    product  = sum_d + carry_d;
+    scaled   = 10'(product >>> 8);
     if (scaled > 10'sd127) begin
       return 8'h7F;
+    end else if (negated && scaled < -10'sd127) begin
+      return 8'h81;
     end else if (scaled < -10'sd128) begin
       return 8'h80;
     end
@@ -165,20 +172,26 @@ module top_packer
                                          logic [2:0] rho, logic mode);
     logic [7:0] i2;
     logic [7:0] q2;
+    logic [7:0] i2_negated;
+    logic [7:0] q2_negated;
     logic [1:0] quarter;
     if (!mode && rho[0]) begin
-      i2 = turn_45(sum);
-      q2 = turn_45(difference);
+      i2         = turn_45(sum, 1'b0);
+      q2         = turn_45(difference, 1'b0);
+      i2_negated = turn_45(sum, 1'b1);
+      q2_negated = turn_45(difference, 1'b1);
     end else begin
-      i2 = i1;
-      q2 = q1;
+      i2         = i1;
+      q2         = q1;
+      i2_negated = negate(i1);
+      q2_negated = negate(q1);
     end
     quarter = mode ? rho[1:0] : rho[2:1];
     case (quarter)
       2'd0:    return {q2, i2};
-      2'd1:    return {negate(i2), q2};
-      2'd2:    return {negate(q2), negate(i2)};
-      default: return {i2, negate(q2)};
+      2'd1:    return {i2_negated, q2};
+      2'd2:    return {q2_negated, i2_negated};
+      default: return {i2, q2_negated};
     endcase
   endfunction
 
