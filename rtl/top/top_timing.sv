@@ -91,29 +91,59 @@ module top_timing
   logic                     loop_update;
 
   // The gains are registered beside the filter, so that their fanout across the
-  // shifters starts here and not at the register file.
+  // shifters starts here and not at the register file. With them go the values of
+  // error_sum at which each shifted term clamps, so that the comparisons run beside
+  // the shifters instead of after them: (e * 256) >>> s exceeds L exactly when
+  // e >= ceil((L + 1) * 2^s / 256), and falls below -L exactly when e < -floor(L * 2^s / 256).
+  localparam int STEP_LIMIT = 2**(STEP_W-1) - 1;
+
+  typedef logic signed [23:0] bound_t;
+
+  function automatic bound_t upper_bound(int limit, logic [3:0] shift);
+    return bound_t'((((limit + 1) << shift) + 255) >> 8);
+  endfunction
+
+  function automatic bound_t lower_bound(int limit, logic [3:0] shift);
+    return -bound_t'((limit << shift) >> 8);
+  endfunction
+
   logic [3:0] kp;
   logic [3:0] ki;
+  bound_t     prop_upper;
+  bound_t     prop_lower;
+  bound_t     step_upper;
+  bound_t     step_lower;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      kp <= REG_DEFAULT_TIM_GAIN[3:0];
-      ki <= REG_DEFAULT_TIM_GAIN[7:4];
+      kp         <= REG_DEFAULT_TIM_GAIN[3:0];
+      ki         <= REG_DEFAULT_TIM_GAIN[7:4];
+      prop_upper <= upper_bound(LIMIT, REG_DEFAULT_TIM_GAIN[3:0]);
+      prop_lower <= lower_bound(LIMIT, REG_DEFAULT_TIM_GAIN[3:0]);
+      step_upper <= upper_bound(STEP_LIMIT, REG_DEFAULT_TIM_GAIN[7:4]);
+      step_lower <= lower_bound(STEP_LIMIT, REG_DEFAULT_TIM_GAIN[7:4]);
     end else begin
-      kp <= cfg_tim_kp;
-      ki <= cfg_tim_ki;
+      kp         <= cfg_tim_kp;
+      ki         <= cfg_tim_ki;
+      prop_upper <= upper_bound(LIMIT, cfg_tim_kp);
+      prop_lower <= lower_bound(LIMIT, cfg_tim_kp);
+      step_upper <= upper_bound(STEP_LIMIT, cfg_tim_ki);
+      step_lower <= lower_bound(STEP_LIMIT, cfg_tim_ki);
     end
   end
 
+  logic signed [23:0] error_wide;
+
+  assign error_wide   = 24'(error_sum);
   assign error_scaled = {error_sum, 8'd0};
   assign prop_shifted = error_scaled >>> kp;
   assign step_shifted = error_scaled >>> ki;
   assign loop_update  = err_in_valid && cfg_tim_en;
 
   always_comb begin
-    if (prop_shifted > (SUM_W+8)'(LIMIT)) begin
+    if (error_wide >= prop_upper) begin
       prop_next = 15'(LIMIT);
-    end else if (prop_shifted < -(SUM_W+8)'(LIMIT)) begin
+    end else if (error_wide < prop_lower) begin
       prop_next = -15'(LIMIT);
     end else begin
       prop_next = 15'(prop_shifted);
@@ -121,10 +151,10 @@ module top_timing
   end
 
   always_comb begin
-    if (step_shifted > (SUM_W+8)'(2**(STEP_W-1) - 1)) begin
-      integ_step_next = STEP_W'(2**(STEP_W-1) - 1);
-    end else if (step_shifted < -(SUM_W+8)'(2**(STEP_W-1) - 1)) begin
-      integ_step_next = -STEP_W'(2**(STEP_W-1) - 1);
+    if (error_wide >= step_upper) begin
+      integ_step_next = STEP_W'(STEP_LIMIT);
+    end else if (error_wide < step_lower) begin
+      integ_step_next = -STEP_W'(STEP_LIMIT);
     end else begin
       integ_step_next = STEP_W'(step_shifted);
     end
