@@ -53,3 +53,50 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_setup.tcl
+
+# BACK END
+# Stages after placement read the flow constraints, which time both modes in
+# one session, and load the slow and fast corners together.
+export TOP_FLOW_DIR
+export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/demod_top.flow.sdc
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree as well. The scan chains are
+# stitched on the placed cells ahead of the tree, and timing is repaired only
+# once the constraints have been read again on the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+# The placed lane's views are written with ideal clocks: their arcs hold no
+# clock latency, while their clock tree path arcs give the delay of the
+# unbuffered clock net. With those views (LANE_CLOCKS = ideal) the tree takes
+# the lane's clock pins as its registers. The routed views carry the lane's
+# own tree, and the top's registers are then balanced against it.
+LANE_CLOCKS ?= propagated
+ifeq ($(LANE_CLOCKS),ideal)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -no_insertion_delay
+endif
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export TOP_REPAIR_SETUP ?= 1
+export TNS_END_PERCENT = 100
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/lane_diodes.tcl
+
+# FILL AND GDS
+# Filler cells only: decap cells placed after routing can break spacing to the
+# wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+LANE_GDS ?= $(PROJECT_DIR)/build/flow_lane/demod_lane.gds
+ifneq ($(wildcard $(LANE_GDS)),)
+export ADDITIONAL_GDS += $(LANE_GDS)
+else
+# Until the routed lane exists its placed abstract has no layout, and the
+# merged GDS leaves the lane cells empty.
+export GDS_ALLOW_EMPTY = demod_lane|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+endif

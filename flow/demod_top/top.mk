@@ -7,7 +7,9 @@ TOP_FLOW = flow/demod_top
 TOP_RTL = rtl/demod_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC = constraints/demod_top.func.sdc
-TOP_SCRIPTS = $(wildcard $(TOP_FLOW)/*.tcl) $(TOP_FLOW)/config.mk
+TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl \
+  rows.tcl pdn.tcl resize.tcl repair_setup.tcl config.mk)
+TOP_FLOW_SDC = constraints/demod_top.flow.sdc
 LANE_VIEWS = $(abspath $(LANE_BUILD))/abstract
 LANE_VIEW_FILES = $(LANE_VIEWS)/demod_lane.lef $(LANE_VIEWS)/demod_lane_slow.lib $(LANE_VIEWS)/demod_lane_fast.lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -23,7 +25,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
-.PHONY: top-synth top-place top-timing top-tracks top-early
+.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-final top-routed
 
 # SYNTHESIS
 # The lanes are black boxes of the abstract's Liberty, the buffer SRAMs the kit's macros.
@@ -35,7 +37,7 @@ top-synth: lane-abstract
 
 # FLOORPLAN, SCAN REPLACEMENT, POWER GRID AND PLACEMENT
 top-place: top-synth
-	@$(STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/synth.v $(TOP_SCRIPTS) $(TOP_SDC) $(LANE_VIEW_FILES) -- \
+	@$(STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/synth.v $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(LANE_VIEW_FILES) -- \
 	  sh -c '$(ORFS_TOP) clean_floorplan clean_place place && \
 	    cp $(ORFS_TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD_DIR)/floorplan.odb && \
 	    cp $(ORFS_TOP_RESULTS)/3_place.odb $(TOP_BUILD_DIR)/placed.odb'
@@ -58,3 +60,40 @@ top-tracks: top-place
 
 top-early: top-place
 	signoff run signoff/demod_top.toml --early $(TOP_BUILD)/placed.odb --out $(TOP_BUILD)/early
+
+# BACK END
+# Every stage after placement loads the slow and fast corners, so that setup
+# is repaired at slow and hold at fast. The flow's do- targets run one step
+# without ORFS's own file dependencies, which would synthesise again whenever
+# the lane views are newer. Each stage's database is kept.
+LANE_CLOCKS ?= propagated
+TOP_CORNERS = CORNERS="slow fast" LANE_CLOCKS=$(LANE_CLOCKS)
+TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_VIEW_FILES)
+
+# SCAN CHAINS, CLOCK TREE AND REPAIR
+top-cts: top-place
+	@$(STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/cts_repair.tcl \
+	  $(TOP_FLOW)/report_clocks.tcl $(TOP_BACK_END_FILES) -- \
+	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
+
+# GLOBAL ROUTE WITH THE LANE-EDGE DIODES
+top-grt: top-cts
+	@$(STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/lane_diodes.tcl $(TOP_BACK_END_FILES) -- \
+	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
+
+# DETAILED ROUTE, ANTENNA REPAIR AND FILLER CELLS
+top-route: top-grt
+	@$(STAGE) $(TOP_BUILD)/routed.odb $(TOP_BUILD)/grt.odb $(TOP_BACK_END_FILES) -- \
+	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
+
+# METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
+top-final: top-route
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.odb $(TOP_BACK_END_FILES) -- \
+	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
+	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
+
+# ROUTED PICTURE
+top-routed: top-final
+	@$(STAGE) $(TOP_BUILD)/demod_top_routed.png $(TOP_BUILD)/final.odb $(TOP_FLOW)/report_routed.tcl -- \
+	  $(TOP_ENV) FINAL_ODB=$(TOP_BUILD_DIR)/final.odb ROUTED_PNG=$(TOP_BUILD_DIR)/demod_top_routed.png \
+	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/report_routed.tcl

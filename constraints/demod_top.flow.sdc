@@ -1,0 +1,31 @@
+# FUNCTIONAL CONSTRAINTS
+source [file join [file dirname [file normalize [info script]]] demod_top.func.sdc]
+
+# MODE
+# The back end repairs both modes in one session. scan_en and test_mode are left free, so that the root muxes pass
+# scan_clk as well and the chains and lockup latches get hold repair together with the functional paths.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# SCAN CLOCK
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+# Each root mux passes either scan_clk or its functional clock, never both at once
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {adc_wclk core_clk ring_clk}]
+
+# SCAN PORTS
+# The shift budgets are set ahead of the scan path exceptions, because the mean arrival takes minutes to find once
+# they are in.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -add_delay -max 10.0 [get_ports {scan_in*}]
+set_input_delay {*}$scan_outside -add_delay -min 0.0 [get_ports {scan_in*}]
+set_output_delay {*}$scan_outside -add_delay -max 10.0 [get_ports {scan_out*}]
+set_output_delay {*}$scan_outside -add_delay -min 0.0 [get_ports {scan_out*}]
+
+# SCAN PATHS
+# Scan data moves only in shift, on scan_clk. In functional mode scan_en holds every scan input out, so the chains,
+# their lockup latches and the scan ports are not timed on the functional clocks.
+set functional_clocks [get_clocks {adc_wclk core_clk ring_clk}]
+set_false_path -from $functional_clocks -through [get_pins */SCD]
+set_false_path -from $functional_clocks -through [get_pins scan_lockup_*/D]
+set_false_path -from $functional_clocks -to [get_ports scan_out*]

@@ -1,0 +1,33 @@
+# CLOCK ARRIVALS ON THE BUILT TREE
+# Measured before the flow constraints are read again, because the mean
+# arrival takes minutes to find once the scan path exceptions are in.
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+source $::env(TOP_FLOW_DIR)/report_clocks.tcl
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the mean arrival at the registers, which exists
+# only now, so the flow constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# SETUP AND HOLD REPAIR
+# Both corners are loaded, so hold is repaired at the fast corner and setup at
+# the slow one. TOP_REPAIR_SETUP = 0 leaves setup to the RTL, for a quick
+# layout while the RTL misses by more than the repair can recover.
+if { $::env(TOP_REPAIR_SETUP) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -hold
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

@@ -1,0 +1,55 @@
+# DIODES AT THE LANE EDGE
+# The lane's abstract carries no antenna areas, so the router's antenna check
+# cannot see a lane input gate at the end of a long top wire, nor judge the
+# wire that a lane output drives into a top gate. A diode goes beside every
+# lane input pin and beside every top gate input on a net that a lane drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
+set diodes 0
+
+proc place_diode { master net x y } {
+  set name lane_diode_$::lane_diode_count
+  incr ::lane_diode_count
+  set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+set ::lane_diode_count 0
+
+foreach lane [$block getInsts] {
+  if { [[$lane getMaster] getName] != "demod_lane" } {
+    continue
+  }
+  set lane_bottom [[$lane getBBox] yMin]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [string match *_clk [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set sig_type [$net getSigType]
+    if { $sig_type == "POWER" || $sig_type == "GROUND" || $sig_type == "CLOCK" } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      place_diode $diode_master $net $x [expr { $lane_bottom - 10 * $dbu }]
+    } elseif { [$iterm isOutputSignal] } {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if { ![$load isInputSignal] || [[$inst getMaster] getType] != "CORE" } {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        place_diode $diode_master $net $x $y
+      }
+    }
+  }
+}
+
+puts "lane diodes: $::lane_diode_count antenna diodes at the lane edges"
+global_connect
+detailed_placement
+check_placement -verbose
