@@ -47,9 +47,11 @@ module top_packer
   logic [2:0] pending_rotation;
   logic       pending_skew;
   logic [7:0] soft_group;        // soft groups since reset, modulo 256
-  logic       frame_now;         // the pending frame starts in this soft group
+  logic       frame_match;       // the pending frame starts in the held soft group
+  logic       frame_now;         // and that group is valid
 
-  assign frame_now = held_valid && cfg_corr_en && pending && pending_group == soft_group;
+  assign frame_match = cfg_corr_en && pending && pending_group == soft_group;
+  assign frame_now   = held_valid && frame_match;
 
   // A new event replaces the pending one, also in the cycle in which the pending one is used.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -90,7 +92,7 @@ module top_packer
     align_next = align;
     if (!cfg_corr_en) begin
       align_next = 2'd0;
-    end else if (frame_now) begin
+    end else if (frame_match) begin
       align_next = pending_align;
     end
   end
@@ -105,7 +107,7 @@ module top_packer
       align       <= align_next;
       if (!cfg_corr_en) begin
         framed <= 1'b0;
-      end else if (frame_now) begin
+      end else if (frame_match) begin
         framed   <= 1'b1;
         rotation <= pending_rotation;
         skew     <= pending_skew;
@@ -227,7 +229,7 @@ module top_packer
   assign new_lanes = 4'b1111 << pending_align;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    assign lane_new[k]  = frame_now && new_lanes[k];
+    assign lane_new[k]  = frame_match && new_lanes[k];
     assign lane_skew[k] = cfg_corr_en && (lane_new[k] ? pending_skew : skew);
 
     assign next_i[k]        = soft_held[k][7:0];
@@ -236,7 +238,7 @@ module top_packer
     assign next_difference[k] = 9'($signed(next_q[k])) - 9'($signed(next_i[k]));
     assign next_rotation[k] = !cfg_corr_en ? 3'd0 : lane_new[k] ? pending_rotation : rotation;
     assign next_kept[k]     = !cfg_corr_en || lane_new[k] || framed;
-    assign next_start[k]    = frame_now && pending_align == 2'(k);
+    assign next_start[k]    = frame_match && pending_align == 2'(k);
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -257,22 +259,25 @@ module top_packer
     end else begin
       pair_valid <= held_valid;
       if (held_valid) begin
-        last_q            <= soft_held[3][15:8];
-        pair_i            <= next_i;
-        pair_q            <= next_q;
-        pair_sum          <= next_sum;
-        pair_difference   <= next_difference;
-        pair_rotation     <= next_rotation;
-        pair_kept         <= next_kept;
-        pair_start        <= next_start;
-        pair_first        <= align;
-        pair_extra        <= align_next > align;
-        pair_extra_length <= align_next - align;
-        if (align_next < align) begin
-          pair_length <= 3'd4 - 3'(align) + 3'(align_next);
-        end else begin
-          pair_length <= 3'd4;
-        end
+        last_q <= soft_held[3][15:8];
+      end
+
+      // The pair registers load in every cycle, which keeps held_valid off their
+      // 250 enables. Only a valid group's values are used, under pair_valid.
+      pair_i            <= next_i;
+      pair_q            <= next_q;
+      pair_sum          <= next_sum;
+      pair_difference   <= next_difference;
+      pair_rotation     <= next_rotation;
+      pair_kept         <= next_kept;
+      pair_start        <= next_start;
+      pair_first        <= align;
+      pair_extra        <= align_next > align;
+      pair_extra_length <= align_next - align;
+      if (align_next < align) begin
+        pair_length <= 3'd4 - 3'(align) + 3'(align_next);
+      end else begin
+        pair_length <= 3'd4;
       end
     end
   end
