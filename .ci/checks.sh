@@ -46,6 +46,9 @@ step lane-place make lane-place
 step lane-early signoff_ok build/ci/lane_early.log run signoff/demod_lane.toml \
   --early build/flow_lane/placed.odb --out build/flow_lane/early
 
+# LANE SCAN CHAINS
+step lane-chains sh -c 'make lane-stitch && CHAIN_ODB=build/flow_lane/stitched.odb openroad -no_init -exit scripts/check_chains.tcl'
+
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 step top-synth make top-synth
 step top-early signoff_ok build/ci/top_early.log run signoff/demod_top.toml \
