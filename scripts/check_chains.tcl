@@ -1,8 +1,10 @@
 # Traces every scan chain of a stitched database from scan_in to scan_out and holds it to the plan's scan targets.
-# CHAIN_ODB names the database and CHAIN_COUNT the chains expected.
+# CHAIN_ODB names the database and CHAIN_COUNT the chains expected. A chain that enters a hardened block goes on
+# from the block's scan_out of the same index, and BLOCK_COUNT is the number of blocks each chain must pass.
 
 set chain_odb $::env(CHAIN_ODB)
 set chain_count [expr {[info exists ::env(CHAIN_COUNT)] ? $::env(CHAIN_COUNT) : 8}]
+set block_count [expr {[info exists ::env(BLOCK_COUNT)] ? $::env(BLOCK_COUNT) : 0}]
 set balance_tolerance 0.10
 
 set failures {}
@@ -88,6 +90,8 @@ proc next_links {net} {
         lappend links [list flop $inst]
       } elseif {$pin eq "D" && [is_lockup $inst]} {
         lappend links [list latch $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+        lappend links [list block [list $inst $index]]
       } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
         lappend links [list gate $inst]
       } elseif {[is_repeater $inst]} {
@@ -130,6 +134,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [$start getNet]
   set flops 0
   set latches 0
+  set blocks 0
   set hops 0
   set unlatched_hops 0
   set tree ""
@@ -148,6 +153,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$kind eq "port"} {
       set end $target
       break
+    }
+    if {$kind eq "block"} {
+      lassign $target inst index
+      incr blocks
+      set tree ""
+      set last_kind block
+      lappend kinds block
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+      if {$net eq "NULL"} {
+        set end "an open scan_out\[$index\] of [$inst getName]"
+        break
+      }
+      continue
     }
     if {$kind eq "flop"} {
       if {[dict exists $seen [$target getName]]} {
@@ -176,10 +194,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   lappend lengths $flops
-  check [expr {$end eq "scan_out\[$chain\]"}] "chain $chain: $flops flops, $latches lockup latches, ends at $end"
+  check [expr {$end eq "scan_out\[$chain\]"}] \
+    "chain $chain: $flops flops, $latches lockup latches, $blocks hardened blocks, ends at $end"
   check [expr {$unlatched_hops == 0}] "chain $chain: $hops hops between clock trees, $unlatched_hops without a lockup latch"
+  check [expr {$blocks == $block_count}] "chain $chain: passes $blocks hardened blocks, $block_count expected"
   set tail [lsearch -all -inline -not $kinds gate]
-  check [expr {[lindex $tail end] eq "latch"}] "chain $chain: its last bit leaves through a lockup latch"
+  check [expr {[lindex $tail end] in {latch block}}] "chain $chain: its last bit leaves through a lockup latch"
 }
 
 # COMPLETENESS AND BALANCE
