@@ -201,8 +201,9 @@ module top_timing
   assign tim_integ = 16'(integ);
 
   // WINDOW POSITION NCO
-  // position is P counted from the first sample of the oldest staged word, so a dropped
-  // word takes 8.0 off it. The window starts at floor(position) - 1.
+  // position is P - 1.0 counted from the first sample of the oldest staged word, so a
+  // dropped word takes 8.0 off it. The window starts at floor(position), which feeds the
+  // shifter and the issue rule straight from the register.
   logic [POS_W-1:0] position;
   logic [POS_W-1:0] position_hold;
   logic [POS_W-1:0] position_issue;
@@ -216,9 +217,9 @@ module top_timing
   // no group to move it on.
   function automatic logic [1:0] words_passed(input logic [POS_INT_W-1:0] whole, input logic [2:0] staged);
     logic [1:0] passed;
-    if (whole >= POS_INT_W'(19)) begin
+    if (whole >= POS_INT_W'(18)) begin
       passed = 2'd2;
-    end else if (whole >= POS_INT_W'(11)) begin
+    end else if (whole >= POS_INT_W'(10)) begin
       passed = 2'd1;
     end else begin
       passed = 2'd0;
@@ -233,11 +234,11 @@ module top_timing
   assign drop_issue     = words_passed(position_issue[POS_W-1:POS_FRAC], stage_words);
   assign position_next  = issue ? position_issue : position_hold;
   assign drop_words     = issue ? drop_issue : drop_hold;
-  assign window_offset  = 4'(position[POS_W-1:POS_FRAC] - POS_INT_W'(1));
+  assign window_offset  = 4'(position[POS_W-1:POS_FRAC]);
 
   always_ff @(posedge core_clk or negedge window_rst_n) begin
     if (!window_rst_n) begin
-      position <= POS_W'(1) << POS_FRAC;
+      position <= '0;
     end else begin
       position <= position_next - (POS_W'(drop_words) << (POS_FRAC + 3));
     end
@@ -288,7 +289,7 @@ module top_timing
 
   // The window never starts before the oldest staged word, nor beyond the shifter's reach.
   a_position_range: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
-    position[POS_W-1:POS_FRAC] >= POS_INT_W'(1) && position[POS_W-1:POS_FRAC] <= POS_INT_W'(12));
+    position[POS_W-1:POS_FRAC] <= POS_INT_W'(11));
 
   a_integ_range: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     integ <= 15'(LIMIT) && integ >= -15'(LIMIT) && 32'(group_inc) == GROUP_STEP - 32'(integ));
