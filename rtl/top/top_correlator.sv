@@ -43,6 +43,18 @@ module top_correlator
     end
   end
 
+  // The mode is registered beside the match logic, so that its fanout over the match
+  // bits starts here and not at the register file.
+  logic mode;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mode <= 1'b0;
+    end else begin
+      mode <= cfg_mode;
+    end
+  end
+
   // HISTORY
   // Entry m holds symbol 4g - 32 + m of the newest group g, and the history moves only on
   // valid groups, so bubbles change nothing.
@@ -115,9 +127,9 @@ module top_correlator
       assign skewed_i[a][j]   = history[a+j][1] == cfg_sync_i[j];
       assign skewed_q[a][j]   = history[1+a+j][0] == cfg_sync_q[j];
       if (j == 0) begin : g_no_step
-        assign first_bits[a][j] = cfg_mode && straight_i[a][j];
+        assign first_bits[a][j] = mode && straight_i[a][j];
       end else begin : g_step
-        assign first_bits[a][j] = cfg_mode ? straight_i[a][j] : history_step[a+j] == sync_step[j];
+        assign first_bits[a][j] = mode ? straight_i[a][j] : history_step[a+j] == sync_step[j];
       end
     end
   end
@@ -188,7 +200,7 @@ module top_correlator
     for (int a = 0; a < 4; a++) begin
       hit[a]          = 1'b0;
       hit_rotation[a] = '0;
-      if (!cfg_mode) begin
+      if (!mode) begin
         hit[a]          = at_least(count_first[a], threshold);
         hit_rotation[a] = point_rotation[a];
       end else if (at_least(count_first[a], threshold) && at_least(count_eq[a], threshold)) begin
@@ -237,7 +249,7 @@ module top_correlator
         sync_group    <= start[9:2];
         sync_align    <= start[1:0];
         sync_rotation <= winner_rotation;
-        sync_skew     <= cfg_mode && winner_rotation[0];
+        sync_skew     <= mode && winner_rotation[0];
       end
     end
   end
