@@ -24,8 +24,7 @@ edge-triggered registers of the same clock, over the top and all lanes, at the s
    * - lane ``u_symbuf`` A_CLK and B_CLK
      - -1.0
      - The read access is 5.4 ns at the slow corner, so the read data needs the extra nanosecond to reach the
-       lane's read register. The write port moves with the read port, since its address and data come straight
-       from registers and leave it most of the cycle.
+       lane's read register. Both clock pins are on one net of the lane's netlist, so port A moves with port B.
      - not yet measured
    * - top ``u_sbuf*`` B_CLK
      - -1.0
@@ -62,6 +61,11 @@ column and the line under the table.
 Hazards
 -------
 
-An early SRAM clock takes the same nanosecond from the hold margin of every path that ends at the macro, and the
-fast corner (1.32 V, -40 C) has the least of it. Paths into the SRAMs' address, data and enable pins are therefore
-checked for hold at the fast corner in the same flat run.
+An early SRAM clock launches the read data a nanosecond sooner, which takes that nanosecond from the hold margin of
+every path from the SRAM's outputs, and it takes the same from the setup margin of the address, data and enable
+paths into the macro. Hold is tightest at the fast corner (1.32 V, -40 C), so the same flat run checks hold at
+fast in both modes.
+
+The lane's clock-tree stage places its SRAM with no offset, because the read path met setup by about 1.1 ns at
+the slow corner without one there. Until the plan or the lane's tree changes, the first row will miss its plan by
+about 1 ns.
