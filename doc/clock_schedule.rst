@@ -68,4 +68,4 @@ fast in both modes.
 
 The lane's clock-tree stage places its SRAM with no offset, because the read path met setup by about 1.1 ns at
 the slow corner without one there. Until the plan or the lane's tree changes, the first row will miss its plan by
-about 1 ns.
+more than 1 ns.
