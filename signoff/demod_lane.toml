@@ -47,3 +47,9 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lane_regs"
+text = ["end else if (lms_overrun) begin"]
+reason = "the LMS overrun cannot occur at 3 to 5 taps: a gradient block takes at least 16 cycles and a send at most 10, so every send ends before the next sums are copied"

@@ -17,3 +17,14 @@ sdc = ["constraints/demod_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/demod_top.shift.sdc"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lane_regs"
+text = ["end else if (lms_overrun) begin"]
+reason = "the LMS overrun cannot occur at 3 to 5 taps: a gradient block takes at least 16 cycles and a send at most 10, so every send ends before the next sums are copied"
+
+[[coverage.exclude]]
+module = "top_regs"
+text = ["end else if (lms_overrun) begin"]
+reason = "the top flags an LMS overrun only in a cycle in which the four lanes' sends differ in valid or index; the lanes share one window, valid and reset and run in step, so their sends always coincide"
