@@ -140,7 +140,7 @@ module top_correlator
   logic [3:0][5:0] count_fi;
   logic [3:0][5:0] count_fq;
   logic [3:0][2:0] point_rotation;
-  logic [9:0]      start_base;    // p of candidate 0, modulo 1024
+  logic [3:0][9:0] start_of;      // p of each candidate, modulo 1024
   logic            counts_new;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -150,7 +150,7 @@ module top_correlator
       count_fi       <= '0;
       count_fq       <= '0;
       point_rotation <= '0;
-      start_base     <= '0;
+      start_of       <= '0;
       counts_new     <= 1'b0;
     end else begin
       counts_new <= history_new;
@@ -161,8 +161,8 @@ module top_correlator
           count_fi[a]       <= ones(skewed_i[a]);
           count_fq[a]       <= ones(skewed_q[a]);
           point_rotation[a] <= history[1+a] - sync_point[0];
+          start_of[a]       <= {groups_seen, 2'b00} - 10'd35 + 10'(a);
         end
-        start_base <= {groups_seen, 2'b00} - 10'd35;
       end
     end
   end
@@ -233,7 +233,9 @@ module top_correlator
     end
   end
 
-  assign start           = start_base + 10'(winner);
+  // Each candidate's start is registered with its counts, so the winner selects it
+  // instead of adding its index after the priority logic.
+  assign start           = start_of[winner];
   assign winner_rotation = hit_rotation[winner];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
