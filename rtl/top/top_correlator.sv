@@ -78,7 +78,8 @@ module top_correlator
 
   // MATCH BITS
   // Candidate a starts at p = 4g - 31 + a, so symbol p + j is entry 1 + a + j.
-  // Count 0 of each candidate serves the differential 8PSK test and the straight I rail.
+  // Count 0 of each candidate is the differential 8PSK test or the straight I rail. Both
+  // are counted and the mode picks a count, so the mode drives 24 selects and not 128.
   function automatic logic [5:0] ones(logic [31:0] bits);
     logic [15:0][1:0] sum2;
     logic [7:0][2:0]  sum3;
@@ -106,7 +107,7 @@ module top_correlator
   logic [3:0][31:0]         straight_q;
   logic [3:0][31:0]         skewed_i;
   logic [3:0][31:0]         skewed_q;
-  logic [3:0][31:0]         first_bits;
+  logic [3:0][31:0]         step_bits;      // differential matches, bit 0 unused
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
@@ -127,9 +128,9 @@ module top_correlator
       assign skewed_i[a][j]   = history[a+j][1] == cfg_sync_i[j];
       assign skewed_q[a][j]   = history[1+a+j][0] == cfg_sync_q[j];
       if (j == 0) begin : g_no_step
-        assign first_bits[a][j] = mode && straight_i[a][j];
+        assign step_bits[a][j] = 1'b0;
       end else begin : g_step
-        assign first_bits[a][j] = mode ? straight_i[a][j] : history_step[a+j] == sync_step[j];
+        assign step_bits[a][j] = history_step[a+j] == sync_step[j];
       end
     end
   end
@@ -156,7 +157,7 @@ module top_correlator
       counts_new <= history_new;
       if (history_new) begin
         for (int a = 0; a < 4; a++) begin
-          count_first[a]    <= ones(first_bits[a]);
+          count_first[a]    <= mode ? ones(straight_i[a]) : ones(step_bits[a]);
           count_eq[a]       <= ones(straight_q[a]);
           count_fi[a]       <= ones(skewed_i[a]);
           count_fq[a]       <= ones(skewed_q[a]);
