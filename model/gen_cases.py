@@ -50,10 +50,15 @@ class Case:
     open_loop: bool = False
     taps: list = None
     pace: int = 0                    # cycles from one ADC word to the next, 0 for every cycle
+    locks: bool = True               # the correlator finds the frames, and the case is checked from lock
 
     @property
     def exact(self):
         return self.open_loop or self.pace > 0
+
+    @property
+    def checked_from_lock(self):
+        return self.locks and not self.open_loop
 
 
 def omega_for(hz):
@@ -161,6 +166,10 @@ def verify(case, segment, run):
         if segment.stress:
             verify_stress(name, run)
         return
+    if not case.locks:
+        if run["config"].correlator_on:
+            raise AssertionError("%s: a case without lock must have the correlator off" % name)
+        return
     if case.pace and case.pace <= max(demod.TIM_LATENCY, demod.CAR_LATENCY, demod.LMS_LATENCY + 2 * demod.EQ_TAPS - 1):
         raise AssertionError("%s: a pace of %d cycles does not cover the loop delays" % (name, case.pace))
     lock = lock_index(run)
@@ -238,7 +247,7 @@ def write_case(case, runs):
     segments = []
     for segment, run in zip(case.segments, runs):
         samples_i, samples_q = run["samples"]
-        segments.append((len(adc), len(tx), len(tx) + (lock_index(run) if not case.open_loop else 0)))
+        segments.append((len(adc), len(tx), len(tx) + (lock_index(run) if case.checked_from_lock else 0)))
         frames.extend(len(tx) + s for s in run["starts"])
         adc.extend(adc_line(samples_i, samples_q, w) for w in range(segment.lines))
         tx.extend("%x" % int(v) for v in run["data"])
@@ -260,7 +269,7 @@ def write_case(case, runs):
         write_lines(os.path.join(directory, "segments.hex"),
                     ["%08x" % value for entry in segments for value in entry])
 
-    lock = 0 if case.open_loop else segments[0][2]
+    lock = segments[0][2] if case.checked_from_lock else 0
     carrier = int(round(case.segments[0].link.carrier_hz))
     params = [len(adc), len(tx), len(frames), len(sym), case.mode, lock, carrier & 0xFFFFFFFF, case.pace]
     write_lines(os.path.join(directory, "params.hex"), ["%08x" % p for p in params])
@@ -382,6 +391,16 @@ def case_list():
                  config=dict(tim_kp=3, tim_ki=10, car_kp=4, car_ki=11, lms_step=9, delay=13, soft_scale=40,
                              ref_amp=300))],
         taps=[(0, 0), (1024, 0), (0, -650)], pace=PACE))
+
+    # Gains far above the defaults drive both timing filter clamps and the integrator limit. Lock is
+    # not needed: with the correlator off every symbol leaves, so the case is bit-exact all the same.
+    cases.append(Case(
+        "paced_gains", "8PSK, one word every %d cycles, timing, carrier and LMS on with TIM_GAIN 0x01, CAR_GAIN "
+        "0x62 and LMS_STEP 4, correlator off, bit-exact" % PACE, 0,
+        [Segment(Link(mode=0, ppm=300, carrier_hz=200e3, phase_deg=40, esn0_db=14, frame_length=1024,
+                      first_frame=100, timing_offset=0.9, seed=1301), 400,
+                 config=dict(correlator_on=False, tim_kp=1, tim_ki=0, car_kp=2, car_ki=6, lms_step=4))],
+        pace=PACE, locks=False))
 
     ramp = [(0, 0), (8 * 500, 0), (8 * 2500, 17500), (8 * 3000, 17500), (8 * 7000, -17500), (8 * 7500, -17500)]
     cases.append(Case(
@@ -548,7 +567,7 @@ def readme(records, scurves, total_seconds):
                "above).")
     out.append("")
     out.append("Not covered by these cases: low signal-to-noise operation (every case runs at an Es/N0 where the "
-               "model makes no symbol error after lock), a change of DELAY while running, and frames closer than "
+               "model makes no symbol error after lock, except ``paced_gains``, which needs no lock), a change of DELAY while running, and frames closer than "
                "the packer's minimum distance. In the open-loop cases REF_AMP and the timing and phase detectors "
                "reach no output, so ``sym.hex`` does not depend on them, but ``regs_end.hex`` holds the detectors' "
                "last errors. The paced cases carry them to the output.")
@@ -565,7 +584,14 @@ def describe(case, runs, record):
         label = case.name if len(case.segments) == 1 else "%s segment %d" % (case.name, index)
         groups = len(result.groups)
         rate = 4 * groups / result.groups[-1].cycle * CORE_HZ / 1e6
-        if case.open_loop:
+        if not case.locks:
+            integ = [g.tim_integ for g in result.groups]
+            results.append("%d symbols, correlator off" % len(result.output))
+            figures.append("%s: %d groups, %d output symbols, tim_integ at +%d for %d groups and at -%d for %d, "
+                           "final taps %s." % (label, groups, len(result.output), TIM_CLAMP, integ.count(TIM_CLAMP),
+                                               TIM_CLAMP, integ.count(-TIM_CLAMP), result.taps))
+            continue
+        if not case.checked_from_lock:
             events = sorted({(e.rho, e.skew) for e in result.events})
             results.append("%d symbols, lock state %s" % (len(result.output), ", ".join("%d%s" % (r, " skewed" if s else "") for r, s in events)))
             figures.append("%s: %d groups, %d output symbols in %d words, %d frame starts, lock state %s, "

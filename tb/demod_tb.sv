@@ -1203,7 +1203,7 @@ module demod_tb;
         tx_low = 0;
         tx_high = tx_symbols.size();
       end
-      read_status_after(label, frame_index.size() > 0);
+      read_status_after(label, frame_index.size() > 0 && case_correlator_on);
     end
   endtask
 
