@@ -28,15 +28,27 @@ set margin_sites [expr { int(ceil(double($limit) / $site_width)) }]
 set margin_rows [expr { int(ceil(double($limit) / $row_height)) }]
 
 # TOP AREA AT THE START
-# The area that the top's cells will take once the floorplan has removed the synthesis buffers. Every buffer is
-# left out here, since nearly all of them are synthesis buffers.
+# The area that the top's cells will take once the floorplan has removed the synthesis buffers and given each tie
+# load a tie cell of its own. Every buffer is left out here, since nearly all of them are synthesis buffers. Flops
+# count as synthesized, before scan replacement, as at the lane.
 set top_cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getName] == "demod_lane" || [string match "sg13g2_buf_*" [$master getName]] } {
+  set name [$master getName]
+  if { $name == "demod_lane" || [string match "sg13g2_buf_*" $name] } {
     continue
   }
-  set top_cell_area [expr { $top_cell_area + double([$master getWidth]) * [$master getHeight] }]
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  if { $name == "sg13g2_tiehi" || $name == "sg13g2_tielo" } {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        incr loads [expr { [llength [[$iterm getNet] getITerms]] - 1 }]
+      }
+    }
+    set area [expr { $area * max(1, $loads) }]
+  }
+  set top_cell_area [expr { $top_cell_area + $area }]
 }
 set lane_area [expr { double([$lane_master getWidth]) * [$lane_master getHeight] }]
 
