@@ -101,7 +101,9 @@ Floorplan
 
 The first estimate, redone after the first synthesis: with about 19 um2 a cell, a lane needs (18,000 x 19 + 96,270) / 0.56 = 0.78 mm2. On the site grid (0.48 x 3.78 um) the lane is 1,834 sites by 235 rows, 880.32 x 888.30 um. Four lanes in a row with 40 um channels and 40 um margins make the die about 3,721 um wide, so a 3:1 die is about 3,721 x 1,240 um. The lanes sit along the north edge on the top's rows, and the south band (about 82 rows) holds the top.
 
-After the first synthesis the lane is 34,221 cells at three taps (about 523,000 um2 of cells with the SRAM's 96,267), so at 56% it needs about 0.99 mm2. The flow derives the outline from the synthesized area in whole sites and rows: 2,079 sites by 264 rows, 997.92 x 997.92 um, at 55.9% to start. The top follows in whole sites and rows from the lanes: four lanes with 83-site (39.84 um) channels and 84-site margins make 8,733 sites, and with the south band of 84 rows the die is 8,733 sites by 370 rows, 4,191.84 x 1,398.60 um (2.997:1). The top's own logic came out at about 27,000 cells against its estimate of 13,000, so it starts at 58.4% of the area left to it (its cells and the four buffer SRAMs over the core less the lanes). Across each side of the central block the strip and Metal5 over the SRAMs give 826 usable horizontal tracks against about 600 crossing signals.
+After the first synthesis the lane is 34,221 cells at three taps. The flow derives its outline from the synthesized area in whole sites and rows, at 56%: 1,948 sites by 248 rows, 935.04 x 937.44 um, 55.8% to start (392,845 um2 of cells and the SRAM's 96,267). The top follows from the lanes and from its own area. Four lanes in a row with 83-site (39.84 um) channels sit in the middle of the core, with 84-site (40.32 um) margins and a strip of top logic at each end of the row. The outline widens the end strips, and the die with them at 3:1, until the top's cells and the four buffer SRAMs fill 56% of the core less the lanes. With the top's netlist of commit 4be37bf that gives 67-site end strips and a die of 8,343 sites by 353 rows, 4,004.64 x 1,334.34 um (3.001:1), at 55.98% to start. The top's own logic is about 27,100 cells (29,813 with the split tie cells) against its estimate of 13,000.
+
+Starting utilization counts the synthesized netlist after the synthesis buffers are removed, with each tie load on a tie cell of its own, and before scan replacement, at both levels. Scan flops take 63.5 um2 against 49.0 for the plain flop, so scan replacement then adds about four points (the top's floorplan database reads 59.4%).
 
 - Lane. The SRAM lies along the north edge with its pins facing south into the logic. Window and loop pins are grouped at the middle of the south edge, ``nbr_in`` to the west and ``nbr_out`` to the east, clock pins at the centre, ring pins on the north edge beside the SRAM.
 - Top. The four buffer SRAMs lie along the south edge, flipped so that their pins face north, two west and two east of a central block, which holds the window, loops, LMS, correlator and packer. The ADC write logic is at the west end and the packer's output registers at the east end.
