@@ -18,7 +18,10 @@ export SYNTH_HDL_FRONTEND = slang
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 LANE_VIEWS ?= $(PROJECT_DIR)/build/flow_lane/abstract
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_VIEWS)/demod_lane.lef
+# LANE_LEF is the run-time copy of the lane's abstract with its pin edges
+# opened (lane_lef.tcl).
+LANE_LEF ?= $(LANE_VIEWS)/demod_lane.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/demod_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/demod_lane_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)

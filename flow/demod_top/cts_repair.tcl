@@ -6,6 +6,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 source $::env(TOP_FLOW_DIR)/report_clocks.tcl
+source $::env(TOP_FLOW_DIR)/gate_taps.tcl
+estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/report_clocks.tcl
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean arrival at the registers, which exists

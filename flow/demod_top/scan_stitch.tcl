@@ -92,10 +92,19 @@ foreach inst $flops {
   if { ![regexp {\.meta\$} [$inst getName]] } {
     continue
   }
+  # Placement can put a repeater between the two stages.
   set next NULL
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if { [[$iterm getMTerm] getName] == "D" && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]] } {
-      set next [$iterm getInst]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while { [llength $nets] > 0 && $next == "NULL" } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "D" && [string match sg13g2_sdfrbp* $master] } {
+        set next [$iterm getInst]
+      } elseif { [$iterm isInputSignal] && [string match sg13g2_buf_* $master] } {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
     }
   }
   if { $next == "NULL" } {
@@ -180,7 +189,7 @@ proc order_units { units x y } {
 proc lockup { name data_net clock_net x y } {
   set latch [stitch_cell $::latch_master $name $x $y]
   set tie [stitch_cell $::tie_master ${name}_tie $x $y]
-  set tie_net [stitch_net ${name}_tie]
+  set tie_net [stitch_net ${name}_release]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $data_net

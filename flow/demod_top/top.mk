@@ -18,8 +18,9 @@ STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 TOP_ENV = env NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u)
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 
+TOP_LANE_LEF = $(TOP_BUILD)/lane/demod_lane.lef
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(LANE_VIEWS) \
+  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
   SDC_FILE=$(abspath $(TOP_SDC)) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
@@ -29,15 +30,20 @@ ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
 # SYNTHESIS
 # The lanes are black boxes of the abstract's Liberty, the buffer SRAMs the kit's macros.
-top-synth: lane-abstract
+top-synth: lane-abstract $(TOP_LANE_LEF)
 	@$(STAGE) $(TOP_BUILD)/synth.v $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC) $(LANE_VIEW_FILES) -- \
 	  sh -c '$(ORFS_TOP) clean_synth synth && \
 	    cp $(ORFS_TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD_DIR)/synth.v && \
 	    cp $(ORFS_TOP_REPORTS)/synth_stat.txt $(TOP_BUILD_DIR)/synth_stat.txt'
 
+# LANE ABSTRACT WITH OPEN PIN EDGES
+$(TOP_LANE_LEF): $(LANE_VIEWS)/demod_lane.lef $(TOP_FLOW)/lane_lef.tcl
+	@$(STAGE) $@ $^ -- tclsh $(TOP_FLOW)/lane_lef.tcl $< $@
+
 # FLOORPLAN, SCAN REPLACEMENT, POWER GRID AND PLACEMENT
 top-place: top-synth
-	@$(STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/synth.v $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(LANE_VIEW_FILES) -- \
+	@$(STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/synth.v $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(LANE_VIEW_FILES) \
+	  $(TOP_LANE_LEF) -- \
 	  sh -c '$(ORFS_TOP) clean_floorplan clean_place place && \
 	    cp $(ORFS_TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD_DIR)/floorplan.odb && \
 	    cp $(ORFS_TOP_RESULTS)/3_place.odb $(TOP_BUILD_DIR)/placed.odb'
@@ -73,7 +79,7 @@ TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_VIE
 # SCAN CHAINS, CLOCK TREE AND REPAIR
 top-cts: top-place
 	@$(STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/cts_repair.tcl \
-	  $(TOP_FLOW)/report_clocks.tcl $(TOP_BACK_END_FILES) -- \
+	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/gate_taps.tcl $(TOP_BACK_END_FILES) -- \
 	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
 
 # GLOBAL ROUTE WITH THE LANE-EDGE DIODES
