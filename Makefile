@@ -28,6 +28,21 @@ cases:
 -include flow.mk
 -include flow/demod_top/top.mk
 
+# FULL BUILD AND SIGN-OFF
+# Each level from its sources to GDS and its views, the sign-off command on each, then the project's own checks.
+# It takes hours, so start it in the background. Every part runs even after one has failed, and the time goes to
+# build/signoff.time.
+signoff:
+	@mkdir -p build; start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory lane || status=1; \
+	$(SIGNOFF) run signoff/demod_lane.toml || status=1; \
+	$(MAKE) --no-print-directory top-routed || status=1; \
+	$(SIGNOFF) run signoff/demod_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit status $$status" | tee build/signoff.time; \
+	exit $$status
+
 clean:
 	rm -rf build/*
 -include scripts/own.mk
