@@ -1,7 +1,7 @@
 Function runs
 =============
 
-``signoff run signoff/demod_top.toml --only lock,design,bench`` on commit cde27d5 passed 18 of 18 bench items in 46 s, with every one of the twelve runs: the 8PSK workload, the open-loop bit-exact cases, the OQPSK phase and offset cases, both lock-state cases, LMS on the multipath channel, the loop limits, registers, resets, peak and latency. Figures::
+The self-checking bench ``tb/demod_tb.sv`` runs twelve times at each level (``designs/*.json``): the 8PSK workload, the closed-loop OQPSK phase and offset cases, both lock-state cases with the whole sync word required, the open-loop bit-exact cases, LMS on the multipath channel, the loop limits, registers, two reset runs, peak and latency. ``signoff run signoff/demod_top.toml --only lock,design,bench`` on commit cde27d5 passed in 46 s with these figures::
 
     bench_msym_per_s=500.05 bench_window_cycles=18334 bench_symbols_per_cycle=3.6372
     bench_peak_symbols_per_cycle=4 bench_tim_integ_lowest=-9830 bench_tim_integ_highest=9825
@@ -9,18 +9,78 @@ Function runs
 
 The delivered rate is counted over 18,334 cycles after lock, with the transmitter's symbol clock 100 ppm high, and every symbol after lock arrived once and in order.
 
-Mutants, in the CI run of commit 9f112d7 (a clean checkout)::
+Mutants
+-------
 
-    demod_lane  FAIL mutants  all: 70 % (at least 85), 21 of 30 caught; control passed
-    demod_top   FAIL mutants  all: 66.667 % (at least 85), 20 of 30 caught; control passed
+The first run of this work, on commit e5d6e3b, left 6 of 30 mutants alive in the lane and 9 of 30 in the top, as the CI run of commit 667501c had. The survivors were single bits in the Booth and carry-save trees, the Gardner detector, the LMS block counter, saturation constants, the correlator's skewed count, the ring handshake and a sample-buffer pointer. Most of them change only values that the closed-loop cases check against the transmitted symbols, which a loop absorbs. The bench gained these checks:
 
-With only the workload run in the bench (commit 5430c65) the figures were 36.7% and 65% (lane) and 36.7% and 50% (top). The remaining survivors sit in single bits of the Booth and carry-save trees, saturation constants, the sync-word registers and the ring handshake. The open-loop stress case (commit 403b684, clipping, saturation, every carrier phase, full-scale taps and a written sync word) was then added to the bench's open run. The CI run of commit b15b7da on a clean checkout gave::
+- Paced cases. ``paced_8psk`` and ``paced_oqpsk`` send one ADC word every 20 cycles, more than the longest loop delay (16 cycles), so every group sees every loop and tap update of the groups before it whatever the bubble pattern. With all loops, LMS and the correlator on they are bit-exact, and any wrong bit in a detector, loop filter, NCO or tap update changes every later symbol. ``paced_oqpsk`` also writes the loop gains, LMS step, DELAY, SOFT_SCALE and REF_AMP, and each case starts one tap component above 512, where its top Booth digit is not zero. They run in the LMS run and in the OQPSK offset run.
+- End registers. Every bit-exact case ends with the reads of ``regs_end.hex``: STATUS, TIM_INTEG, GROUPS, the running CAR_FREQ, the taps, and each lane's ERR_TIMING and ERR_PHASE.
+- Loop clamps. ``paced_gains`` runs the same way at TIM_GAIN 0x01, CAR_GAIN 0x62 and LMS_STEP 4 with the correlator off, so every symbol leaves and the case is bit-exact without lock. Both clamps of the timing filter then act in both directions, and the integrator sits at its limits for 205 of 363 groups. It runs with ``oqpsk_phases``.
+- Lock states that realign. The lock-state cases use frames of 253 and 255 symbols, so the packer realigns at every frame in every lock state.
+- Ring node. The register run stops ``core_clk`` 0 to 17 core cycles after each node issues a read, so that one step stops it just after the read data is captured, and it writes each free lane node twice with the clock stopped (the second must be not ready).
+- Resets. After the phase C core reset every lane's ERR_TIMING and ERR_PHASE must read zero, although the detectors' output registers keep their last errors.
+- Buffer capacity. After an ADC reset ``core_clk`` stops with the reader at the first word, and 256 words must leave STATUS[0] clear and 257 set it. The older overflow test passed for a limit wrong by up to 44 words.
 
-    demod_lane  OPEN mutants  all: 80 % (at least 85), 24 of 30 caught; control passed
-    demod_top   OPEN mutants  all: 70 % (at least 85), 21 of 30 caught; control passed
+Results of ``signoff run ... --only lock,design,bench,mutants -j 2`` (out folders ``build/bench/mut_lane`` and ``build/bench/mut_top``):
 
-Both rows stand in ``signoff/pending``. That CI run passed all seven of its steps in 611 s.
+=====  ============  ===========  =================  =====================
+level  bench commit  RTL as of    all (at least 26)  control (at least 14)
+=====  ============  ===========  =================  =====================
+lane   e5d6e3b       e5d6e3b      24 of 30           18 of 20
+lane   c405c1a       874b8c7 [*]  29 of 30           19 of 20
+lane   06193a5       a967eb7      29 of 30           19 of 20
+top    e5d6e3b       e5d6e3b      21 of 30           19 of 20
+top    6661b6a       874b8c7 [*]  26 of 30           20 of 20
+top    06193a5       a967eb7      25 of 30           20 of 20
+top    0442655       4be37bf      26 of 30           20 of 20
+=====  ============  ===========  =================  =====================
 
-Not run yet: coverage, gate-level simulation, equivalence, crossings and the layout and timing checks of a whole sign-off run.
+[*] The RTL as it stood in the checkout before those edits were committed at 00:05.
 
-After that run the bench gained a register run with ``core_clk`` stopped during ring accesses. It found that a write refused as not ready behind an open read still landed once the clock ran again, because the ring node's core side copied the shift registers that the refused packet had refilled. The node now holds the issued access apart, and all twelve runs pass on the fixed design. The bench engineer's last mutant figures, taken before this run went in, were 24 of 30 (lane) and 22 of 30 (top).
+The run on 06193a5 drew a new top mutant in the timing filter's clamp bounds, whose branch no case reached. ``paced_gains`` was added for it and caught it on 0442655. Every run ends with ``fail pending/*`` because the rows ``demod_lane:mutants`` and ``demod_top:mutants`` in ``signoff/pending`` no longer cover a failure.
+
+Survivors that stay, each examined in the RTL:
+
+- Lane, L5 clock-gate enable of the derotator stuck on (``lane_derot.sv``). The L5 register then reloads from L4 in bubble cycles, and L4 holds its value, so only ``nbr_out_data`` in cycles without ``nbr_out_valid`` can differ, after scan shifting has left L4 and L5 unequal. Nothing reads those cycles.
+- Lane control, ``req_event`` inverted as the load condition of ``reg_addr`` (``ring_node.sv``). ``reg_addr`` then follows the ring side's held header except in the request cycle. The header cannot change for two core cycles before a request, so ``reg_addr`` is the same whenever it is used.
+- Top, lane 1's midpoint select for a tap that lane 1 never uses (``lane_interp.sv``). Lane 1's midpoint base is always 4 or 5.
+- Top, ``meta`` of the ring-up synchroniser never reset (``sync_2ff.sv``). Its input is constant 1, so it is 1 after the first core edge, and the ring side is still in reset for two ring cycles when the core half leaves reset one core edge earlier.
+- Top, the lane STATUS clear decoded at address 0x00 (``lane_regs.sv``). The overrun flag that it clears is never set (see coverage).
+- Top, ``adc_wclk`` inverted at the root mux. Within the port's input delay of 3.3 ns the data is stable from 3.3 ns after an edge to the next edge, which includes the falling edge, so a falling-edge sampler reads the same words.
+
+Coverage
+--------
+
+``signoff run signoff/demod_lane.toml --only coverage -j 2 --out build/bench/cov_lane`` and the same for the top (``build/bench/cov_top``), with the bench of commit 0442655 and the RTL of 4be37bf, took 106 s and 119 s, so about 2 minutes a level at two threads:
+
+=====  ==================  ================  ===============
+level  lines               branches          excluded points
+=====  ==================  ================  ===============
+lane   99.08% (860/868)    98.13% (473/482)  2
+top    99.07% (1599/1614)  98.38% (728/740)  4
+=====  ==================  ================  ===============
+
+Without exclusions, on commit e5d6e3b's bench, the figures were 98.85% and 97.93% (lane) and 98.70% and 97.84% (top). Two branches are excluded, because they cannot be reached in operation:
+
+- the lane's LMS overrun flag, since a send of at most 10 cycles always ends before the next block of 16 groups copies its sums,
+- the top's LMS overrun flag, which needs the four lanes' sends to differ in a cycle, while the lanes share one window, valid and reset and run in step.
+
+Still uncovered and reachable only with extreme inputs: the saturation of the derotator output, of the Gardner error and of the OQPSK phase error, the LMS tap saturation, a ring packet longer than 40 bits, and LMS_STEP 0 (which acts as 1) in the top's step register.
+
+Four-state reset simulation
+---------------------------
+
+``make reset-x`` (``tb/tb.mk``, ``tb/reset_x.sv``) writes the RTL as plain Verilog through Yosys with only ``proc``, because Icarus cannot elaborate the RTL's variable selects of packed arrays in loops, and simulates it in Icarus with the kit's cell and SRAM models. Every register starts unknown, the three resets are held together for the minimum 160 ns, then one ring read and 240 words of ``workload_8psk`` run. From the release on ``sym_valid``, ``sym_frame_start``, ``ring_out_*`` and ``scan_out`` must be known, ``sym_data`` fields with their valid bit clear must be zero and valid ones known. On commit c63c552 it passed in about 50 s (125 words with ``sym_valid`` set, one frame start), and again on commit cf15276 (RTL of 4be37bf) in 67 s. On a copy of the RTL in ``build/bench`` with the correlator history's reset removed it failed with ``sym_valid`` unknown from 700 ns on.
+
+Probes outside the specification
+--------------------------------
+
+The specification's minimum reset length counts three cycles of every other clock, so it assumes that every clock runs during a reset. Two probes broke that assumption and are not in the bench:
+
+- A ring reset while ``core_clk`` is stopped leaves every node whose request toggle was set permanently not ready. When the clock runs again, the core half sees the cleared toggle as a new request, repeats the last access and acknowledges it to a ring half that is not waiting, so the node stays busy until the next reset. In the register run, nodes 0 and 2 answered not ready to every access after such a reset.
+- An ADC reset while ``core_clk`` is stopped leaves the read side in reset until the clock runs, and after it the RTL's own assertions ``a_nco_stage`` and ``a_position_range`` in ``top_timing.sv`` failed in both reset runs.
+
+Neither case was taken further. If the chip can stop ``core_clk`` during a ring or ADC reset, the specification must say so and the RTL must be checked again.
+
+Not run: gate-level simulation, equivalence, crossings and the layout and timing checks of a whole sign-off run.
