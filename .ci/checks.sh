@@ -37,9 +37,11 @@ mkdir -p build/ci
 # FUNCTION
 step model-tests make model-test
 step lane-function signoff_ok build/ci/lane_function.log run signoff/demod_lane.toml \
-  --only lock,design,bench,mutants --out build/signoff/demod_lane.ci
+  --only lock,design,bench,mutants,coverage --out build/signoff/demod_lane.ci
 step top-function signoff_ok build/ci/top_function.log run signoff/demod_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/demod_top.ci
+  --only lock,design,bench,mutants,coverage --out build/signoff/demod_top.ci
+
+step reset-x make reset-x
 
 # LANE THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN TARGETS
 step lane-place make lane-place
