@@ -159,7 +159,7 @@ Requests that meet on one resource
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchroniser in its own domain. Every reset must be held low for at least 160 ns (four ``ring_clk`` cycles), which covers three cycles of every other clock and the synchronisers it must pass. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through a two-stage synchroniser in its own domain. Every reset must be held low for at least 160 ns (four ``ring_clk`` cycles), which covers three cycles of every other clock and the synchronisers it must pass. All four clocks must run throughout every reset. A ring or ADC reset with ``core_clk`` stopped is outside this specification: in a probe the ring nodes then answered not ready until the next reset, and the timing NCO's assertions fired (runs/function.rst). No port accepts a transfer while the logic behind it is in reset.
 
 =================  ==============================================================================================
 reset              what it does
