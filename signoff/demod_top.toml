@@ -1,14 +1,40 @@
 include = "signoff/demod_top.limits.toml"
 design = "designs/demod_top.json"
+patience = 4
+
+# A stage's database can be judged early with -D stage=cts, grt or routed, and a trial build with -D dir=...
+[vars]
+dir = "build/flow_top"
+stage = "final"
+
+[files]
+synth = "$dir/synth.v"
+odb = "$dir/$stage.odb"
+gds = "$dir/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The lane's views come from its placed database until the lane is routed.
+# The lane's views come from its placed database until the lane is routed, and that abstract has no layout. The
+# LEF is the flow's run-time copy with the obstruction opened at the pin edges (flow/demod_top/lane_lef.tcl).
 [[macro]]
 name = "demod_lane"
-lef = "build/flow_lane/abstract/demod_lane.lef"
-lib = { slow = "build/flow_lane/abstract/demod_lane_slow.lib", typical = "build/flow_lane/abstract/demod_lane_typ.lib", fast = "build/flow_lane/abstract/demod_lane_fast.lib" }
+lef = "build/flow_top/lane/demod_lane.lef"
+lib = { slow = "build/lane_abstract_placed/demod_lane_slow.lib", typical = "build/lane_abstract_placed/demod_lane_typ.lib", fast = "build/lane_abstract_placed/demod_lane_fast.lib" }
+
+# SCAN
+# The chains are stitched after placement (flow/demod_top/scan_stitch.tcl). Functional mode holds scan_en low,
+# and each lane holds its own scan_out low while test_mode is low.
+[[inserted]]
+hold = { scan_en = 0, "demod_lane/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight top chains, their port buffers and lockup latches are added after placement, and they rewire the lanes' scan inputs, which the RTL ties low: those are compared held low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at each hop between the adc_wclk, core_clk and ring_clk trees and at each hop into a lane"
 
 [[mode]]
 name = "func"
@@ -17,6 +43,49 @@ sdc = ["constraints/demod_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/demod_top.shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.drop_gray", "u_buffer.read_gray", "u_buffer.write_gray", "u_regs.u_node.ack_toggle", "u_regs.u_node.req_toggle"]
+reason = "the sample buffer's pointers and drop count cross in Gray code, and the ring node's request and acknowledge toggles cross, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_resets.u_sync_ring.held", "u_resets.u_sync_ring.meta"]
+reason = "the ring reset is asserted at once and released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_resets.u_sync_buffer_read.held", "u_resets.u_sync_buffer_read.meta", "u_resets.u_sync_buffer_write.held", "u_resets.u_sync_buffer_write.meta", "u_resets.u_sync_core.held", "u_resets.u_sync_core.meta"]
+reason = "the core reset clears the core domain and both sides of the sample buffer, each released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["adc_rst_n"]
+to = ["u_resets.u_sync_buffer_read.held", "u_resets.u_sync_buffer_read.meta", "u_resets.u_sync_buffer_write.held", "u_resets.u_sync_buffer_write.meta"]
+reason = "the ADC reset clears both sides of the sample buffer, each released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_resets.u_sync_core.held", "u_resets.u_sync_ring.held"]
+reason = "the synchronised core and ring resets reach the lanes, which register them again at their edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_node.req_data", "u_regs.u_node.req_header", "u_regs.u_node.rdata_hold"]
+reason = "address, write data and read data of the ring node's toggle handshake are held from the toggle until the next request, and are loaded only after the synchronised toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.scan_out"]
+reason = "each lane holds scan_out low while test_mode is low, so in functional mode the chain hops out of the lanes carry a constant"
 
 # COVERAGE
 [[coverage.exclude]]
