@@ -1,0 +1,99 @@
+Lane back end
+=============
+
+The lane is taken from its placed database (``make lane-place``) through scan stitching, clock tree, global and
+detailed routing to GDS and its hand-off views by ``make lane``, one Tcl stage each (``flow/demod_lane/``), on
+eight threads. Slack is at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold,
+with 5% derates and the functional SDC, and with ``scan_en`` left free so that the shift paths are repaired too.
+
+R7, scan chains
+---------------
+
+``stitch.tcl`` finds the scan flops by their SCD and SCE pins, follows each clock pin back through the clock gates
+to its port and orders the flops by place. Of 2,263 flops, 2,204 are on ``core_clk`` and 59 on ``ring_clk``. The
+core flops are cut into eight upright stripes, and each chain climbs the west half of its stripe and comes back
+down the east half, so that it starts and ends near the test pins. The ``ring_clk`` flops form one segment in the
+middle of chain 1. Each synchroniser's first stage is followed by its own second stage.
+
+=====  =====  ==============
+chain  flops  lockup latches
+=====  =====  ==============
+0      282    1
+1      283    3
+2 to 7 283    1 each
+=====  =====  ==============
+
+A first trial tied every lockup latch's output straight to its ``scan_out``. In functional mode the end latch
+opens at the falling edge, and the port then missed its 4.0 ns output budget::
+
+    Startpoint: scan_lockup_1_3 (negative level-sensitive latch clocked by core_clk)
+    Endpoint: scan_out[1] (output port clocked by core_clk)
+              -1.448   slack (VIOLATED)
+
+Tying the end latch's RESET_B to ``test_mode`` did not help, because OpenSTA does not carry a constant through a
+latch's clear. Each chain now ends in an AND gate with ``test_mode``, so ``scan_out`` stays low in functional mode
+as the RTL had it. The stage also gives every switching port a buffer (327 inputs, 160 outputs) and buffers
+``scan_en`` and ``test_mode`` (412 buffers in the two trees).
+
+R8, clock tree and the SRAM schedule
+------------------------------------
+
+The SRAM read path was checked first on the stitched lane with ideal clocks: ``u_symbuf`` B_CLK to the read
+register met setup by 1.143 ns, the write port by 3.03 ns and the read address by 3.56 ns. The SRAM therefore
+stays on the normal ``core_clk`` tree with no offset. Its hold is the tight side (0.94 ns required at A_DIN),
+and hold repair covers it.
+
+After the tree, with the SDC read again against the registers' mean arrival, the first repair left a lane_id
+path failing by 1.45 ns::
+
+    Startpoint: lane_id[1] (input port clocked by core_clk)
+    Endpoint: u_regs/u_node.req_header[5]$_DFFE_PP_ (ring_clk)
+    Path Group: path delay
+              -1.451   slack (VIOLATED)
+
+The ``core_clk`` to ``ring_clk`` bound of one core period also counts the 1.54 ns reference arrival of the port's
+input delay. ``lane_id`` is strapped at the top, so its paths into the ring node now take one ``ring_clk`` period.
+Hold repair then cost setup (WNS -0.783 ns after legalisation moved cells up to 117 um), so setup is repaired
+again after it.
+
+=============================  ==========  ========  =========  ==========
+step                           WNS (ns)    TNS (ns)  hold (ns)  area (um2)
+=============================  ==========  ========  =========  ==========
+placed (R6 flow, ideal)        +0.102      0         \-         554,965
+tree built, before repair      -0.063      -0.167    -0.876     582,637
+setup, hold, setup repaired    -0.163      -0.377    +0.076     588,760
+=============================  ==========  ========  =========  ==========
+
+Clock arrivals at the SRAM against the mean at the ``core_clk`` registers (``cts.log``):
+
+======  ==========  ===========  ===========
+corner  register    A_CLK        B_CLK
+======  ==========  ===========  ===========
+slow    1.474 ns    +0.101 ns    +0.025 ns
+fast    0.692 ns    +0.036 ns    +0.007 ns
+======  ==========  ===========  ===========
+
+Both lie within 150 ps of an offset of 0. The plan's -1.0 ns for the lane SRAM is not needed and should be revised.
+
+R9, global routing
+------------------
+
+With the layer adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 the router stopped::
+
+    Total           537675        223372           41.54%             4 /  6 / 117
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing gcell lay in the south pin field (y below 65 um), at x 230 to 260 um and 700 to 790 um, where
+the window, neighbour and soft-symbol pins and their port buffers meet. At 0.55 and 0.4 on Metal2 and Metal3 the
+overflow fell to 22 gcells, which is left to the detailed router. Timing at global route, before and after repair:
+
+====================  ========  ========  =========  ==========
+step                  WNS (ns)  TNS (ns)  hold (ns)  area (um2)
+====================  ========  ========  =========  ==========
+first global route    -1.490    -56.19    +0.080     \-
+repaired, rerouted    -0.576    -9.71     +0.081     593,686
+====================  ========  ========  =========  ==========
+
+The worst paths are in the derotator (``u_derot/u_point_on``). Five rounds of antenna repair on the global routes
+ran 20 minutes and stopped on congestion (GRT-0232) without a database, so one round with the overflow allowed now
+runs at the start of the route stage, and another after detailed routing if the routed wires need it.
