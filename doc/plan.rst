@@ -120,7 +120,7 @@ The clock schedule, revised after the lane's clock tree (run R8). The lane's rea
 sinks                                         offset  reason
 ============================================  ======  ===========================================
 lane ``u_symbuf`` A_CLK and B_CLK             0       read path meets by 1.14 ns on ideal clocks
-top ``u_sbuf*`` B_CLK (``core_clk``)          -1.0    the same; read data is registered beside it
+top ``u_sbuf*`` B_CLK (``core_clk``)          -1.0    read access is 5.4 ns; read data registered beside it
 top ``u_sbuf*`` A_CLK (``adc_wclk``)          0       no read data is used on port A
 loop boundary registers                       0       each crossing has a whole cycle
 ============================================  ======  ===========================================
