@@ -28,6 +28,7 @@ if { $::env(TOP_REPAIR_SETUP) } {
 } else {
   repair_timing_helper -hold
 }
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,138 @@
+Top back end
+============
+
+The top's back end runs after ``make top-place`` in ORFS's own clock tree, global route, detailed route and finish steps, with our hooks in ``flow/demod_top``:
+
+- ``scan_stitch.tcl`` (before the tree) threads eight chains from ``scan_in[i]`` through the top's ring, ADC and core registers, cut into eight slices along x for each tree and ordered nearest first, then through chain ``i`` of lanes 0 to 3 to ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) clocked by the launching tree sits at each of the six hops of a chain, 48 in all. A synchroniser's second stage always follows its first.
+- ``cts_repair.tcl`` (after the tree) reports the arrivals, moves the clock gates up the root tree (``gate_taps.tcl``), reads the flow constraints again on the built tree and repairs setup and hold with the slow and fast corners loaded.
+- ``lane_diodes.tcl`` (before global route) puts an antenna diode beside every lane input pin and beside every top gate that a lane output drives, because the lane abstract has no antenna areas.
+- ``lane_lef.tcl`` makes the run-time copy of the lane abstract that the top is built with (see TR1).
+
+``constraints/demod_top.flow.sdc`` is the back end's constraint set: the functional SDC with ``scan_en`` and ``test_mode`` free, ``scan_clk`` on the root muxes, and the scan paths false on the functional clocks, so that shift paths get hold repair in the same session. Sign-off reads only the two mode SDCs.
+
+All runs below use four threads and the placed lane abstract (``build/lane_abstract_placed``, ideal clocks inside the lane), so every timing figure is an estimate. Slack is at slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainties. Clock arrivals are the mean of early and late arrival at slow.
+
+TR1, first back end on the old outline
+--------------------------------------
+
+The top was placed by ``make lane-checks lane-abstract top-timing`` on the outline of the lanes alone (die 3,940.32 x 1,311.66 um), with the RTL before the retiming work::
+
+    worst slack max -1.739
+    tns max -293.765
+    placed: 34646 top cells 505423 um2, SRAMs 385067 um2, over 1235441 um2 of top area, utilization 72.1%
+
+Clock tree. The first tree balanced the top's registers against the lane's clock pin with the insertion delay of the placed abstract, 3.19 to 6.22 ns. That abstract is written with ideal clocks: its arcs carry no latency, and the clock tree path arcs give the delay of the lane's unbuffered clock net. The tool added 469 delay buffers and the core_clk registers arrived from 10.36 to 14.56 ns. With the placed views the tree now takes the lane pins as registers (``LANE_CLOCKS = ideal``, ``-no_insertion_delay``), and the buffer distance went from 100 to 200 um:
+
+========  ==========  ====================
+clock     registers   arrival at slow (ns)
+========  ==========  ====================
+core_clk  3,085       2.94 (2.35 to 3.79)
+adc_wclk  186         2.88 (2.70 to 3.30)
+ring_clk  83          2.58 (2.53 to 2.74)
+========  ==========  ====================
+
+Two faults of the flow constraints showed here. Timing the chains on the functional clocks gave -10.1 ns at a ring node ``SCD`` (a lockup latch opens at the falling edge of the 40 ns ring_clk and feeds a 7.27 ns bound), so the scan paths are now false on the functional clocks. And the mean arrival of scan_clk took 410 s once those exceptions were in, so the shift port budgets are set ahead of them.
+
+Setup repair after the tree ran 20 minutes on 10% of the 713 failing endpoints without moving the worst slack (-1.883 ns at ``u_lms.step``, logic depth). It was stopped and the run went on with hold repair alone (``TOP_REPAIR_SETUP=0``): 742 hold buffers, hold +0.050 ns, setup -3.396 ns (TNS -584.3 ns).
+
+Global route. Pin access stopped at once::
+
+    [ERROR DRT-0073] No access point for u_lane0/car_phase[0] (demod_lane).
+
+The lane abstract covers each of Metal1 to TopMetal1 with one obstruction from -0.63 um to 0.63 um past the outline, over its own Metal4 pins. ``lane_lef.tcl`` now writes a copy whose Metal4 obstruction leaves a band of 1.6 um open along each pin edge, with a window around every pin, and the flow and sign-off read that copy. After the fix (the lanes' master swapped in the database by hand for this run only) global routing did not converge: 62 extra iterations in 57 minutes, and non-default rules dropped on 11 clock nets. It was stopped there, and no congestion report was written. At 72% of the top area this outline is too full to route.
+
+TR2, retimed RTL on the grown outline
+-------------------------------------
+
+RTL of commit ad72c27 (the retiming work in progress), outline of 5ba15f1, which widens a strip at each end of the lane row until the top starts at 56% (die 3,995.04 x 1,330.56 um)::
+
+    worst slack max -4.293
+    tns max -1165.826
+
+The worst endpoints are the correlator's ``count_first`` (-4.29 ns), the buffer's read and write pointers (-4.04 and -3.40 ns) and the timing filter's ``prop``. The placement's own repair left buffer_1 fanout chains of 1 ns a stage on the reset and enable nets.
+
+Clock gates. The tree builder hangs every clock gate on a leaf of the root tree and builds the gate's own tree after it, so the 1,280 registers behind the 13 gates arrived up to 3.7 ns after the rest, and hold repair stopped with ``RSZ-0064`` at -0.87 ns, most of it on chain hops from root registers into gated ones. ``gate_taps.tcl`` moves each gate's clock pin up the root tree to the branch whose arrival plus the gate's own delay comes nearest the mean of the ungated registers (a branch takes one more load only below eight):
+
+==========================  =======================  =======================
+core_clk at slow            before                   after
+==========================  =======================  =======================
+mean arrival                3.42 ns                  2.84 ns
+earliest to latest          2.31 to 6.01 ns          2.53 to 4.11 ns
+hold after repair (fast)    -0.874 ns, RSZ-0064      +0.031 ns, 1,039 buffers
+==========================  =======================  =======================
+
+Six gates reached ``core_root_clk`` itself, so their registers are still 1.5 ns late: each gate and its tree take 2.0 to 2.4 ns at slow. Moving a gate earlier tightens its enable by the same amount, and the worst setup endpoint is now the gating check of ``u_window.g_slot[4]`` (-6.682 ns). Setup was not repaired in this run.
+
+Sample buffer clock schedule
+----------------------------
+
+The plan puts the buffer SRAMs' ``B_CLK`` 1.0 ns early for the read access. At the tree of each run both sides of the SRAM miss, so an offset that gains on the read side loses the same on the address and enable side. ``B_CLK`` stays on the normal tree (offset 0), and the schedule's row needs revising with this reason. Slack at slow after the tree, before setup repair, in ns:
+
+======  ========================  ==============================  ========================  ==============================
+SRAM    TR1, B_CLK to read reg.   TR1, into ``B_MEN``/``B_ADDR``  TR2, B_CLK to read reg.   TR2, into ``B_MEN``/``B_ADDR``
+======  ========================  ==============================  ========================  ==============================
+sbuf0   +0.968                    +0.553                          -1.064                    -2.006
+sbuf1   +1.165                    -0.180                          +0.083                    -1.678
+sbuf2   +0.009                    -0.747                          -0.613                    -0.936
+sbuf3   -0.537                    -0.586                          -1.464                    -0.766
+======  ========================  ==============================  ========================  ==============================
+
+``B_CLK`` arrived 0.2 to 0.5 ns before the mean of the core_clk registers in TR1 without any offset. The read misses come from wire, not access time: in TR1 the read register of ``u_sbuf3`` sat about 2 mm from its SRAM (eight repeaters, 2.1 ns), because placement pulls the read registers towards the central block. The fix is a placement region for each read register beside its SRAM.
+
+Global route. With the lane fix in, pin access took 379 s and global routing did not converge either. The flow's
+run (30 extra iterations, then non-default rules dropped on clock nets and 30 more) was stopped after 41
+iterations. A second run from the same tree took the non-default rules off all 96 clock nets first and allowed
+congestion after three iterations, to see where it lies::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          173057        143760           83.07%             3 /  9 / 36704
+    Metal3          297269        344748          115.97%            13 /  2 / 113748
+    Metal4          300958        202259           67.21%             2 /  9 / 26721
+    Metal5          423267        337676           79.78%            14 /  1 / 49685
+    TopMetal1        64406         38472           59.73%             1 /  5 / 5404
+    Total          1258957       1066915           84.75%            33 / 26 / 232262
+    [INFO GRT-0018] Total wirelength: 8999344 um
+
+Of the overflowing gcells in its congestion report, 4,300 lie in the band of top logic (including the rows of the
+buffer SRAMs) with demand over capacity, mostly horizontal on Metal3, and 15,200 lie over the lanes, where every
+layer is blocked: those are detours that the router takes only because the band is full. A global route of the
+placed database alone, before scan, clock tree, hold buffers and diodes, already overflows by 164,362 with 8.15 m
+of wire, so the placement sets it. Its legalised HPWL is 5.95 m against 3.82 m in TR1, on a die that grew by
+only 1.4%: the retimed RTL and the outline with end strips spread the top's nets, and Metal3 over the band cannot
+carry them. The back end's 1,917 diodes, 1,039 hold buffers and 1,400 clock nets add another 41%.
+
+Detailed routing was not started, because a global route with this overflow cannot converge. The next work is
+in placement, not in routing: find why the HPWL rose from 3.8 to 6.0 m (placement of the registered copies of the
+settings and of the end strips' logic), and give the band more horizontal tracks.
+
+Sign-off checks on the TR2 tree
+-------------------------------
+
+``signoff run signoff/demod_top.toml -D dir=build/flow_top/r2 -D stage=cts --only size,structure,crossings,equiv``:
+
+==========  ======  ===================================================================================
+check       result  figure or note
+==========  ======  ===================================================================================
+size        pass    34,963 synthesised cells
+structure   pass    48 listed latches (the lockup latches)
+crossings   pass    9 of 9 items; the lanes' scan outputs are listed as static
+equiv       pass    6 of 6 items, with ``scan_en`` and the lanes' scan inputs held low
+==========  ======  ===================================================================================
+
+The first equivalence run failed on the 32 lane scan inputs that the chains rewire (``macros: 32 of 2760 macro
+inputs differ``); they are now held low in the comparison, as the RTL ties them. The first structure run failed
+on a lockup latch's tie cell and tie net of the same name, which Yosys refused on the final netlist; the nets
+now have names of their own.
+
+Runs
+----
+
+====  =======  ============================  =========  ==========  ========  =====================  ===  ================
+run   RTL      stage reached                 WNS (ns)   TNS (ns)    hold      overflow               DRC  cells, util.
+====  =======  ============================  =========  ==========  ========  =====================  ===  ================
+TR1   e5d6e3b  global route, not converged   -3.396     -584.3      +0.050    62 iterations          \-   34,646 placed, 72.1%
+TR2   ad72c27  global route, not converged   -6.682     -1,846.6    +0.031    232,262 (3 iter.)      \-   56.0% at start
+====  =======  ============================  =========  ==========  ========  =====================  ===  ================
+
+Not done
+--------
