@@ -1,8 +1,8 @@
 Clock schedule
 ==============
 
-Most ``core_clk`` sinks of the top and the four lanes are balanced to one arrival. A few are clocked early on
-purpose, because an SRAM read does not fit a cycle that starts at the common edge. We measure the achieved
+Most ``core_clk`` sinks of the top and the four lanes are balanced to one arrival. The top's buffer SRAMs are
+clocked early on purpose, because their read does not fit a cycle that starts at the common edge. We measure the achieved
 offsets on the flat design, with the top and all four lanes linked from their final netlists and read with their
 own parasitics.
 
@@ -22,13 +22,14 @@ edge-triggered registers of the same clock, over the top and all lanes, at the s
      - reason
      - achieved at slow (ns)
    * - lane ``u_symbuf`` A_CLK and B_CLK
-     - -1.0
-     - The read access is 5.4 ns at the slow corner, so the read data needs the extra nanosecond to reach the
-       lane's read register. Both clock pins are on one net of the lane's netlist, so port A moves with port B.
+     - 0
+     - The lane's read path met by 1.14 ns on ideal clocks (run R8), so it needs no early clock. Both clock pins
+       are on one net of the lane's netlist.
      - not yet measured
    * - top ``u_sbuf*`` B_CLK
      - -1.0
-     - The same read access. The read data is registered beside each SRAM before it crosses to the central block.
+     - The read access is 5.4 ns at the slow corner, and the read register beside each SRAM still missed by
+       about 0.75 ns on ideal clocks. The read data is registered there before it crosses to the central block.
      - not yet measured
    * - top ``u_sbuf*`` A_CLK
      - 0
@@ -65,7 +66,3 @@ An early SRAM clock launches the read data a nanosecond sooner, which takes that
 every path from the SRAM's outputs, and it takes the same from the setup margin of the address, data and enable
 paths into the macro. Hold is tightest at the fast corner (1.32 V, -40 C), so the same flat run checks hold at
 fast in both modes.
-
-The lane's clock-tree stage places its SRAM with no offset, because the read path met setup by about 1.1 ns at
-the slow corner without one there. Until the plan or the lane's tree changes, the first row will miss its plan by
-more than 1 ns.

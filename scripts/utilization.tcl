@@ -4,7 +4,8 @@ set tolerance 1.0
 set partition_masters {demod_lane}
 
 # Utilization is the area of the standard cells and SRAMs over the core area less the hardened lanes, with fill
-# and decap cells left out.
+# and decap cells left out. At the start a scan flop counts as its plain twin, since the top's floorplan database
+# is written after scan replacement and the starting figure is taken before it.
 proc utilization {label path} {
   global level partition_masters
   if {![file readable $path]} {
@@ -32,6 +33,14 @@ proc utilization {label path} {
     } elseif {[$master isBlock]} {
       set sram_area [expr {$sram_area + $area}]
     } elseif {[$master getType] ne "CORE_SPACER"} {
+      if {$label eq "start" && [regexp {^sg13g2_s(df\w+)$} [$master getName] -> plain]} {
+        set twin [$db findMaster sg13g2_$plain]
+        if {$twin eq "NULL"} {
+          puts "FAIL  utilization $level $label: no plain twin of [$master getName]"
+          return -1
+        }
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $um2}]
+      }
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
