@@ -114,7 +114,7 @@ Clocks
 
 ``adc_wclk`` and ``core_clk`` are 7.2727 ns (137.5 MHz), ``ring_clk`` and ``scan_clk`` 40 ns. All four are mutually asynchronous. ``core_clk`` enters at the south edge and a trunk along the band reaches each lane's clock pin and the top's sinks. The top balances its sinks against the lane's internal latency. Targets at the slow corner: insertion delay at most 4.6 ns and unscheduled skew at most 0.7 ns over every ``core_clk`` register of the top and all lanes.
 
-The clock schedule, revised after the lane's clock tree (run R8). The lane's read path met by 1.14 ns on ideal clocks, and an early clock would have spent the fast-corner hold at the SRAM's data inputs, so the lane's SRAM stays on the common tree. The top's read register still misses by about 0.75 ns on ideal clocks, so its buffer SRAMs keep the early read clock.
+The clock schedule, revised after the lane's clock tree (run R8). The lane's read path met by 1.14 ns on ideal clocks, and an early clock would only cost setup on the paths into the SRAM and hold on its read data, so the lane's SRAM stays on the common tree. The top's read register still misses by about 0.75 ns on ideal clocks, so its buffer SRAMs keep the early read clock.
 
 ============================================  ======  ===========================================
 sinks                                         offset  reason
