@@ -101,6 +101,22 @@ of wire, so the placement sets it. Its legalised HPWL is 5.95 m against 3.82 m i
 only 1.4%: the retimed RTL and the outline with end strips spread the top's nets, and Metal3 over the band cannot
 carry them. The back end's 1,917 diodes, 1,039 hold buffers and 1,400 clock nets add another 41%.
 
+Half-perimeter wire of the two placed databases by group of nets, in metres:
+
+============================  =====  =====
+nets                          TR1    TR2
+============================  =====  =====
+to and from the lanes         1.36   1.36
+``u_window``                  0.10   0.42
+``u_buffer``                  0.15   0.26
+``u_packer``                  0.03   0.13
+unnamed (gates, repeaters)    2.06   3.58
+all                           3.82   5.95
+============================  =====  =====
+
+The lane buses are unchanged, so the growth is inside the top's own logic, which the TR2 placement spreads along
+the whole band and into the end strips.
+
 Detailed routing was not started, because a global route with this overflow cannot converge. The next work is
 in placement, not in routing: find why the HPWL rose from 3.8 to 6.0 m (placement of the registered copies of the
 settings and of the end strips' logic), and give the band more horizontal tracks.
@@ -136,3 +152,19 @@ TR2   ad72c27  global route, not converged   -6.682     -1,846.6    +0.031    23
 
 Not done
 --------
+
+- No run reached detailed routing, so there is no routed or final database, no fill, no GDS and no
+  ``runs/demod_top_routed.png``. DRC, LVS, antennas, extracted timing, power and IR drop were not measured.
+- The routed lane views did not exist before this record: the lane was still in detailed routing. Every figure
+  here rests on the placed lane abstract, with ideal clocks inside the lane, so the balancing of the top's tree
+  against the lane's insertion delay (``LANE_CLOCKS = propagated``, the default) has not been run.
+- Setup was not repaired after the tree in either run (``TOP_REPAIR_SETUP=0``), and the incremental repair at
+  global route was skipped (``SKIP_INCREMENTAL_REPAIR=1``), to reach routing sooner.
+- The IR drop feed points on TopMetal2 (both ends of every strap, ``flow/demod_top/power_sources.tcl``) are in
+  the sign-off configuration for the TR2 outline, but the drop has not been computed.
+- The lane abstract's obstruction over its own pins is mended in a run-time copy at the top; the lane's views
+  should leave the pin edges open themselves.
+- Core_clk skew after the gate taps is still 1.6 ns at slow against 0.7 ns: six gates sit on the root net itself.
+  Placing each gate at its registers' centre, or cloning it per cluster, is the next step.
+- The synchroniser stages of ``u_buffer.g_read_ptr_sync[2]`` were placed far enough apart to get a repeater
+  between them, which costs MTBF: they need a placement group.
