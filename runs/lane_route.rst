@@ -97,3 +97,37 @@ repaired, rerouted    -0.576    -9.71     +0.081     593,686
 The worst paths are in the derotator (``u_derot/u_point_on``). Five rounds of antenna repair on the global routes
 ran 20 minutes and stopped on congestion (GRT-0232) without a database, so one round with the overflow allowed now
 runs at the start of the route stage, and another after detailed routing if the routed wires need it.
+
+Equivalence and crossings were checked on the globally routed database (``signoff run signoff/demod_lane.toml
+-D stage=grt --only ...``). ``equiv`` passed, compared with ``scan_en`` held low and ``scan_out`` left out.
+``crossings`` first failed with 60 unlisted crossings and ``structure`` with 48 unread inputs (the forwarded half of
+``nbr_in_data`` and the two low carrier phase bits). Both passed once ``signoff/demod_lane.toml`` listed the ring
+node's synchronisers, its held data as qualified, the lane-edge resets and ``lane_id`` as a static strap, and the
+unread inputs with their reason.
+
+R10, detailed routing
+---------------------
+
+The first detailed route of the R9 database did not converge in the time of this session::
+
+    [INFO DRT-0199]   Number of violations = 12037.     (iteration 0, 17 minutes)
+    [INFO DRT-0199]   Number of violations = 801.       (iteration 3)
+    [INFO DRT-0199]   Number of violations = 122.       (iteration 12)
+    [INFO DRT-0199]   Number of violations = 67.        (iteration 15)
+
+From iteration 5 on, every remaining marker lies in one 50 x 50 um square of the south edge (x 700 to 750 um),
+shorts and spacing on Metal2 to Metal5, and the router works it on one thread for 5 to 8 minutes an iteration.
+That square holds the 52 ``nbr_out_data`` pins (31 to 82), their 62 port buffers, 22 hold delay cells and derotator
+logic, at 87% cell utilization. The port buffers of ``buffer_ports`` are placed at their pins, so the pin field
+is the densest part of the lane. The fix for the next run is to spread the port buffers and to cap the density
+along the south edge before detailed placement, then route again.
+
+A scratch trial of that fix on the stitch stage padded the 487 port buffers by 3 sites a side before legalisation.
+Cell utilization in the square fell from 75.6% to 58.8% at that stage, but the lengthened port paths took the
+stitched lane from +0.040 to -0.605 ns (ideal clocks, placement wires), so the padding was not taken into the flow.
+A density cap in the south band, or wider pin spacing of ``nbr_out_data``, is still to be tried.
+
+Not reached in this session, and so not measured: the routed database, GDS and hand-off views (``make lane-final``,
+``lane-gds`` and ``lane-views`` are written, and ``final.tcl``, ``views.tcl`` and ``mode_sdc.tcl`` ran once on a
+copy of the globally routed database to prove the scripts), the extracted timing of both modes, a whole sign-off
+run, DRC and LVS, IR drop, the hold buffer share of the cell area and the layout picture of the routed lane.
