@@ -61,7 +61,10 @@ earliest to latest          2.31 to 6.01 ns          2.53 to 4.11 ns
 hold after repair (fast)    -0.874 ns, RSZ-0064      +0.031 ns, 1,039 buffers
 ==========================  =======================  =======================
 
-Six gates reached ``core_root_clk`` itself, so their registers are still 1.5 ns late: each gate and its tree take 2.0 to 2.4 ns at slow. Moving a gate earlier tightens its enable by the same amount, and the worst setup endpoint is now the gating check of ``u_window.g_slot[4]`` (-6.682 ns). Setup was not repaired in this run.
+TR3 built the same tree again with each clock gate first moved to the centre of its registers: the arrivals did
+not change at all (2.53 to 4.11 ns), because each gate's registers are spread over the whole die. The 128
+registers of ``u_window.g_slot[0]`` lie from x 48 to 3,902 um and y 45 to 1,278 um, up in the channels and end
+strips beside the lanes. The trial was not kept. Six gates reached ``core_root_clk`` itself, so their registers are still 1.5 ns late: each gate and its tree take 2.0 to 2.4 ns at slow. Moving a gate earlier tightens its enable by the same amount, and the worst setup endpoint is now the gating check of ``u_window.g_slot[4]`` (-6.682 ns). Setup was not repaired in this run.
 
 Sample buffer clock schedule
 ----------------------------
@@ -121,24 +124,45 @@ Detailed routing was not started, because a global route with this overflow cann
 in placement, not in routing: find why the HPWL rose from 3.8 to 6.0 m (placement of the registered copies of the
 settings and of the end strips' logic), and give the band more horizontal tracks.
 
-Sign-off checks on the TR2 tree
--------------------------------
+Sign-off run on the TR2 tree
+----------------------------
 
-``signoff run signoff/demod_top.toml -D dir=build/flow_top/r2 -D stage=cts --only size,structure,crossings,equiv``:
+``signoff run signoff/demod_top.toml -D dir=build/flow_top/r2 -D stage=cts -j 4`` ran every check on the
+database after the clock tree, since no routed database exists. Verdict ``SIGNOFF FAIL``, 13 passed:
 
-==========  ======  ===================================================================================
-check       result  figure or note
-==========  ======  ===================================================================================
-size        pass    34,963 synthesised cells
-structure   pass    48 listed latches (the lockup latches)
-crossings   pass    9 of 9 items; the lanes' scan outputs are listed as static
-equiv       pass    6 of 6 items, with ``scan_en`` and the lanes' scan inputs held low
-==========  ======  ===================================================================================
+============  ======  =========================================================================================
+check         result  figure or cause
+============  ======  =========================================================================================
+lock, design  pass
+bench         pass    18 of 18 runs, 500.05 Msym/s, 4 symbols at peak
+coverage      pass    5 of 5
+mutants       pass    2 of 2
+size          pass    34,963 synthesised cells
+structure     pass    48 listed latches (the lockup latches)
+crossings     pass    9 of 9; the lanes' scan outputs are listed as static
+equiv         pass    6 of 6, with ``scan_en`` and the lanes' scan inputs held low
+rtl           pass    7 of 7
+placement     pass    3 of 3
+macros        pass    11 of 11, against the run-time lane LEF
+goals         pass    1 of 1
+gatesim       fail    0 of 24: ``demod_lane.sv:363`` ``a_phase_error_stage`` fires in ``u_u_lane1`` at 4 ns from every
+                      random start, on the synthesised netlist as well; TR1's older netlist fails the same way
+grid          fail    6,114 supply pins of hold buffers on no net: the repair after the tree ran no
+                      ``global_connect``. Mended; on the TR3 tree (the same flow with the fix) grid passes 7 of 7
+routing       fail    38,833 of 38,943 signal nets open: the database is not routed
+antenna       error   no routed net; the lane's inputs are not checked for want of ANTENNAGATEAREA
+drc, lvs      error   no GDS
+timing        error   corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions: extraction
+                      found no routed net
+power, ir     error   the workload fails on the final netlist with the same lane assertion as gatesim
+record        error   ``runs/signoff.csv`` has no row for demod_top
+others        n/a     frozen, rebuilt, levels and faults: nothing listed, and no lane GDS or lane run to compare
+============  ======  =========================================================================================
 
-The first equivalence run failed on the 32 lane scan inputs that the chains rewire (``macros: 32 of 2760 macro
-inputs differ``); they are now held low in the comparison, as the RTL ties them. The first structure run failed
-on a lockup latch's tie cell and tie net of the same name, which Yosys refused on the final netlist; the nets
-now have names of their own.
+Before this run, ``--only structure,crossings`` on TR1's tree failed on a lockup latch's tie cell and tie net of
+the same name (Yosys refused the final netlist), and ``--only equiv`` failed on the 32 lane scan inputs that the
+chains rewire (``macros: 32 of 2760 macro inputs differ``). The nets now have names of their own, and the lane
+scan inputs are compared held low, as the RTL ties them.
 
 Runs
 ----
