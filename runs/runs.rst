@@ -77,5 +77,65 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - 34,221 cells, 554,687 um2 placed, 63%
+   * - R7
+     - e5d6e3b
+     - lane, rebuilt
+     - placement (``make lane-place``) and eight scan chains stitched
+     - +0.102
+     - 0
+     - \-
+     - \-
+     - \-
+     - 554,965 um2 placed, 1,948 x 248 sites
+   * - R8
+     - 3a5daa1
+     - lane
+     - clock tree, setup and hold repair
+     - -0.163
+     - -0.377
+     - +0.076
+     - \-
+     - \-
+     - 588,760 um2
+   * - R9
+     - 4a6f9fb
+     - lane
+     - global route with repair
+     - -0.576
+     - -9.71
+     - +0.081
+     - 22 gcells
+     - \-
+     - 593,686 um2
+   * - RT
+     - 4be37bf
+     - top
+     - placement after the RTL retiming (``top_rtl_timing.rst``)
+     - -1.267
+     - -117.8
+     - \-
+     - \-
+     - \-
+     - 34,741 cells
+   * - TR1
+     - 08f9ad9
+     - top, old outline and RTL
+     - clock tree, hold repair only; global route stopped
+     - -3.396
+     - -584.3
+     - +0.050
+     - did not converge
+     - \-
+     - 742 hold buffers
+   * - TR2
+     - 545cc6f
+     - top, RTL of ad72c27
+     - clock tree with gates moved up the root tree; global route overflows
+     - \-
+     - \-
+     - +0.031
+     - 232,262
+     - \-
+     - 1,039 hold buffers, 9.0 m of wire
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6) and ``top_placement.rst`` (R5). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT) and ``top_route.rst`` (TR1, TR2). Function runs are in ``function.rst``.

@@ -4,36 +4,39 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 ![placed top](runs/demod_top_placed.png)
 
-The placed top (run R5): four lanes along the north edge, the buffer SRAMs along the south edge either side of the central block. The placed lane is in `runs/demod_lane_placed.png` (run R6).
+The placed top of run RT (commit 4be37bf, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The placed lane is in `runs/demod_lane_placed.png`.
 
-**Status: not signed off.** The full-size RTL of both levels passes its testbench, and both levels are synthesized and placed at 137.5 MHz. Scan chain stitching, clock trees, routing, GDS and a whole sign-off run have not been made, so every layout, timing and IR target below is still open. Open items stand in `signoff/pending`.
+**Status: not signed off.** The full-size RTL of both levels passes its testbench, mutants and coverage at both levels. The lane has scan chains, a clock tree and global routing, but its detailed routing did not converge in the pin field of the south edge (`runs/lane_route.rst`), so neither level has a routed database, GDS, hand-off views or a whole sign-off run yet. The top has scan chains through every lane and a clock tree on the placed lane abstract, but its global routing overflows (`runs/top_route.rst`). Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
-Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty, on ideal clocks after placement.
+Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at the fast corner.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s, every symbol after lock once and in order | bench `workload`, cde27d5 | met |
-| peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | bench `peak`, cde27d5 | met |
-| carrier loop latency | at most 10 cycles | 9 (stage count, asserted; 9 measured from the ports) | bench `latency`, cde27d5 | met |
-| timing loop latency | at most 11 cycles | 10 (stage count, asserted) | plan, RTL assertions | met by count |
-| cells a lane (estimate 18,000; locked planned size 36,000) | at most 54,000 in synthesis | 34,221 at 3 taps | R6, 9f112d7 | about twice the estimate, within the lock |
-| cells at the top (estimate 13,000; locked 26,000) | at most 39,000 in synthesis | 35,087 with ABC buffers, about 27,000 without | R5, b18c2be | about twice the estimate, within the lock |
-| lane placed WNS at slow | no worse than -0.36 ns | +0.246 ns, 0 failing | R6, 9f112d7 | met |
-| top placed WNS at slow | no worse than -0.36 ns | -0.918 ns, TNS -48.5 ns | R5, b18c2be | open |
-| starting utilization, lane | 56% | 55.9% | R6, 9f112d7 | met |
-| starting utilization, top | 56% | 58.4% | R5, b18c2be | open |
-| outline | 3:1, lanes in a row on the top's rows | 4,191.84 x 1,398.60 um (2.997:1), lanes 997.92 um square | R5, b18c2be | met |
-| channels between lanes | at most 40 um | 39.84 um | R5, b18c2be | met |
-| mutants caught (all / control) | 85% / 70% | lane 80% / pass, top 70% / pass | CI, 667501c | open |
-| coverage, gate-level simulation, equivalence, crossings | pass | not run | | open |
-| setup and hold at slow and fast, both modes, with parasitics | no negative slack | not run (no clock tree or routing yet) | | open |
-| core_clk insertion delay and unscheduled skew | 4.6 ns and 0.7 ns | not run | | open |
-| clock schedule offsets | within 150 ps of plan | not run | | open |
-| hold buffers | under 8% of cell area at each level | not run | | open |
-| static IR drop | 1.5% at each level | not run | | open |
-| DRC and LVS | clean | not run | | open |
+| throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s, every symbol after lock once and in order | bench `workload`, 4a6f9fb | met |
+| peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | bench `peak`, 4a6f9fb | met |
+| carrier loop latency | at most 10 cycles | 9 (asserted, measured from the ports) | bench `latency`, 4a6f9fb | met |
+| timing loop latency | at most 11 cycles | 10 (stage count, asserted) | RTL assertions | met by count |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19, top 26 / 20 | `function.rst`, bench 0442655 on RTL 4be37bf | met |
+| coverage, lines / branches | 90% / 90% | lane 99.08% / 98.13%, top 99.07% / 98.38% | `function.rst`, 0442655 | met |
+| no control output unknown after reset (Icarus, four-state) | none | none | `make reset-x`, cf15276 | met |
+| cells a lane (estimate 18,000; locked 36,000) | | 34,221 at 3 taps | R6 | about twice the estimate |
+| cells at the top (estimate 13,000; locked 26,000) | | about 27,100 logic cells, 29,813 with split tie cells | `top_rtl_timing.rst`, 4be37bf | about twice the estimate |
+| starting utilization, lane | 56% | 55.8% (1,948 x 248 sites, 935.04 x 937.44 um) | `make lane-place`, e5d6e3b | met |
+| starting utilization, top | 56% | 55.98% (die 4,004.64 x 1,334.34 um, 3.001:1), from a scratch floorplan | outline of 4b8e3d7 on 4be37bf | not yet measured in a committed run |
+| channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
+| lane placed WNS | no worse than -0.36 ns | +0.102 ns | `make lane-place`, e5d6e3b | met |
+| top placed WNS | no worse than -0.36 ns | -1.267 ns, TNS -117.8 ns | `top_rtl_timing.rst`, 4be37bf | open |
+| lane after clock tree and global route | no negative slack | WNS -0.576 ns, TNS -9.71 ns, hold +0.081 ns, 22 overflow gcells | R9, `lane_route.rst` | open |
+| top global route | no overflow | 232,262 overflow, 9.0 m of wire | TR2, `top_route.rst` | open |
+| scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
+| core_clk insertion delay, flat | 4.6 ns | 4.357 ns | `make own-flat` on clock-tree netlists, placement parasitics | estimate |
+| unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
+| clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against -1.0; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
+| hold buffers | under 8% of cell area | lane 1.15%, top 2.14% after the clock tree | `make own-hold` | met before routing |
+| setup and hold with parasitics in both modes, antennas, DRC, LVS, IR drop | as locked | not run: neither level has a routed database yet | | open |
+| lane detailed routing | no violations | did not converge: 55 violations, all in one 50 x 50 um square of the south pin field, after 20 iterations | R10, `lane_route.rst` | open |
 
 ## Using it
 
@@ -41,9 +44,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with its floorplan, scan and log checks, and `signoff run --early` on the placed lane and the synthesized top. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place`, `make top-timing`.
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-CI runs `.ci/run`, which calls `make ci`. Its mutant check fails at both levels and is listed in `signoff/pending`, so the sign-off command ends with SIGNOFF OPEN there.
+`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place`, `make top-timing`.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and Python 3 with NumPy. Only `SIGNOFF PASS` is signed off.
 
