@@ -114,6 +114,7 @@ The first detailed route of the R9 database did not converge in the time of this
     [INFO DRT-0199]   Number of violations = 801.       (iteration 3)
     [INFO DRT-0199]   Number of violations = 122.       (iteration 12)
     [INFO DRT-0199]   Number of violations = 67.        (iteration 15)
+    [INFO DRT-0199]   Number of violations = 25.        (iterations 19 to 25, at 03:14 UTC)
 
 From iteration 5 on, every remaining marker lies in one 50 x 50 um square of the south edge (x 700 to 750 um),
 shorts and spacing on Metal2 to Metal5, and the router works it on one thread for 5 to 8 minutes an iteration.
