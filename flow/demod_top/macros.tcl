@@ -85,6 +85,27 @@ foreach lane $lanes {
   odb::dbBlockage_create $block [$box xMin] [expr { $lane_y - $lane_keepout }] [$box xMax] $lane_y
 }
 
+# Beside the lanes, the channels and the end strips are left to the wires
+# that leave the band for the lane edges. Cells placed there pulled the
+# window's registers along the whole height of the die. The top ten rows of
+# the end strips stay open for the ring ports' buffers.
+set edges [list $core_x0]
+foreach lane $lanes {
+  lappend edges [[$lane getBBox] xMin] [[$lane getBBox] xMax]
+}
+lappend edges $core_x1
+set ring_rows [expr { $core_y1 - 10 * $row_height }]
+foreach {x0 x1} $edges {
+  if { $x1 <= $x0 } {
+    continue
+  }
+  set y1 $core_y1
+  if { $x0 == $core_x0 || $x1 == $core_x1 } {
+    set y1 $ring_rows
+  }
+  odb::dbBlockage_create $block $x0 $lane_y $x1 $y1
+}
+
 puts "macros: lanes at y [expr { double($lane_y) / $dbu }] um, channel [expr { double($channel) / $dbu }] um,\
   end strips [expr { double($strip) / $dbu }] um,\
   SRAMs at x [lmap x $sram_x { expr { double($x) / $dbu } }] um"
