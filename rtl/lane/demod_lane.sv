@@ -343,25 +343,38 @@ module demod_lane
     .tap_im         (tap_im)
   );
 
+  // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_lane_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // STAGE COUNTS
   // The loop latencies of the top rest on these distances from the L0 valid.
   a_link_own_stage : assert property (
-    @(posedge core_clk) disable iff (!core_rst_lane_n)
+    @(posedge core_clk) disable iff (!core_rst_lane_n || !reset_seen)
     nbr_out_valid[0] == $past(group_valid, 5)
   );
 
   a_link_forward_stage : assert property (
-    @(posedge core_clk) disable iff (!core_rst_lane_n)
+    @(posedge core_clk) disable iff (!core_rst_lane_n || !reset_seen)
     nbr_out_valid[1] == $past(group_valid, 6)
   );
 
   a_timing_error_stage : assert property (
-    @(posedge core_clk) disable iff (!core_rst_lane_n)
+    @(posedge core_clk) disable iff (!core_rst_lane_n || !reset_seen)
     err_valid[0] == $past(group_valid, 8)
   );
 
   a_phase_error_stage : assert property (
-    @(posedge core_clk) disable iff (!core_rst_lane_n)
+    @(posedge core_clk) disable iff (!core_rst_lane_n || !reset_seen)
     err_valid[1] == $past(group_valid, 10)
   );
 

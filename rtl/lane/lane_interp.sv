@@ -247,11 +247,24 @@ module lane_interp
     .y            (mid_q)
   );
 
+  // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_edges <= {reset_edges[1:0], !rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // WINDOW LIMITS
   // Both points' taps must lie inside the window. A point whose taps leave it has no select
   // bit set and would be interpolated from zeros.
   a_taps_in_window : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !valid_l0 || (on_select_l0 != 8'd0 && mid_select_l0 != 8'd0)
   );
 

@@ -171,7 +171,19 @@ module lane_lms
   end
 
   // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A block takes at least 16 cycles and a send at most 10, so a send never overlaps the next copy.
-  send_done_before_copy: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(block_end && sending && !send_last));
+  send_done_before_copy: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(block_end && sending && !send_last));
 
 endmodule

@@ -92,6 +92,18 @@ module lane_symbuf (
   end
 
   // ASSERTIONS
-  ports_on_different_addresses: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(sym_valid && rd_addr == wr_addr));
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ports_on_different_addresses: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) !(sym_valid && rd_addr == wr_addr));
 
 endmodule
