@@ -100,8 +100,38 @@ module top_correlator
     return 6'(sum5[0]) + 6'(sum5[1]);
   endfunction
 
-  logic [31:0][2:0]         sync_point;
-  logic [31:1][2:0]         sync_step;      // S_j - S_(j-1), modulo 8
+  // SYNC WORD
+  // The word's rails and its differential steps are registered beside the match logic, so
+  // that the word does not cross the central block from the register file in the match cycle.
+  typedef logic [31:1][2:0] steps_t;
+
+  function automatic steps_t word_steps(logic [31:0] rail_i, logic [31:0] rail_q, logic [31:0] rail_x);
+    steps_t steps;
+    for (int j = 1; j < 32; j++) begin
+      steps[j] = {rail_x[j], rail_q[j], rail_i[j]} - {rail_x[j-1], rail_q[j-1], rail_i[j-1]};
+    end
+    return steps;
+  endfunction
+
+  logic [31:0] sync_i;
+  logic [31:0] sync_q;
+  logic [2:0]  sync_first;     // S_0
+  steps_t      sync_step;      // S_j - S_(j-1), modulo 8
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sync_i     <= REG_DEFAULT_SYNC_I;
+      sync_q     <= REG_DEFAULT_SYNC_Q;
+      sync_first <= {REG_DEFAULT_SYNC_X[0], REG_DEFAULT_SYNC_Q[0], REG_DEFAULT_SYNC_I[0]};
+      sync_step  <= word_steps(REG_DEFAULT_SYNC_I, REG_DEFAULT_SYNC_Q, REG_DEFAULT_SYNC_X);
+    end else begin
+      sync_i     <= cfg_sync_i;
+      sync_q     <= cfg_sync_q;
+      sync_first <= {cfg_sync_x[0], cfg_sync_q[0], cfg_sync_i[0]};
+      sync_step  <= word_steps(cfg_sync_i, cfg_sync_q, cfg_sync_x);
+    end
+  end
+
   logic [HISTORY-2:1][2:0]  history_step;   // entry m + 1 less entry m, modulo 8
   logic [3:0][31:0]         straight_i;
   logic [3:0][31:0]         straight_q;
@@ -110,12 +140,6 @@ module top_correlator
   logic [3:0][31:0]         step_bits;      // differential matches, bit 0 unused
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      sync_point[j] = {cfg_sync_x[j], cfg_sync_q[j], cfg_sync_i[j]};
-    end
-    for (int j = 1; j < 32; j++) begin
-      sync_step[j] = sync_point[j] - sync_point[j-1];
-    end
     for (int m = 1; m < HISTORY - 1; m++) begin
       history_step[m] = history[m+1] - history[m];
     end
@@ -123,10 +147,10 @@ module top_correlator
 
   for (genvar a = 0; a < 4; a++) begin : g_candidate
     for (genvar j = 0; j < 32; j++) begin : g_symbol
-      assign straight_i[a][j] = history[1+a+j][0] == cfg_sync_i[j];
-      assign straight_q[a][j] = history[1+a+j][1] == cfg_sync_q[j];
-      assign skewed_i[a][j]   = history[a+j][1] == cfg_sync_i[j];
-      assign skewed_q[a][j]   = history[1+a+j][0] == cfg_sync_q[j];
+      assign straight_i[a][j] = history[1+a+j][0] == sync_i[j];
+      assign straight_q[a][j] = history[1+a+j][1] == sync_q[j];
+      assign skewed_i[a][j]   = history[a+j][1] == sync_i[j];
+      assign skewed_q[a][j]   = history[1+a+j][0] == sync_q[j];
       if (j == 0) begin : g_no_step
         assign step_bits[a][j] = 1'b0;
       end else begin : g_step
@@ -161,7 +185,7 @@ module top_correlator
           count_eq[a]       <= ones(straight_q[a]);
           count_fi[a]       <= ones(skewed_i[a]);
           count_fq[a]       <= ones(skewed_q[a]);
-          point_rotation[a] <= history[1+a] - sync_point[0];
+          point_rotation[a] <= history[1+a] - sync_first;
           start_of[a]       <= {groups_seen, 2'b00} - 10'd35 + 10'(a);
         end
       end
