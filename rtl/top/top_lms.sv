@@ -114,10 +114,24 @@ module top_lms
   assign carry_c    = compress_carry(sum_b, carry_b, rounding);
   assign grad_total = signed'(sum_c + carry_c);
 
+  // MASTER TAPS
+  // A ring write and an LMS update of one component in one cycle: the ring write wins.
+  // The centre tap's imaginary part stays zero.
+  logic signed [TOTAL_W+1:0]          updated;
+  logic [TAP_W-1:0]                   updated_sat;
+  logic [TAP_W-1:0]                   step_tap;
+  logic [COMPONENTS-1:0]              ring_written;
+  logic [COMPONENTS-1:0]              lms_written;
+  logic [COMPONENTS-1:0][TAP_W-1:0]   tap_next;
+
+  // The component to be updated is read into step_tap together with its step, so the
+  // update cycle starts at the subtractor. It is read from the taps' next values, so that
+  // a write landing at the same edge is not missed.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       step        <= '0;
       step_index  <= '0;
+      step_tap    <= '0;
       step_valid  <= 1'b0;
       lms_overrun <= 1'b0;
     end else begin
@@ -126,21 +140,12 @@ module top_lms
       if (in_step) begin
         step       <= grad_total >>> step_shift;
         step_index <= index_held[0];
+        step_tap   <= tap_next[index_held[0][$clog2(COMPONENTS)-1:0]];
       end
     end
   end
 
-  // MASTER TAPS
-  // A ring write and an LMS update of one component in one cycle: the ring write wins.
-  // The centre tap's imaginary part stays zero.
-  logic signed [TOTAL_W+1:0] updated;
-  logic [TAP_W-1:0]          updated_sat;
-  logic [TAP_W-1:0]          step_tap;
-  logic [COMPONENTS-1:0]     ring_written;
-  logic [COMPONENTS-1:0]     lms_written;
-
-  assign step_tap = tap_value[step_index[$clog2(COMPONENTS)-1:0]];
-  assign updated  = (TOTAL_W+2)'($signed(step_tap)) - (TOTAL_W+2)'(step);
+  assign updated = (TOTAL_W+2)'($signed(step_tap)) - (TOTAL_W+2)'(step);
 
   always_comb begin
     if (updated > (TOTAL_W+2)'(2 ** (TAP_W - 1) - 1)) begin
@@ -159,19 +164,25 @@ module top_lms
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < COMPONENTS; i++) begin
+      if (ring_written[i]) begin
+        tap_next[i] = tap_wr_data;
+      end else if (lms_written[i]) begin
+        tap_next[i] = updated_sat;
+      end else begin
+        tap_next[i] = tap_value[i];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int i = 0; i < COMPONENTS; i++) begin
         tap_value[i] <= (i == CENTRE_RE) ? UNITY : '0;
       end
     end else begin
-      for (int i = 0; i < COMPONENTS; i++) begin
-        if (ring_written[i]) begin
-          tap_value[i] <= tap_wr_data;
-        end else if (lms_written[i]) begin
-          tap_value[i] <= updated_sat;
-        end
-      end
+      tap_value <= tap_next;
     end
   end
 
