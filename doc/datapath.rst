@@ -185,6 +185,8 @@ A write to CAR_FREQ loads ``omega``. With the carrier loop disabled ``prop`` is 
 
 The midpoint follows the on-time point by half a symbol, so its phase is half a symbol's rotation later.
 
+The phase register holds ``PHI`` with the proportional step of the same edge already added, so the step is summed in the filter cycle and the look-ahead sums have at most four operands (``PHI + prop``, ``omega``, ``2*omega`` and ``omega >>> 1``). The step enters that sum as a carry-save pair with three fraction bits, which keeps its floor exact.
+
 LMS tap update (top)
 --------------------
 

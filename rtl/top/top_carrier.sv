@@ -60,14 +60,6 @@ module top_carrier
     return add3(sum, carry, d);
   endfunction
 
-  function automatic word_t add5(word_t a, word_t b, word_t c, word_t d, word_t e);
-    word_t sum;
-    word_t carry;
-    sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return add4(sum, carry, d, e);
-  endfunction
-
   // LOOP FILTER
   // omega moves here, one edge ahead of the phase, so that the group whose phases load
   // with the proportional step already sees the new omega.
@@ -96,16 +88,19 @@ module top_carrier
   word_t [3:0] error_wide;
   word_t       partial_sum;
   word_t       partial_carry;
-  word_t       error_sum;          // error_sum + error_carry is e_sum
+  word_t       error_sum;          // error_sum + error_carry is e_sum, zero without a loop step
   word_t       error_carry;
-  logic [23:0] prop_term;
+  word_t       prop_sum;           // prop_sum + prop_carry is 8 * prop, exactly
+  word_t       prop_carry;
+  word_t       phase_turn;         // 4 * omega at a group, else zero
   logic [23:0] omega_step;
   logic        loop_step;
-  logic [23:0] prop;               // zero unless a new error was filtered
+
+  assign loop_step = error_new && cfg_car_en;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      error_wide[k] = 27'($signed(error_held[k]));
+      error_wide[k] = loop_step ? 27'($signed(error_held[k])) : '0;
     end
   end
 
@@ -116,17 +111,15 @@ module top_carrier
   assign error_carry   = ((partial_sum & partial_carry) | (partial_sum & error_wide[3])
                          | (partial_carry & error_wide[3])) << 1;
 
-  assign prop_term  = 24'((scaled(error_sum, kp_left) + scaled(error_carry, kp_left)) >> 3);
+  assign prop_sum   = scaled(error_sum, kp_left);
+  assign prop_carry = scaled(error_carry, kp_left);
   assign omega_step = 24'(add3({car_omega, 3'b000}, scaled(error_sum, ki_left), scaled(error_carry, ki_left)) >> 3);
-  assign loop_step  = error_new && cfg_car_en;
 
   // A CAR_FREQ write wins over the loop's update of omega in the same cycle.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      prop      <= '0;
       car_omega <= '0;
     end else begin
-      prop <= loop_step ? prop_term : 24'd0;
       if (car_freq_load) begin
         car_omega <= car_freq_value;
       end else if (loop_step) begin
@@ -136,23 +129,28 @@ module top_carrier
   end
 
   // PHASE NCO AND LOOK-AHEAD
+  // The phase register holds PHI with the proportional step already added, one edge ahead
+  // of the phase itself. The step is then summed in the filter cycle, where the phase
+  // register sits, and the look-ahead sums beside the lanes lose an operand.
+  // The step enters in carry-save form with three fraction bits, so that its floor is exact.
   logic [23:0]      phase;
   logic [23:0]      omega_half;
   logic [23:0]      omega_twice;
   logic [3:0][23:0] on_sum;
   logic [3:0][23:0] mid_sum;
 
+  assign phase_turn  = car_group ? {car_omega, 5'b00000} : '0;
   assign omega_half  = {car_omega[23], car_omega[23:1]};
   assign omega_twice = {car_omega[22:0], 1'b0};
 
-  assign on_sum[0]  = phase + prop;
-  assign on_sum[1]  = 24'(add3(27'(phase), 27'(prop), 27'(car_omega)));
-  assign on_sum[2]  = 24'(add3(27'(phase), 27'(prop), 27'(omega_twice)));
-  assign on_sum[3]  = 24'(add4(27'(phase), 27'(prop), 27'(car_omega), 27'(omega_twice)));
-  assign mid_sum[0] = 24'(add3(27'(phase), 27'(prop), 27'(omega_half)));
-  assign mid_sum[1] = 24'(add4(27'(phase), 27'(prop), 27'(car_omega), 27'(omega_half)));
-  assign mid_sum[2] = 24'(add4(27'(phase), 27'(prop), 27'(omega_twice), 27'(omega_half)));
-  assign mid_sum[3] = 24'(add5(27'(phase), 27'(prop), 27'(car_omega), 27'(omega_twice), 27'(omega_half)));
+  assign on_sum[0]  = phase;
+  assign on_sum[1]  = phase + car_omega;
+  assign on_sum[2]  = phase + omega_twice;
+  assign on_sum[3]  = 24'(add3(27'(phase), 27'(car_omega), 27'(omega_twice)));
+  assign mid_sum[0] = phase + omega_half;
+  assign mid_sum[1] = 24'(add3(27'(phase), 27'(car_omega), 27'(omega_half)));
+  assign mid_sum[2] = 24'(add3(27'(phase), 27'(omega_twice), 27'(omega_half)));
+  assign mid_sum[3] = 24'(add4(27'(phase), 27'(car_omega), 27'(omega_twice), 27'(omega_half)));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -160,11 +158,7 @@ module top_carrier
       car_phase     <= '0;
       car_phase_mid <= '0;
     end else begin
-      if (car_group) begin
-        phase <= 24'(add3(27'(phase), 27'(prop), 27'({car_omega[21:0], 2'b00})));
-      end else begin
-        phase <= on_sum[0];
-      end
+      phase <= 24'(add4({phase, 3'b000}, phase_turn, prop_sum, prop_carry) >> 3);
 
       if (car_group) begin
         car_phase     <= {on_sum[3][23:12], on_sum[2][23:12], on_sum[1][23:12], on_sum[0][23:12]};
@@ -174,8 +168,8 @@ module top_carrier
   end
 
   // LOOP STAGES
-  // A lane error is filtered one edge after the input register, and the NCO and the
-  // look-ahead registers take it at the next edge.
+  // A lane error is filtered one edge after the input register, where the phase register
+  // takes the proportional step, and the look-ahead registers take it at the next edge.
   function automatic logic [23:0] filtered(logic [3:0][ERR_W-1:0] errors, logic [3:0] shift);
     logic signed [ERR_W+13:0] sum;
     sum = '0;
@@ -198,19 +192,15 @@ module top_carrier
     end
   end
 
-  a_error_to_filter : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    !($past(err_valid, 2) && $past(cfg_car_en)) || prop == filtered($past(err_phase, 2), $past(cfg_car_kp, 2))
-  );
-
   a_nco_in_one_cycle : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    !$past(core_rst_n) || phase == $past(phase) + $past(prop) + ($past(car_group) ? {$past(car_omega[21:0]), 2'b00} : 24'd0)
+    !$past(core_rst_n) || phase == $past(phase) + ($past(car_group) ? {$past(car_omega[21:0]), 2'b00} : 24'd0)
+                                   + (($past(error_new) && $past(cfg_car_en)) ? filtered($past(err_phase, 2), $past(cfg_car_kp, 2)) : 24'd0)
   );
 
   a_look_ahead_with_nco : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-    !($past(core_rst_n) && $past(car_group)) || car_phase[0] == $past(on_sum[0][23:12])
+    !($past(core_rst_n) && $past(car_group)) || car_phase[0] == $past(phase[23:12])
   );
 
 endmodule
