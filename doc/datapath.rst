@@ -165,7 +165,7 @@ The top registers the four lanes' ``err_timing`` and sums them (``e_sum``, 14 bi
 
     P = P + (issued ? GROUP_STEP - tim_integ : 0) - (new error ? prop : 0)
 
-With the timing loop disabled ``prop`` is 0 and ``tim_integ`` holds.
+With the timing loop disabled ``prop`` is 0 and ``tim_integ`` holds. Both clamps compare ``e_sum`` with the bounds at which the shifted term leaves ``-L..L``, taken from the carry-save rows of the error sum, so they are decided beside the sum's adder.
 
 A group's error first reaches the group whose L0 comes 13 cycles after its own (the timing loop table in the plan). That group's ``P`` includes ``prop``, and its lane spacing and its own advance of ``P`` already use the new ``tim_integ``.
 

@@ -51,19 +51,22 @@ module top_timing
 
   // ERROR SUM
   // Two carry-save rows and one carry-propagate adder, so that the sum, shift and
-  // saturation fit in one cycle.
+  // saturation fit in one cycle. The rows are two bits wider than the sum, so that the
+  // clamp comparisons can read them directly.
   localparam int SUM_W = ERR_W + 2;
+  localparam int ROW_W = SUM_W + 2;
 
-  logic [3:0][SUM_W-1:0]   err_wide;
-  logic [SUM_W-1:0]        save_sum;
-  logic [SUM_W-1:0]        save_carry;
-  logic [SUM_W-1:0]        row_sum;
-  logic [SUM_W-1:0]        row_carry;
+  logic [3:0][ROW_W-1:0]   err_wide;
+  logic [ROW_W-1:0]        save_sum;
+  logic [ROW_W-1:0]        save_carry;
+  logic [ROW_W-1:0]        row_sum;
+  logic [ROW_W-1:0]        row_carry;
+  logic [ROW_W-1:0]        row_total;
   logic signed [SUM_W-1:0] error_sum;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      err_wide[k] = SUM_W'(signed'(err_in[k]));
+      err_wide[k] = ROW_W'(signed'(err_in[k]));
     end
   end
 
@@ -71,7 +74,8 @@ module top_timing
   assign save_carry = ((err_wide[0] & err_wide[1]) | (err_wide[0] & err_wide[2]) | (err_wide[1] & err_wide[2])) << 1;
   assign row_sum    = save_sum ^ save_carry ^ err_wide[3];
   assign row_carry  = ((save_sum & save_carry) | (save_sum & err_wide[3]) | (save_carry & err_wide[3])) << 1;
-  assign error_sum  = signed'(row_sum + row_carry);
+  assign row_total  = row_sum + row_carry;
+  assign error_sum  = signed'(row_total[SUM_W-1:0]);
 
   // LOOP FILTER
   // The proportional term is registered one edge after the input register, as the loop
@@ -92,19 +96,39 @@ module top_timing
 
   // The gains are registered beside the filter, so that their fanout across the
   // shifters starts here and not at the register file. With them go the values of
-  // error_sum at which each shifted term clamps, so that the comparisons run beside
-  // the shifters instead of after them: (e * 256) >>> s exceeds L exactly when
+  // error_sum at which each shifted term clamps: (e * 256) >>> s exceeds L exactly when
   // e >= ceil((L + 1) * 2^s / 256), and falls below -L exactly when e < -floor(L * 2^s / 256).
+  // The bounds are held within the range of the sum plus one, where every comparison
+  // keeps its outcome, and each comparison takes the sign of rows + ~bound + 1 from the
+  // carry-save rows, so that it runs beside the adder instead of after it.
   localparam int STEP_LIMIT = 2**(STEP_W-1) - 1;
+  localparam int SUM_MAX    = 2**(SUM_W-1);
 
-  typedef logic signed [23:0] bound_t;
+  typedef logic signed [ROW_W-1:0] bound_t;
 
   function automatic bound_t upper_bound(int limit, logic [3:0] shift);
-    return bound_t'((((limit + 1) << shift) + 255) >> 8);
+    int bound;
+    bound = (((limit + 1) << shift) + 255) >> 8;
+    return bound_t'(bound > SUM_MAX ? SUM_MAX : bound);
   endfunction
 
   function automatic bound_t lower_bound(int limit, logic [3:0] shift);
-    return -bound_t'((limit << shift) >> 8);
+    int bound;
+    bound = (limit << shift) >> 8;
+    return -bound_t'(bound > SUM_MAX ? SUM_MAX : bound);
+  endfunction
+
+  // row_sum + row_carry < bound
+  function automatic logic below(logic [ROW_W-1:0] sum, logic [ROW_W-1:0] carry, bound_t bound);
+    logic [ROW_W-1:0] inverted;
+    logic [ROW_W-1:0] diff_sum;
+    logic [ROW_W-1:0] diff_carry;
+    logic [ROW_W-1:0] difference;
+    inverted   = ~bound;
+    diff_sum   = sum ^ carry ^ inverted;
+    diff_carry = (((sum & carry) | (sum & inverted) | (carry & inverted)) << 1) | ROW_W'(1);
+    difference = diff_sum + diff_carry;
+    return difference[ROW_W-1];
   endfunction
 
   logic [3:0] kp;
@@ -132,18 +156,15 @@ module top_timing
     end
   end
 
-  logic signed [23:0] error_wide;
-
-  assign error_wide   = 24'(error_sum);
   assign error_scaled = {error_sum, 8'd0};
   assign prop_shifted = error_scaled >>> kp;
   assign step_shifted = error_scaled >>> ki;
   assign loop_update  = err_in_valid && cfg_tim_en;
 
   always_comb begin
-    if (error_wide >= prop_upper) begin
+    if (!below(row_sum, row_carry, prop_upper)) begin
       prop_next = 15'(LIMIT);
-    end else if (error_wide < prop_lower) begin
+    end else if (below(row_sum, row_carry, prop_lower)) begin
       prop_next = -15'(LIMIT);
     end else begin
       prop_next = 15'(prop_shifted);
@@ -151,9 +172,9 @@ module top_timing
   end
 
   always_comb begin
-    if (error_wide >= step_upper) begin
+    if (!below(row_sum, row_carry, step_upper)) begin
       integ_step_next = STEP_W'(STEP_LIMIT);
-    end else if (error_wide < step_lower) begin
+    end else if (below(row_sum, row_carry, step_lower)) begin
       integ_step_next = -STEP_W'(STEP_LIMIT);
     end else begin
       integ_step_next = STEP_W'(step_shifted);
