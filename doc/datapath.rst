@@ -312,7 +312,7 @@ The default ``T = 28`` accepts a sync word with one wrong 8PSK symbol (two wrong
 
 Why the skewed pairing has this form. The lane forms ``z_re`` from ``mid(n-1)`` and ``z_im`` from ``on(n)``, and the Gardner detector places the imaginary rail's symbol centres on the on-time points. At a residual rotation of 0 or 180 degrees the imaginary rail carries the sent Q rail, so ``z`` of symbol ``n`` holds ``I`` and ``Q`` of one sent symbol. At 90 or 270 degrees the imaginary rail carries the sent I rail, and the timing loop settles half a symbol away, with ``on(n)`` on the I centre of sent symbol ``m``. Then ``z_re`` of symbol ``n`` holds ``Q_(m-1)`` and ``z_im`` of symbol ``n-1`` holds ``I_(m-1)``. The skewed pair is therefore ``(z_re(n), z_im(n-1))`` in both of these states, and it never takes the other direction.
 
-Each test uses an XOR of 32 (31) bit pairs and a population count per rail. The correlator forms 20 counts of 32 bits: 16 for the OQPSK rail tests (4 starts, 4 tests) and 4 for the 8PSK test. The mode only selects between the 8PSK count and the straight I count of each start, so it drives a few selects instead of every match bit. We estimate 2,500 to 3,000 cells.
+Each test uses an XOR of 32 (31) bit pairs and a population count per rail. The correlator forms 20 counts of 32 bits: 16 for the OQPSK rail tests (4 starts, 4 tests) and 4 for the 8PSK test. The mode only selects between the 8PSK count and the straight I count of each start, so it drives a few selects instead of every match bit. The differences ``d[n] - d[n-1]`` of the 8PSK test are registered with the history and move with it, so the match starts at a register. We estimate 2,500 to 3,000 cells.
 
 Packer (top)
 ------------

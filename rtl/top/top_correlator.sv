@@ -57,21 +57,32 @@ module top_correlator
 
   // HISTORY
   // Entry m holds symbol 4g - 32 + m of the newest group g, and the history moves only on
-  // valid groups, so bubbles change nothing.
+  // valid groups, so bubbles change nothing. The differences of neighbouring entries move
+  // with it, so that the differential test starts at a register.
   logic [HISTORY-1:0][2:0] history;
+  logic [HISTORY-2:1][2:0] history_step;     // entry m + 1 less entry m, modulo 8
+  logic [3:0][2:0]         arrival_step;     // the same for the entries that arrive
   logic [7:0]              groups_seen;      // valid groups since reset, modulo 256
   logic                    history_new;
 
+  assign arrival_step[0] = dec_held[0] - history[HISTORY-1];
+
+  for (genvar k = 1; k < 4; k++) begin : g_arrival
+    assign arrival_step[k] = dec_held[k] - dec_held[k-1];
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      history     <= '0;
-      groups_seen <= '0;
-      history_new <= 1'b0;
+      history      <= '0;
+      history_step <= '0;
+      groups_seen  <= '0;
+      history_new  <= 1'b0;
     end else begin
       history_new <= held_valid;
       if (held_valid) begin
-        history     <= {dec_held, history[HISTORY-1:4]};
-        groups_seen <= groups_seen + 8'd1;
+        history      <= {dec_held, history[HISTORY-1:4]};
+        history_step <= {arrival_step, history_step[HISTORY-2:5]};
+        groups_seen  <= groups_seen + 8'd1;
       end
     end
   end
@@ -132,18 +143,11 @@ module top_correlator
     end
   end
 
-  logic [HISTORY-2:1][2:0]  history_step;   // entry m + 1 less entry m, modulo 8
   logic [3:0][31:0]         straight_i;
   logic [3:0][31:0]         straight_q;
   logic [3:0][31:0]         skewed_i;
   logic [3:0][31:0]         skewed_q;
   logic [3:0][31:0]         step_bits;      // differential matches, bit 0 unused
-
-  always_comb begin
-    for (int m = 1; m < HISTORY - 1; m++) begin
-      history_step[m] = history[m+1] - history[m];
-    end
-  end
 
   for (genvar a = 0; a < 4; a++) begin : g_candidate
     for (genvar j = 0; j < 32; j++) begin : g_symbol
@@ -279,6 +283,26 @@ module top_correlator
         sync_skew     <= mode && winner_rotation[0];
       end
     end
+  end
+
+  // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar m = 1; m < HISTORY - 1; m++) begin : g_step_check
+    a_step_with_history : assert property (
+      @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      history_step[m] == 3'(history[m+1] - history[m])
+    );
   end
 
 endmodule
