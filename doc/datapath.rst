@@ -228,7 +228,7 @@ LMS_STEP      10       largest step shift at which the multipath case is error-f
 SYNC_THRESH   28       see the correlator; one 8PSK symbol error or four bits a rail
 ============  =======  ==============================================================
 
-TIM_GAIN, CAR_GAIN, LMS_STEP, SYNC_THRESH, the sync word (SYNC_I, SYNC_Q and SYNC_X) and, for the correlator, the mode bit of CTRL are registered a second time beside the logic that uses them (the shift amounts, the LMS rounding term, ``32 - T``, the sync word's rails and differential steps and the timing filter's clamp bounds), so that they do not fan out across the central block from the register file. A write to one of them therefore takes effect there one ``core_clk`` cycle after it lands. They are static settings, and no loop stage count changes.
+TIM_GAIN, CAR_GAIN, LMS_STEP, SYNC_THRESH, the sync word (SYNC_I, SYNC_Q and SYNC_X) and, for the correlator, the mode bit of CTRL are registered a second time beside the logic that uses them (the shift amounts, the LMS rounding term, ``32 - T``, the sync word's rails and differential steps and the timing filter's clamp bounds), so that they do not fan out across the central block from the register file. A write to one of them therefore takes effect there one ``core_clk`` cycle after it lands. They are static settings, and no loop stage count changes. DELAY is held in four copies, one for each lane, which are written in the same cycle, so that each can be placed beside its lane's pins.
 
 The gains follow from the detector slopes, measured on a clean signal with the loops open (``model/measure.py``, figures in ``tests/cases/README.rst``). The Gardner detector gives about 44 counts of ``err_timing`` per sample of timing error and lane in both modes, so the four-lane sum moves ``P`` by about ``0.69/2^kp`` samples per sample of error. The Costas detector gives about 295 counts per radian and lane in 8PSK and 254 in OQPSK, so the phase moves by about ``1.8/2^kp`` rad per radian in 8PSK and ``1.6/2^kp`` in OQPSK. The carrier loop closes in 11 cycles and the timing loop in 13, each counted from the L0 of a group to the L0 of the first group that sees its error, which is about 10 and 12 groups. The proportional gain is therefore kept well below 0.1 a group. A carrier gain of kp 4 with ki 10 already rings and loses lock in the model.
 

@@ -94,7 +94,7 @@ module demod_top
   logic                    cfg_corr_en;
   logic [5:0]              cfg_soft_scale;
   logic [9:0]              cfg_ref_amp;
-  logic [7:0]              cfg_delay;
+  logic [3:0][7:0]         cfg_delay;
   logic [3:0]              cfg_tim_kp;
   logic [3:0]              cfg_tim_ki;
   logic [3:0]              cfg_car_kp;
@@ -303,7 +303,7 @@ module demod_top
     .cfg_soft_scale (cfg_soft_scale),
     .cfg_ref_amp    (cfg_ref_amp),
     .cfg_lms_en     (cfg_lms_en),
-    .cfg_delay      (cfg_delay),
+    .cfg_delay      (cfg_delay[0]),
     .nbr_in_data    (wrap_data),
     .nbr_out_data   (nbr_out_data[0]),
     .nbr_out_valid  (nbr_out_valid[0]),
@@ -346,7 +346,7 @@ module demod_top
     .cfg_soft_scale (cfg_soft_scale),
     .cfg_ref_amp    (cfg_ref_amp),
     .cfg_lms_en     (cfg_lms_en),
-    .cfg_delay      (cfg_delay),
+    .cfg_delay      (cfg_delay[1]),
     .nbr_in_data    (nbr_out_data[0]),
     .nbr_out_data   (nbr_out_data[1]),
     .nbr_out_valid  (nbr_out_valid[1]),
@@ -389,7 +389,7 @@ module demod_top
     .cfg_soft_scale (cfg_soft_scale),
     .cfg_ref_amp    (cfg_ref_amp),
     .cfg_lms_en     (cfg_lms_en),
-    .cfg_delay      (cfg_delay),
+    .cfg_delay      (cfg_delay[2]),
     .nbr_in_data    (nbr_out_data[1]),
     .nbr_out_data   (nbr_out_data[2]),
     .nbr_out_valid  (nbr_out_valid[2]),
@@ -432,7 +432,7 @@ module demod_top
     .cfg_soft_scale (cfg_soft_scale),
     .cfg_ref_amp    (cfg_ref_amp),
     .cfg_lms_en     (cfg_lms_en),
-    .cfg_delay      (cfg_delay),
+    .cfg_delay      (cfg_delay[3]),
     .nbr_in_data    (nbr_out_data[2]),
     .nbr_out_data   (nbr_out_data[3]),
     .nbr_out_valid  (nbr_out_valid[3]),

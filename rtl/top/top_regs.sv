@@ -21,7 +21,7 @@ module top_regs
   output logic                       cfg_corr_en,
   output logic [5:0]                 cfg_soft_scale,
   output logic [9:0]                 cfg_ref_amp,
-  output logic [7:0]                 cfg_delay,
+  output logic [3:0][7:0]            cfg_delay,         // one copy a lane, lane k in [k]
   output logic [3:0]                 cfg_tim_kp,
   output logic [3:0]                 cfg_tim_ki,
   output logic [3:0]                 cfg_car_kp,
@@ -124,7 +124,6 @@ module top_regs
       ctrl            <= CTRL_DEFAULT;
       cfg_soft_scale  <= SOFT_SCALE_DEFAULT;
       cfg_ref_amp     <= REG_DEFAULT_REF_AMP;
-      cfg_delay       <= DELAY_DEFAULT;
       tim_gain        <= REG_DEFAULT_TIM_GAIN;
       car_gain        <= REG_DEFAULT_CAR_GAIN;
       cfg_lms_step    <= REG_DEFAULT_LMS_STEP;
@@ -138,7 +137,6 @@ module top_regs
         ADDR_CTRL:        ctrl                  <= reg_wdata[4:0];
         ADDR_SOFT_SCALE:  cfg_soft_scale        <= reg_wdata[5:0];
         ADDR_REF_AMP:     cfg_ref_amp           <= reg_wdata[9:0];
-        ADDR_DELAY:       cfg_delay             <= reg_wdata[7:0];
         ADDR_TIM_GAIN:    tim_gain              <= reg_wdata[7:0];
         ADDR_CAR_GAIN:    car_gain              <= reg_wdata[7:0];
         ADDR_LMS_STEP:    cfg_lms_step          <= reg_wdata[3:0];
@@ -152,6 +150,20 @@ module top_regs
         ADDR_SYNC_X_HI:   cfg_sync_x[31:16]     <= reg_wdata;
         default: ;
       endcase
+    end
+  end
+
+  // LANE DELAY
+  // DELAY is held once for each lane, so that each copy can sit beside its lane, which
+  // spends most of the cycle on it. keep stops synthesis from merging the copies.
+  for (genvar k = 0; k < 4; k++) begin : g_delay
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        cfg_delay[k] <= DELAY_DEFAULT;
+      end else if (write && reg_addr == ADDR_DELAY) begin
+        cfg_delay[k] <= reg_wdata[7:0];
+      end
     end
   end
 
@@ -241,7 +253,7 @@ module top_regs
       ADDR_CTRL:        reg_rdata = {11'd0, ctrl};
       ADDR_SOFT_SCALE:  reg_rdata = {10'd0, cfg_soft_scale};
       ADDR_REF_AMP:     reg_rdata = {6'd0, cfg_ref_amp};
-      ADDR_DELAY:       reg_rdata = {8'd0, cfg_delay};
+      ADDR_DELAY:       reg_rdata = {8'd0, cfg_delay[0]};
       ADDR_TIM_GAIN:    reg_rdata = {8'd0, tim_gain};
       ADDR_CAR_GAIN:    reg_rdata = {8'd0, car_gain};
       ADDR_LMS_STEP:    reg_rdata = {12'd0, cfg_lms_step};
