@@ -194,22 +194,22 @@ The four lanes send their sums in the same cycles. The top registers them, adds 
 
     w = sat(w - ((G_total + 2^(s-1)) >>> s), 12)        s = LMS_STEP, 1 to 15
 
-The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the rounded sum ``G_total + 2^(s-1)`` and its shift ``s``, and includes any write that lands at that edge. The update cycle then holds the shift, the subtraction and the saturation. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
+The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the step, and includes any write that lands at that edge, so the update cycle holds only the subtraction and the saturation. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
 
-====  ============================================================
+====  ===================================================
 edge  stage
-====  ============================================================
+====  ===================================================
 10    error signs of the last group (L10)
 11    sums copied to the send register
 12    ``lms_grad`` of component 0 leaves the lane
 13    top input register
-14    rounded sum, its shift and the master copy of the component
-15    master tap (shift, subtract, saturate)
+14    step
+15    master tap
 16    tap write port
 17    lane port register
 18    lane tap register
 19    equalizer products (L8) of the first group that uses it
-====  ============================================================
+====  ===================================================
 
 So the first group that sees component 0 of an update has its L0 11 cycles after the block's last group, and component ``q`` reaches the group ``q`` cycles later.
 

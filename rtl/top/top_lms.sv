@@ -58,8 +58,6 @@ module top_lms
   logic [3:0]                step_shift;
   logic signed [TOTAL_W:0]   rounding;
   logic signed [TOTAL_W:0]   grad_total;      // with the rounding term
-  logic signed [TOTAL_W:0]   step_total;      // grad_total, scaled in the update cycle
-  logic [3:0]                total_shift;     // step_shift of the same edge
   logic signed [TOTAL_W:0]   step;
   logic [3:0]                step_index;
   logic                      step_valid;
@@ -126,14 +124,12 @@ module top_lms
   logic [COMPONENTS-1:0]              lms_written;
   logic [COMPONENTS-1:0][TAP_W-1:0]   tap_next;
 
-  // The component to be updated is read into step_tap together with its rounded sum and
-  // shift, so the sum's cycle ends at its adder and the update cycle holds the shift, the
-  // subtractor and the saturation. The component is read from the taps' next values, so
-  // that a write landing at the same edge is not missed.
+  // The component to be updated is read into step_tap together with its step, so the
+  // update cycle starts at the subtractor. It is read from the taps' next values, so that
+  // a write landing at the same edge is not missed.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      step_total  <= '0;
-      total_shift <= '0;
+      step        <= '0;
       step_index  <= '0;
       step_tap    <= '0;
       step_valid  <= 1'b0;
@@ -142,15 +138,13 @@ module top_lms
       step_valid  <= in_step;
       lms_overrun <= |valid_held && !in_step;
       if (in_step) begin
-        step_total  <= grad_total;
-        total_shift <= step_shift;
-        step_index  <= index_held[0];
-        step_tap    <= tap_next[index_held[0][$clog2(COMPONENTS)-1:0]];
+        step       <= grad_total >>> step_shift;
+        step_index <= index_held[0];
+        step_tap   <= tap_next[index_held[0][$clog2(COMPONENTS)-1:0]];
       end
     end
   end
 
-  assign step    = step_total >>> total_shift;
   assign updated = (TOTAL_W+2)'($signed(step_tap)) - (TOTAL_W+2)'(step);
 
   always_comb begin
