@@ -194,7 +194,7 @@ The four lanes send their sums in the same cycles. The top registers them, adds 
 
     w = sat(w - ((G_total + 2^(s-1)) >>> s), 12)        s = LMS_STEP, 1 to 15
 
-The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the step, and includes any write that lands at that edge, so the update cycle holds only the subtraction and the saturation. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
+The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the step, and includes a ring write that lands at that edge. An LMS update of the same component cannot land there, because a send moves to the next component every cycle. The update cycle holds only the subtraction and the saturation, and the subtractor is 14 bits wide, because a step of 4096 or more in magnitude saturates the result whatever the tap. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
 
 ====  ===================================================
 edge  stage

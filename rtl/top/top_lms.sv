@@ -117,16 +117,22 @@ module top_lms
   // MASTER TAPS
   // A ring write and an LMS update of one component in one cycle: the ring write wins.
   // The centre tap's imaginary part stays zero.
-  logic signed [TOTAL_W+1:0]          updated;
+  localparam int NEAR_W = TAP_W + 2;        // the step's range where the result can stay in range
+
   logic [TAP_W-1:0]                   updated_sat;
   logic [TAP_W-1:0]                   step_tap;
   logic [COMPONENTS-1:0]              ring_written;
   logic [COMPONENTS-1:0]              lms_written;
   logic [COMPONENTS-1:0][TAP_W-1:0]   tap_next;
+  logic [TAP_W-1:0]                   ring_or_master;
 
   // The component to be updated is read into step_tap together with its step, so the
-  // update cycle starts at the subtractor. It is read from the taps' next values, so that
-  // a write landing at the same edge is not missed.
+  // update cycle starts at the subtractor. A ring write that lands at the same edge is
+  // taken from the write port. An LMS update of the same component cannot land there,
+  // because a send moves to the next component every cycle (a_component_changes).
+  assign ring_or_master = ring_written[index_held[0][$clog2(COMPONENTS)-1:0]]
+                          ? tap_wr_data : tap_value[index_held[0][$clog2(COMPONENTS)-1:0]];
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       step        <= '0;
@@ -140,17 +146,25 @@ module top_lms
       if (in_step) begin
         step       <= grad_total >>> step_shift;
         step_index <= index_held[0];
-        step_tap   <= tap_next[index_held[0][$clog2(COMPONENTS)-1:0]];
+        step_tap   <= ring_or_master;
       end
     end
   end
 
-  assign updated = (TOTAL_W+2)'($signed(step_tap)) - (TOTAL_W+2)'(step);
+  // A step of 2^TAP_W or more saturates the result whatever the tap, so the subtractor
+  // is only as wide as a smaller step needs, and the step's range is decided beside it.
+  logic                     step_above;       // step >= 2^TAP_W: the result is the lowest value
+  logic                     step_below;       // step < -2^TAP_W: the result is the highest value
+  logic signed [NEAR_W-1:0] updated;
+
+  assign step_above = !step[TOTAL_W] && |step[TOTAL_W-1:TAP_W];
+  assign step_below = step[TOTAL_W] && !(&step[TOTAL_W-1:TAP_W]);
+  assign updated    = NEAR_W'($signed(step_tap)) - step[NEAR_W-1:0];
 
   always_comb begin
-    if (updated > (TOTAL_W+2)'(2 ** (TAP_W - 1) - 1)) begin
+    if (step_below || (!step_above && updated > NEAR_W'(2 ** (TAP_W - 1) - 1))) begin
       updated_sat = {1'b0, {(TAP_W - 1){1'b1}}};
-    end else if (updated < -(TOTAL_W+2)'(2 ** (TAP_W - 1))) begin
+    end else if (step_above || updated < -NEAR_W'(2 ** (TAP_W - 1))) begin
       updated_sat = {1'b1, {(TAP_W - 1){1'b0}}};
     end else begin
       updated_sat = updated[TAP_W-1:0];
@@ -256,6 +270,11 @@ module top_lms
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(core_rst_n, 2) && $past(|ring_written, 2))
     || (eq_wr_en && eq_wr_index == $past(tap_wr_index, 2) && eq_wr_data == $past(tap_wr_data, 2))
+  );
+
+  a_component_changes : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    !(in_step && step_valid) || index_held[0] != step_index
   );
 
   a_centre_imaginary_zero : assert property (
