@@ -88,9 +88,9 @@ module top_carrier
   word_t [3:0] error_wide;
   word_t       partial_sum;
   word_t       partial_carry;
-  word_t       error_sum;          // error_sum + error_carry is e_sum, zero without a loop step
+  word_t       error_sum;          // error_sum + error_carry is e_sum
   word_t       error_carry;
-  word_t       prop_sum;           // prop_sum + prop_carry is 8 * prop, exactly
+  word_t       prop_sum;           // prop_sum + prop_carry is 8 * prop, exactly, zero without a loop step
   word_t       prop_carry;
   word_t       phase_turn;         // 4 * omega at a group, else zero
   logic [23:0] omega_step;
@@ -100,7 +100,7 @@ module top_carrier
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      error_wide[k] = loop_step ? 27'($signed(error_held[k])) : '0;
+      error_wide[k] = 27'($signed(error_held[k]));
     end
   end
 
@@ -111,8 +111,10 @@ module top_carrier
   assign error_carry   = ((partial_sum & partial_carry) | (partial_sum & error_wide[3])
                          | (partial_carry & error_wide[3])) << 1;
 
-  assign prop_sum   = scaled(error_sum, kp_left);
-  assign prop_carry = scaled(error_carry, kp_left);
+  // The step is zeroed after the shifters, because loop_step comes from the register
+  // file's enable and arrives late.
+  assign prop_sum   = loop_step ? scaled(error_sum, kp_left) : '0;
+  assign prop_carry = loop_step ? scaled(error_carry, kp_left) : '0;
   assign omega_step = 24'(add3({car_omega, 3'b000}, scaled(error_sum, ki_left), scaled(error_carry, ki_left)) >> 3);
 
   // A CAR_FREQ write wins over the loop's update of omega in the same cycle.
