@@ -43,7 +43,7 @@ committed outline, before, wider DPL   a836e99    -2.969    -1,502.7    35,311  
 committed outline                      61eb56e    -1.330    -129.2      34,373     64.8%
 committed outline                      a967eb7    stopped in detailed placement (DPL-0036)
 committed outline                      ad72c27    -4.293    -1,165.8    35,006     65.7%
-committed outline, after              4be37bf    -1.267    -117.8      34,741     64.1%
+committed outline, after               4be37bf    -1.267    -117.8      34,741     64.1%
 outline of 8c9be58, before             a836e99    -3.085    -471.6      34,696     72.1%
 outline of 8c9be58                     f95ec7e    -4.131    -296.5      34,665     71.9%
 outline of 8c9be58                     a967eb7    -1.928    -230.7      34,880     72.8%
@@ -106,3 +106,73 @@ What is left
 - The reset network (recovery checks in the top and the lanes' ``core_rst_n``) is built by the resizer from single-drive buffers, and its slack moved between runs by up to 2 ns. No change here touched it.
 - From a random start (Verilator with ``+verilator+rand+reset+2``, reset run) the lanes' own assertions still fire before the first reset: ``a_link_own_stage``, ``a_link_forward_stage``, ``a_phase_error_stage``, ``a_timing_error_stage``, ``u_interp.a_taps_in_window`` and ``u_lms.send_done_before_copy``. The lane RTL was not changed here.
 - Bit-exactness rests on the bench's 12 runs and on exhaustive checks of the two new identities (the negated turn over all 512 inputs, the timing clamp bounds over every ``e_sum`` and shift). A formal equivalence of the carrier unit before and after ran 35 minutes in Yosys without a result and was stopped, so it is not a proof. Mutants, coverage and gate-level simulation were not run.
+
+Second round
+------------
+
+The first round left the placed top at -1.267 ns (TNS -117.8 ns, 4be37bf). This round worked on the look-ahead, the LMS update, the timing filter, the correlator and the lanes' DELAY pins, and looked at why placement swings between runs. Every RTL change passed ``signoff run signoff/demod_top.toml --only lock,design,bench`` (all 12 runs) before its commit. Both loop latencies are unchanged (the bench reports ``bench_carrier_loop_edges_max=9``).
+
+Changes
+~~~~~~~
+
+- Correlator sync word (16ade3a). The worst path of 4be37bf started at ``u_regs.cfg_sync_q``. The word's rails and its differential steps ``S_j - S_(j-1)`` are now registered beside the match logic, like the threshold.
+- LMS tap select (634ec02). The component to be updated is read with its step, so the update cycle no longer starts with the 6:1 tap select.
+- Carrier look-ahead (e156a6a). The phase register holds ``PHI + prop``, so the proportional step is added in the filter cycle beside the phase register. The look-ahead sums lose one operand (at most four instead of five) and ``prop``'s fanout to eight sums goes. The step enters as a carry-save pair with three fraction bits, which keeps its floor exact. ``a_nco_in_one_cycle`` checks the new register and was seen to fail when the step's carry half was dropped.
+- Timing filter clamps (f5c4804). The four clamp comparisons of ``e_sum`` are taken from the carry-save rows of the error sum, beside its adder instead of after it. The bounds are held within the sum's range plus one. Yosys ``sat`` proved the new comparisons equal to the old ones for every error and every shift (and found a counterexample when the ``+1`` of the subtraction was left out).
+- Correlator differences (aa3dd0a). The differences ``d[n] - d[n-1]`` are registered with the history and move with it, so the 8PSK match starts at a register. ``a_step_with_history`` checks them against the history and fired when the arriving step read the wrong entry.
+- DELAY copies (62501a2). DELAY is held in four copies written together, one for each lane's ``cfg_delay`` pins, which take 2.1 ns inside the lane abstract. Synthesis keeps all 32 flops (``keep`` on the copies).
+- LMS update (dbd64ca). A step of magnitude 4096 or more saturates the result whatever the tap, so the subtractor is 14 bits wide instead of 20 and the step's range is decided beside it. The step's component is read from the master copy or the ring write port, not from the update's own result: a send moves to the next component every cycle, and ``a_component_changes`` asserts it. Yosys ``sat`` proved the saturation equal to the 20-bit form for every tap and every step. An earlier attempt (4fdc88b, reverted in dc90809) moved the step shift into the update cycle, but the placed runs showed that cycle as the longer of the two.
+- Carrier enable (e217b53). The run of dbd64ca showed ``u_regs.ctrl[2]`` (the carrier enable) to ``car_omega`` at -2.538 ns, because e156a6a had zeroed the errors ahead of the carry-save rows. The enable now zeroes the proportional step after the shifters, and omega takes the loop's update under the enable as before.
+
+Placement
+~~~~~~~~~
+
+Global placement decides each run. In every run the Nesterov iterations diverge when the overflow reaches 0.19 to 0.21: the overflow climbs again and HPWL grows by 10 to 30% an iteration. Usually the placer catches it and goes back to its last snapshot::
+
+    [WARNING GPL-0999] Revert to iter:  401 overflow: 0.208 HPWL: 2977418099
+
+When it does not, the top's cells are spread over the whole free area, channels and end strips included, and the run is lost. The same netlist of f5c4804 reverted in one run and diverged in another. The onset does not move with the settings: a target density of 0.70 and a step coefficient of 1.02 both diverged at overflow 0.197. A run that reverts stops near overflow 0.2 and leaves 280 to 430 cells with their centre on a lane. Detailed placement then moves them out, and the setup repair starts from -7.5 to -8.7 ns (``u_window.win_data_east`` registers moved far from their drivers).
+
+Setup repair strings single-load ``sg13g2_buf_1`` cells on the worst paths, placed within a few microns of each other, so they add delay without driving any wire. In e156a6a's run 141 of 568 ``rebuffer`` cells sit in runs of five or more (the longest 24, 2.4 ns on ``car_omega`` to ``car_phase_mid``). On f5c4804's resized database, the same repair without buffering (``-skip_buffering``) ended at -2.212 ns (TNS -173.6) against -0.955 ns (TNS -35.9) with it, so buffering cannot simply be turned off.
+
+The SRAM read path of ``u_buffer`` stays at -0.5 to -1.0 ns with ideal clocks: 5.64 ns of access and up to 1.2 ns of wire, because the read registers are pulled to the staging slots in the middle of the die. Timing-driven global placement would weigh this net, but it diverged as well (HPWL 5.8e6 against 3.0e6) and its repair added 13% area.
+
+Results
+~~~~~~~
+
+All runs read the lane abstract in ``build/lane_abstract_placed`` on four threads. Settings other than the committed flow are make command-line overrides.
+
+==============================================  =========  ==========  ===========  =========  ======  ==================================
+settings                                        commit     WNS (ns)    TNS (ns)     top cells  util.   global placement
+==============================================  =========  ==========  ===========  =========  ======  ==================================
+committed flow, before                          4fd1f77    -23.200     -19,208.7    42,642     75.7%   diverged, not reverted
+committed flow                                  e156a6a    -0.764      -13.2        34,756     63.0%   reverted at overflow 0.208
+committed flow                                  f5c4804    -0.880      -33.3        35,095     63.1%   reverted at overflow 0.208
+repair with ``-skip_buffering``                 aa3dd0a    -12.518     -4,192.4     35,006     65.4%   diverged, not reverted
+``GPL_TIMING_DRIVEN=1``                         62501a2    -6.267      -1,066.6     37,663     65.6%   diverged (HPWL 5.8e6)
+``PLACE_DENSITY=0.70``                          62501a2    -1.358      -80.5        34,356     63.2%   reverted at overflow 0.197
+``MAX_PLACE_STEP_COEF=1.02``                    4fdc88b    -1.694      -50.2        34,444     63.3%   reverted at overflow 0.197
+``-overflow 0.22``, before                      4fd1f77    -1.296      -118.4       34,861     62.9%   stopped at overflow 0.218
+``-overflow 0.22``                              dbd64ca    -2.538      -113.2       34,334     63.1%   stopped at overflow 0.219
+committed flow, after                           e217b53    -1.227      -56.2        34,254     63.3%   reverted at overflow 0.216
+``-overflow 0.22``, after                       e217b53    -1.907      -79.6        34,430     63.3%   stopped at overflow 0.220
+==============================================  =========  ==========  ===========  =========  ======  ==================================
+
+``-overflow 0.22`` is passed in ``GLOBAL_PLACEMENT_ARGS``. The repair comparison on f5c4804's resized database is not in the table, since it skipped global placement. Worst units of the two runs after (WNS in ns, failing endpoints in brackets)::
+
+    committed flow      u_correlator -1.227 (29)  u_carrier -0.863 (36)  u_window -0.855 (82)  u_packer -0.746 (14)
+    -overflow 0.22      u_carrier -1.907 (54)     u_correlator -1.283 (35)  lane core_rst_n -0.728 (4)  u_packer -0.640 (17)
+
+Under the same placement setting the RTL of this round takes TNS from -118.4 to -79.6 ns, but the worst slack moves from -1.296 to -1.907 ns, on the carrier's look-ahead registers beside lane 3. The LMS and DELAY paths, which failed by up to 1.2 and 0.9 ns in earlier runs of this round, are within 0.5 and 0.3 ns in both runs after.
+
+
+What is left
+~~~~~~~~~~~~
+
+- The target of -0.36 ns is not met. The final state (e217b53) places at -1.227 ns (TNS -56.2 ns) on the committed flow. The best run of this round is e156a6a at -0.764 ns (TNS -13.2 ns), whose worst path is the SRAM read of ``u_buffer``. The spread between runs of one netlist is larger than any change here, so the figures show placement as much as RTL.
+- Placement: we recommend ``GLOBAL_PLACEMENT_ARGS="-overflow 0.22"`` for the top. It stops global placement just before the overflow at which every run here diverged, so a run no longer depends on the revert (of the eight runs without it, two on the committed settings were lost at -23.2 and -12.5 ns, and the timing-driven one at -6.3 ns). It leaves 360 to 700 cells on the lanes, as a reverted run does, and detailed placement legalised them in every run of this round. The onset was seen between overflow 0.197 and 0.216, so 0.22 has little margin, and higher values were not tried. Routing with it was not tried. A target density of 0.70, a step coefficient of 1.02, timing-driven placement and repair without buffering are not recommended, for the reasons above. The flow files were not changed.
+- Setup repair still builds runs of single-load ``rebuffer`` cells (125 to 321 cells in runs of five or more, the longest 46). No setting tried here removes them without losing the buffering that the long nets need.
+- The carrier look-ahead remains the most placement-sensitive path (-0.47 to -2.0 ns into ``car_phase`` and ``car_phase_mid``), because its registers sit beside lanes 2 and 3 and the sums sit in the middle. The SRAM read path (-0.5 to -1.0 ns) is left to the clock schedule's ``B_CLK`` offset, as before.
+- ORFS's ``place`` target synthesises again when an RTL file is newer than its own ``1_synth.v``, while ``top-place`` only checks ``build/.../synth.v``. An RTL edit during a run therefore places a netlist other than the one in ``synth.v``. This happened to the run listed for e156a6a, which was started for 634ec02, so the row names the RTL that was actually placed. Later runs were made from an exported copy of each commit.
+- ``a_component_changes`` rests on the lanes' send order and was not seen to fail on a bad input, since no testbench case sends one component twice. Mutants, coverage, gate-level simulation, equivalence and the timing at the fast corner were not run.
+
