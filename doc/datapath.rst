@@ -165,7 +165,7 @@ The top registers the four lanes' ``err_timing`` and sums them (``e_sum``, 14 bi
 
     P = P + (issued ? GROUP_STEP - tim_integ : 0) - (new error ? prop : 0)
 
-With the timing loop disabled ``prop`` is 0 and ``tim_integ`` holds.
+With the timing loop disabled ``prop`` is 0 and ``tim_integ`` holds. Both clamps compare ``e_sum`` with the bounds at which the shifted term leaves ``-L..L``, taken from the carry-save rows of the error sum, so they are decided beside the sum's adder.
 
 A group's error first reaches the group whose L0 comes 13 cycles after its own (the timing loop table in the plan). That group's ``P`` includes ``prop``, and its lane spacing and its own advance of ``P`` already use the new ``tim_integ``.
 
@@ -185,6 +185,8 @@ A write to CAR_FREQ loads ``omega``. With the carrier loop disabled ``prop`` is 
 
 The midpoint follows the on-time point by half a symbol, so its phase is half a symbol's rotation later.
 
+The phase register holds ``PHI`` with the proportional step of the same edge already added, so the step is summed in the filter cycle and the look-ahead sums have at most four operands (``PHI + prop``, ``omega``, ``2*omega`` and ``omega >>> 1``). The step enters that sum as a carry-save pair with three fraction bits, which keeps its floor exact.
+
 LMS tap update (top)
 --------------------
 
@@ -192,7 +194,7 @@ The four lanes send their sums in the same cycles. The top registers them, adds 
 
     w = sat(w - ((G_total + 2^(s-1)) >>> s), 12)        s = LMS_STEP, 1 to 15
 
-The centre tap's imaginary part is never updated. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
+The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the step, and includes a ring write that lands at that edge. An LMS update of the same component cannot land there, because a send moves to the next component every cycle. The update cycle holds only the subtraction and the saturation, and the subtractor is 14 bits wide, because a step of 4096 or more in magnitude saturates the result whatever the tap. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
 
 ====  ===================================================
 edge  stage
@@ -226,7 +228,7 @@ LMS_STEP      10       largest step shift at which the multipath case is error-f
 SYNC_THRESH   28       see the correlator; one 8PSK symbol error or four bits a rail
 ============  =======  ==============================================================
 
-TIM_GAIN, CAR_GAIN, LMS_STEP, SYNC_THRESH and, for the correlator, the mode bit of CTRL are registered a second time beside the logic that uses them (the shift amounts, the LMS rounding term, ``32 - T`` and the timing filter's clamp bounds), so that they do not fan out across the central block from the register file. A write to one of them therefore takes effect there one ``core_clk`` cycle after it lands. They are static settings, and no loop stage count changes.
+TIM_GAIN, CAR_GAIN, LMS_STEP, SYNC_THRESH, the sync word (SYNC_I, SYNC_Q and SYNC_X) and, for the correlator, the mode bit of CTRL are registered a second time beside the logic that uses them (the shift amounts, the LMS rounding term, ``32 - T``, the sync word's rails and differential steps and the timing filter's clamp bounds), so that they do not fan out across the central block from the register file. A write to one of them therefore takes effect there one ``core_clk`` cycle after it lands. They are static settings, and no loop stage count changes. DELAY is held in four copies, one for each lane, which are written in the same cycle, so that each can be placed beside its lane's pins.
 
 The gains follow from the detector slopes, measured on a clean signal with the loops open (``model/measure.py``, figures in ``tests/cases/README.rst``). The Gardner detector gives about 44 counts of ``err_timing`` per sample of timing error and lane in both modes, so the four-lane sum moves ``P`` by about ``0.69/2^kp`` samples per sample of error. The Costas detector gives about 295 counts per radian and lane in 8PSK and 254 in OQPSK, so the phase moves by about ``1.8/2^kp`` rad per radian in 8PSK and ``1.6/2^kp`` in OQPSK. The carrier loop closes in 11 cycles and the timing loop in 13, each counted from the L0 of a group to the L0 of the first group that sees its error, which is about 10 and 12 groups. The proportional gain is therefore kept well below 0.1 a group. A carrier gain of kp 4 with ki 10 already rings and loses lock in the model.
 
@@ -310,7 +312,7 @@ The default ``T = 28`` accepts a sync word with one wrong 8PSK symbol (two wrong
 
 Why the skewed pairing has this form. The lane forms ``z_re`` from ``mid(n-1)`` and ``z_im`` from ``on(n)``, and the Gardner detector places the imaginary rail's symbol centres on the on-time points. At a residual rotation of 0 or 180 degrees the imaginary rail carries the sent Q rail, so ``z`` of symbol ``n`` holds ``I`` and ``Q`` of one sent symbol. At 90 or 270 degrees the imaginary rail carries the sent I rail, and the timing loop settles half a symbol away, with ``on(n)`` on the I centre of sent symbol ``m``. Then ``z_re`` of symbol ``n`` holds ``Q_(m-1)`` and ``z_im`` of symbol ``n-1`` holds ``I_(m-1)``. The skewed pair is therefore ``(z_re(n), z_im(n-1))`` in both of these states, and it never takes the other direction.
 
-Each test uses an XOR of 32 (31) bit pairs and a population count per rail. The correlator forms 20 counts of 32 bits: 16 for the OQPSK rail tests (4 starts, 4 tests) and 4 for the 8PSK test. The mode only selects between the 8PSK count and the straight I count of each start, so it drives a few selects instead of every match bit. We estimate 2,500 to 3,000 cells.
+Each test uses an XOR of 32 (31) bit pairs and a population count per rail. The correlator forms 20 counts of 32 bits: 16 for the OQPSK rail tests (4 starts, 4 tests) and 4 for the 8PSK test. The mode only selects between the 8PSK count and the straight I count of each start, so it drives a few selects instead of every match bit. The differences ``d[n] - d[n-1]`` of the 8PSK test are registered with the history and move with it, so the match starts at a register. We estimate 2,500 to 3,000 cells.
 
 Packer (top)
 ------------

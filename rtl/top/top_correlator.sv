@@ -57,21 +57,32 @@ module top_correlator
 
   // HISTORY
   // Entry m holds symbol 4g - 32 + m of the newest group g, and the history moves only on
-  // valid groups, so bubbles change nothing.
+  // valid groups, so bubbles change nothing. The differences of neighbouring entries move
+  // with it, so that the differential test starts at a register.
   logic [HISTORY-1:0][2:0] history;
+  logic [HISTORY-2:1][2:0] history_step;     // entry m + 1 less entry m, modulo 8
+  logic [3:0][2:0]         arrival_step;     // the same for the entries that arrive
   logic [7:0]              groups_seen;      // valid groups since reset, modulo 256
   logic                    history_new;
 
+  assign arrival_step[0] = dec_held[0] - history[HISTORY-1];
+
+  for (genvar k = 1; k < 4; k++) begin : g_arrival
+    assign arrival_step[k] = dec_held[k] - dec_held[k-1];
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      history     <= '0;
-      groups_seen <= '0;
-      history_new <= 1'b0;
+      history      <= '0;
+      history_step <= '0;
+      groups_seen  <= '0;
+      history_new  <= 1'b0;
     end else begin
       history_new <= held_valid;
       if (held_valid) begin
-        history     <= {dec_held, history[HISTORY-1:4]};
-        groups_seen <= groups_seen + 8'd1;
+        history      <= {dec_held, history[HISTORY-1:4]};
+        history_step <= {arrival_step, history_step[HISTORY-2:5]};
+        groups_seen  <= groups_seen + 8'd1;
       end
     end
   end
@@ -100,33 +111,50 @@ module top_correlator
     return 6'(sum5[0]) + 6'(sum5[1]);
   endfunction
 
-  logic [31:0][2:0]         sync_point;
-  logic [31:1][2:0]         sync_step;      // S_j - S_(j-1), modulo 8
-  logic [HISTORY-2:1][2:0]  history_step;   // entry m + 1 less entry m, modulo 8
+  // SYNC WORD
+  // The word's rails and its differential steps are registered beside the match logic, so
+  // that the word does not cross the central block from the register file in the match cycle.
+  typedef logic [31:1][2:0] steps_t;
+
+  function automatic steps_t word_steps(logic [31:0] rail_i, logic [31:0] rail_q, logic [31:0] rail_x);
+    steps_t steps;
+    for (int j = 1; j < 32; j++) begin
+      steps[j] = {rail_x[j], rail_q[j], rail_i[j]} - {rail_x[j-1], rail_q[j-1], rail_i[j-1]};
+    end
+    return steps;
+  endfunction
+
+  logic [31:0] sync_i;
+  logic [31:0] sync_q;
+  logic [2:0]  sync_first;     // S_0
+  steps_t      sync_step;      // S_j - S_(j-1), modulo 8
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sync_i     <= REG_DEFAULT_SYNC_I;
+      sync_q     <= REG_DEFAULT_SYNC_Q;
+      sync_first <= {REG_DEFAULT_SYNC_X[0], REG_DEFAULT_SYNC_Q[0], REG_DEFAULT_SYNC_I[0]};
+      sync_step  <= word_steps(REG_DEFAULT_SYNC_I, REG_DEFAULT_SYNC_Q, REG_DEFAULT_SYNC_X);
+    end else begin
+      sync_i     <= cfg_sync_i;
+      sync_q     <= cfg_sync_q;
+      sync_first <= {cfg_sync_x[0], cfg_sync_q[0], cfg_sync_i[0]};
+      sync_step  <= word_steps(cfg_sync_i, cfg_sync_q, cfg_sync_x);
+    end
+  end
+
   logic [3:0][31:0]         straight_i;
   logic [3:0][31:0]         straight_q;
   logic [3:0][31:0]         skewed_i;
   logic [3:0][31:0]         skewed_q;
   logic [3:0][31:0]         step_bits;      // differential matches, bit 0 unused
 
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      sync_point[j] = {cfg_sync_x[j], cfg_sync_q[j], cfg_sync_i[j]};
-    end
-    for (int j = 1; j < 32; j++) begin
-      sync_step[j] = sync_point[j] - sync_point[j-1];
-    end
-    for (int m = 1; m < HISTORY - 1; m++) begin
-      history_step[m] = history[m+1] - history[m];
-    end
-  end
-
   for (genvar a = 0; a < 4; a++) begin : g_candidate
     for (genvar j = 0; j < 32; j++) begin : g_symbol
-      assign straight_i[a][j] = history[1+a+j][0] == cfg_sync_i[j];
-      assign straight_q[a][j] = history[1+a+j][1] == cfg_sync_q[j];
-      assign skewed_i[a][j]   = history[a+j][1] == cfg_sync_i[j];
-      assign skewed_q[a][j]   = history[1+a+j][0] == cfg_sync_q[j];
+      assign straight_i[a][j] = history[1+a+j][0] == sync_i[j];
+      assign straight_q[a][j] = history[1+a+j][1] == sync_q[j];
+      assign skewed_i[a][j]   = history[a+j][1] == sync_i[j];
+      assign skewed_q[a][j]   = history[1+a+j][0] == sync_q[j];
       if (j == 0) begin : g_no_step
         assign step_bits[a][j] = 1'b0;
       end else begin : g_step
@@ -161,7 +189,7 @@ module top_correlator
           count_eq[a]       <= ones(straight_q[a]);
           count_fi[a]       <= ones(skewed_i[a]);
           count_fq[a]       <= ones(skewed_q[a]);
-          point_rotation[a] <= history[1+a] - sync_point[0];
+          point_rotation[a] <= history[1+a] - sync_first;
           start_of[a]       <= {groups_seen, 2'b00} - 10'd35 + 10'(a);
         end
       end
@@ -255,6 +283,26 @@ module top_correlator
         sync_skew     <= mode && winner_rotation[0];
       end
     end
+  end
+
+  // ASSERTIONS
+  // The checks start after the first reset that is low at three edges. From an arbitrary start the
+  // synchronised reset can be low at two, which leaves the registers without a reset arbitrary.
+  logic [2:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_edges <= {reset_edges[1:0], !core_rst_n};
+    if (&reset_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar m = 1; m < HISTORY - 1; m++) begin : g_step_check
+    a_step_with_history : assert property (
+      @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+      history_step[m] == 3'(history[m+1] - history[m])
+    );
   end
 
 endmodule

@@ -114,10 +114,30 @@ module top_lms
   assign carry_c    = compress_carry(sum_b, carry_b, rounding);
   assign grad_total = signed'(sum_c + carry_c);
 
+  // MASTER TAPS
+  // A ring write and an LMS update of one component in one cycle: the ring write wins.
+  // The centre tap's imaginary part stays zero.
+  localparam int NEAR_W = TAP_W + 2;        // the step's range where the result can stay in range
+
+  logic [TAP_W-1:0]                   updated_sat;
+  logic [TAP_W-1:0]                   step_tap;
+  logic [COMPONENTS-1:0]              ring_written;
+  logic [COMPONENTS-1:0]              lms_written;
+  logic [COMPONENTS-1:0][TAP_W-1:0]   tap_next;
+  logic [TAP_W-1:0]                   ring_or_master;
+
+  // The component to be updated is read into step_tap together with its step, so the
+  // update cycle starts at the subtractor. A ring write that lands at the same edge is
+  // taken from the write port. An LMS update of the same component cannot land there,
+  // because a send moves to the next component every cycle (a_component_changes).
+  assign ring_or_master = ring_written[index_held[0][$clog2(COMPONENTS)-1:0]]
+                          ? tap_wr_data : tap_value[index_held[0][$clog2(COMPONENTS)-1:0]];
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       step        <= '0;
       step_index  <= '0;
+      step_tap    <= '0;
       step_valid  <= 1'b0;
       lms_overrun <= 1'b0;
     end else begin
@@ -126,26 +146,25 @@ module top_lms
       if (in_step) begin
         step       <= grad_total >>> step_shift;
         step_index <= index_held[0];
+        step_tap   <= ring_or_master;
       end
     end
   end
 
-  // MASTER TAPS
-  // A ring write and an LMS update of one component in one cycle: the ring write wins.
-  // The centre tap's imaginary part stays zero.
-  logic signed [TOTAL_W+1:0] updated;
-  logic [TAP_W-1:0]          updated_sat;
-  logic [TAP_W-1:0]          step_tap;
-  logic [COMPONENTS-1:0]     ring_written;
-  logic [COMPONENTS-1:0]     lms_written;
+  // A step of 2^TAP_W or more saturates the result whatever the tap, so the subtractor
+  // is only as wide as a smaller step needs, and the step's range is decided beside it.
+  logic                     step_above;       // step >= 2^TAP_W: the result is the lowest value
+  logic                     step_below;       // step < -2^TAP_W: the result is the highest value
+  logic signed [NEAR_W-1:0] updated;
 
-  assign step_tap = tap_value[step_index[$clog2(COMPONENTS)-1:0]];
-  assign updated  = (TOTAL_W+2)'($signed(step_tap)) - (TOTAL_W+2)'(step);
+  assign step_above = !step[TOTAL_W] && |step[TOTAL_W-1:TAP_W];
+  assign step_below = step[TOTAL_W] && !(&step[TOTAL_W-1:TAP_W]);
+  assign updated    = NEAR_W'($signed(step_tap)) - step[NEAR_W-1:0];
 
   always_comb begin
-    if (updated > (TOTAL_W+2)'(2 ** (TAP_W - 1) - 1)) begin
+    if (step_below || (!step_above && updated > NEAR_W'(2 ** (TAP_W - 1) - 1))) begin
       updated_sat = {1'b0, {(TAP_W - 1){1'b1}}};
-    end else if (updated < -(TOTAL_W+2)'(2 ** (TAP_W - 1))) begin
+    end else if (step_above || updated < -NEAR_W'(2 ** (TAP_W - 1))) begin
       updated_sat = {1'b1, {(TAP_W - 1){1'b0}}};
     end else begin
       updated_sat = updated[TAP_W-1:0];
@@ -159,19 +178,25 @@ module top_lms
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < COMPONENTS; i++) begin
+      if (ring_written[i]) begin
+        tap_next[i] = tap_wr_data;
+      end else if (lms_written[i]) begin
+        tap_next[i] = updated_sat;
+      end else begin
+        tap_next[i] = tap_value[i];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int i = 0; i < COMPONENTS; i++) begin
         tap_value[i] <= (i == CENTRE_RE) ? UNITY : '0;
       end
     end else begin
-      for (int i = 0; i < COMPONENTS; i++) begin
-        if (ring_written[i]) begin
-          tap_value[i] <= tap_wr_data;
-        end else if (lms_written[i]) begin
-          tap_value[i] <= updated_sat;
-        end
-      end
+      tap_value <= tap_next;
     end
   end
 
@@ -245,6 +270,11 @@ module top_lms
     @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(core_rst_n, 2) && $past(|ring_written, 2))
     || (eq_wr_en && eq_wr_index == $past(tap_wr_index, 2) && eq_wr_data == $past(tap_wr_data, 2))
+  );
+
+  a_component_changes : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    !(in_step && step_valid) || index_held[0] != step_index
   );
 
   a_centre_imaginary_zero : assert property (
