@@ -15,13 +15,13 @@ core flops are cut into eight upright stripes, and each chain climbs the west ha
 down the east half, so that it starts and ends near the test pins. The ``ring_clk`` flops form one segment in the
 middle of chain 1. Each synchroniser's first stage is followed by its own second stage.
 
-=====  =====  ==============
-chain  flops  lockup latches
-=====  =====  ==============
-0      282    1
-1      283    3
-2 to 7 283    1 each
-=====  =====  ==============
+======  =====  ==============
+chain   flops  lockup latches
+======  =====  ==============
+0       282    1
+1       283    3
+2 to 7  283    1 each
+======  =====  ==============
 
 A first trial tied every lockup latch's output straight to its ``scan_out``. In functional mode the end latch
 opens at the falling edge, and the port then missed its 4.0 ns output budget::

@@ -117,6 +117,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - 34,741 cells
+   * - RT2
+     - e217b53
+     - top
+     - placement after the second RTL round (``top_rtl_timing.rst``)
+     - -1.227
+     - -56.2
+     - \-
+     - \-
+     - \-
+     - \-
    * - TR1
      - 08f9ad9
      - top, old outline and RTL
@@ -138,4 +148,4 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 1,039 hold buffers, 9.0 m of wire
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT) and ``top_route.rst`` (TR1, TR2). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2). Function runs are in ``function.rst``.

@@ -38,16 +38,16 @@ Results
 run                                    commit     WNS (ns)  TNS (ns)    top cells  utilization
 =====================================  =========  ========  ==========  =========  ===========
 R5, for reference                      b18c2be    -0.918    -48.5       34,709     62.3%
-committed outline, before              a836e99    stopped in detailed placement (DPL-0036)
+committed outline, before              a836e99    DPL-0036  \-          \-         \-
 committed outline, before, wider DPL   a836e99    -2.969    -1,502.7    35,311     65.8%
 committed outline                      61eb56e    -1.330    -129.2      34,373     64.8%
-committed outline                      a967eb7    stopped in detailed placement (DPL-0036)
+committed outline                      a967eb7    DPL-0036  \-          \-         \-
 committed outline                      ad72c27    -4.293    -1,165.8    35,006     65.7%
 committed outline, after               4be37bf    -1.267    -117.8      34,741     64.1%
 outline of 8c9be58, before             a836e99    -3.085    -471.6      34,696     72.1%
 outline of 8c9be58                     f95ec7e    -4.131    -296.5      34,665     71.9%
 outline of 8c9be58                     a967eb7    -1.928    -230.7      34,880     72.8%
-outline of 8c9be58                     ad72c27    stopped in detailed placement (DPL-0036)
+outline of 8c9be58                     ad72c27    DPL-0036  \-          \-         \-
 outline of 8c9be58, wider DPL          ad72c27    -5.083    -955.9      34,436     72.3%
 =====================================  =========  ========  ==========  =========  ===========
 

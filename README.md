@@ -27,7 +27,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | starting utilization, top | 56% | 55.98% (die 4,004.64 x 1,334.34 um, 3.001:1), from a scratch floorplan | outline of 4b8e3d7 on 4be37bf | not yet measured in a committed run |
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.102 ns | `make lane-place`, e5d6e3b | met |
-| top placed WNS | no worse than -0.36 ns | -1.267 ns, TNS -117.8 ns | `top_rtl_timing.rst`, 4be37bf | open |
+| top placed WNS | no worse than -0.36 ns | -1.227 ns, TNS -56.2 ns; the same netlist places from -0.9 to -12.5 ns as global placement diverges | RT2, e217b53 | open |
 | lane after clock tree and global route | no negative slack | WNS -0.576 ns, TNS -9.71 ns, hold +0.081 ns, 22 overflow gcells | R9, `lane_route.rst` | open |
 | top global route | no overflow | 232,262 overflow, 9.0 m of wire | TR2, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
