@@ -107,6 +107,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 22 gcells
      - \-
      - 593,686 um2
+   * - R10
+     - 4a6f9fb
+     - lane
+     - detailed route of R9, stopped unconverged after 25 iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25 markers
+     - \-
    * - RT
      - 4be37bf
      - top

@@ -20,6 +20,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | timing loop latency | at most 11 cycles | 10 (stage count, asserted) | RTL assertions | met by count |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19, top 26 / 20 | `function.rst`, bench 0442655 on RTL 4be37bf | met |
 | coverage, lines / branches | 90% / 90% | lane 99.08% / 98.13%, top 99.07% / 98.38% | `function.rst`, 0442655 | met |
+| gate-level simulation, 12 runs from random starts | pass | synthesized top netlist 12 of 12; clock-tree netlist of TR2 0 of 12 (lane 1 assertion at 105 ns) | `signoff --only gatesim`, 5f83efe | open |
 | no control output unknown after reset (Icarus, four-state) | none | none | `make reset-x`, cf15276 | met |
 | cells a lane (estimate 18,000; locked 36,000) | | 34,221 at 3 taps | R6 | about twice the estimate |
 | cells at the top (estimate 13,000; locked 26,000) | | about 27,100 logic cells, 29,813 with split tie cells | `top_rtl_timing.rst`, 4be37bf | about twice the estimate |
@@ -36,7 +37,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against -1.0; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
 | hold buffers | under 8% of cell area | lane 1.15%, top 2.14% after the clock tree | `make own-hold` | met before routing |
 | setup and hold with parasitics in both modes, antennas, DRC, LVS, IR drop | as locked | not run: neither level has a routed database yet | | open |
-| lane detailed routing | no violations | did not converge: 55 violations, all in one 50 x 50 um square of the south pin field, after 20 iterations | R10, `lane_route.rst` | open |
+| lane detailed routing | no violations | did not converge: 25 violations, all in one 50 x 50 um square of the south pin field, after 25 iterations | R10, `lane_route.rst` | open |
 
 ## Using it
 
