@@ -66,6 +66,33 @@ not change at all (2.53 to 4.11 ns), because each gate's registers are spread ov
 registers of ``u_window.g_slot[0]`` lie from x 48 to 3,902 um and y 45 to 1,278 um, up in the channels and end
 strips beside the lanes. The trial was not kept. Six gates reached ``core_root_clk`` itself, so their registers are still 1.5 ns late: each gate and its tree take 2.0 to 2.4 ns at slow. Moving a gate earlier tightens its enable by the same amount, and the worst setup endpoint is now the gating check of ``u_window.g_slot[4]`` (-6.682 ns). Setup was not repaired in this run.
 
+TR4, no cells beside the lanes
+------------------------------
+
+``macros.tcl`` now blocks placement in the three channels and in the end strips beside the lanes, from the lanes'
+south edge up to the core's top, and leaves the top ten rows of the end strips to the ring ports' buffers (a
+first trial that blocked them whole stopped in detailed placement with ``DPL-0036`` on four port buffers). RTL of
+commit 4be37bf, outline of 4b8e3d7 (die 4,009.44 x 1,338.12 um, 55.7% at the start)::
+
+    legalized HPWL        3337487.1 u
+    1700* | ... | -0.663 | -156.6 | -92.3 | 779 | u_carrier.car_phase_mid\[42\]$_DFFE_PN0P_/D
+
+The wire is back below TR1's 3.82 m, and the setup repair after placement starts from -0.663 ns where TR2's
+started from -9.96 ns. It ends at -0.660 ns (TNS -142.9 ns, 272 endpoints). A global route of this placed
+database alone, with three extra iterations and congestion allowed as for TR2's, gives::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          179195         59564           33.24%             0 /  1 / 129
+    Metal3          307527        179906           58.50%             4 /  0 / 2530
+    Metal4          311507         76526           24.57%             1 /  3 / 459
+    Metal5          436344        234121           53.66%             7 /  1 / 6369
+    TopMetal1        65914         13186           20.00%             0 /  2 / 295
+    Total          1300487        563303           43.31%            12 /  7 / 9782
+    [INFO GRT-0018] Total wirelength: 4809844 um
+
+against 164,362 and 8.15 m for TR2's placed database. The clock tree, the back end's global route and detailed
+routing have not been run on TR4.
+
 Sample buffer clock schedule
 ----------------------------
 
@@ -120,9 +147,8 @@ all                           3.82   5.95
 The lane buses are unchanged, so the growth is inside the top's own logic, which the TR2 placement spreads along
 the whole band and into the end strips.
 
-Detailed routing was not started, because a global route with this overflow cannot converge. The next work is
-in placement, not in routing: find why the HPWL rose from 3.8 to 6.0 m (placement of the registered copies of the
-settings and of the end strips' logic), and give the band more horizontal tracks.
+Detailed routing was not started, because a global route with this overflow cannot converge. The cause was in
+placement, and TR4 mends it.
 
 Sign-off run on the TR2 tree
 ----------------------------
@@ -172,11 +198,14 @@ run   RTL      stage reached                 WNS (ns)   TNS (ns)    hold      ov
 ====  =======  ============================  =========  ==========  ========  =====================  ===  ================
 TR1   e5d6e3b  global route, not converged   -3.396     -584.3      +0.050    62 iterations          \-   34,646 placed, 72.1%
 TR2   ad72c27  global route, not converged   -6.682     -1,846.6    +0.031    232,262 (3 iter.)      \-   56.0% at start
+TR4   4be37bf  placement, trial global route -0.660     -142.9      \-        9,782 (placed, 3 it.)  \-   55.7% at start
 ====  =======  ============================  =========  ==========  ========  =====================  ===  ================
 
 Not done
 --------
 
+- TR4's placement has not been taken through the clock tree and routing; that is the next run, on the routed
+  lane views once they exist.
 - No run reached detailed routing, so there is no routed or final database, no fill, no GDS and no
   ``runs/demod_top_routed.png``. DRC, LVS, antennas, extracted timing, power and IR drop were not measured.
 - The routed lane views did not exist before this record: the lane was still in detailed routing. Every figure
