@@ -198,7 +198,7 @@ run   RTL      stage reached                 WNS (ns)   TNS (ns)    hold      ov
 ====  =======  ============================  =========  ==========  ========  =====================  ===  ================
 TR1   e5d6e3b  global route, not converged   -3.396     -584.3      +0.050    62 iterations          \-   34,646 placed, 72.1%
 TR2   ad72c27  global route, not converged   -6.682     -1,846.6    +0.031    232,262 (3 iter.)      \-   56.0% at start
-TR4   4be37bf  placement, trial global route -0.660     -142.9      \-        9,782 (placed, 3 it.)  \-   55.7% at start
+TR4   4be37bf  placement, trial route        -0.660     -142.9      \-        9,782 (placed, 3 it.)  \-   55.7% at start
 ====  =======  ============================  =========  ==========  ========  =====================  ===  ================
 
 Not done
