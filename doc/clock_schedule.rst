@@ -27,9 +27,10 @@ edge-triggered registers of the same clock, over the top and all lanes, at the s
        are on one net of the lane's netlist.
      - not yet measured
    * - top ``u_sbuf*`` B_CLK
-     - -1.0
-     - The read access is 5.4 ns at the slow corner, and the read register beside each SRAM still missed by
-       about 0.75 ns on ideal clocks. The read data is registered there before it crosses to the central block.
+     - 0
+     - After the clock tree both sides of each SRAM missed: the read path by up to 1.46 ns and ``B_MEN`` and
+       ``B_ADDR`` by up to 2.0 ns (runs TR1 and TR2). An early clock only moves the miss from one side to the
+       other. The read misses are wire, from read registers placed far from their SRAM, and are for placement.
      - not yet measured
    * - top ``u_sbuf*`` A_CLK
      - 0

@@ -114,13 +114,13 @@ Clocks
 
 ``adc_wclk`` and ``core_clk`` are 7.2727 ns (137.5 MHz), ``ring_clk`` and ``scan_clk`` 40 ns. All four are mutually asynchronous. ``core_clk`` enters at the south edge and a trunk along the band reaches each lane's clock pin and the top's sinks. The top balances its sinks against the lane's internal latency. Targets at the slow corner: insertion delay at most 4.6 ns and unscheduled skew at most 0.7 ns over every ``core_clk`` register of the top and all lanes.
 
-The clock schedule, revised after the lane's clock tree (run R8). The lane's read path met by 1.14 ns on ideal clocks, and an early clock would only cost setup on the paths into the SRAM and hold on its read data, so the lane's SRAM stays on the common tree. The top's read register still misses by about 0.75 ns on ideal clocks, so its buffer SRAMs keep the early read clock.
+The clock schedule, revised after the lane's clock tree (run R8). The lane's read path met by 1.14 ns on ideal clocks, and an early clock would only cost setup on the paths into the SRAM and hold on its read data, so the lane's SRAM stays on the common tree. After the top's clock tree both the read side and the address and enable side of each buffer SRAM missed (runs TR1 and TR2), so an early read clock would only move the miss, and the buffer SRAMs stay on the common tree too. Their read misses come from wire and are left to placement.
 
 ============================================  ======  ===========================================
 sinks                                         offset  reason
 ============================================  ======  ===========================================
 lane ``u_symbuf`` A_CLK and B_CLK             0       read path meets by 1.14 ns on ideal clocks
-top ``u_sbuf*`` B_CLK (``core_clk``)          -1.0    read access is 5.4 ns; read data registered beside it
+top ``u_sbuf*`` B_CLK (``core_clk``)          0       both sides of the SRAM miss after the tree
 top ``u_sbuf*`` A_CLK (``adc_wclk``)          0       no read data is used on port A
 loop boundary registers                       0       each crossing has a whole cycle
 ============================================  ======  ===========================================

@@ -157,5 +157,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 232,262
      - \-
      - 1,039 hold buffers, 9.0 m of wire
+   * - TR4
+     - e38ce5a
+     - top, RTL of 4be37bf
+     - placement with the channels and end strips blocked, trial global route
+     - -0.660
+     - -142.9
+     - \-
+     - 9,782
+     - \-
+     - 4.81 m of wire, 55.7% at start
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4). Function runs are in ``function.rst``.

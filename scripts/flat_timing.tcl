@@ -19,7 +19,7 @@ set offset_tolerance 0.15
 # Each group of sinks has its clock, its planned offset in ns and its row in the clock schedule.
 set schedule [dict create \
   lane_sram  {core_clk 0.0 {lane ``u_symbuf`` A_CLK and B_CLK}} \
-  top_sram_b {core_clk -1.0 {top ``u_sbuf*`` B_CLK}} \
+  top_sram_b {core_clk 0.0 {top ``u_sbuf*`` B_CLK}} \
   top_sram_a {adc_wclk 0.0 {top ``u_sbuf*`` A_CLK}} \
   loop       {core_clk 0.0 {loop boundary registers}}]
 

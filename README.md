@@ -28,13 +28,13 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | starting utilization, top | 56% | 55.98% (die 4,004.64 x 1,334.34 um, 3.001:1), from a scratch floorplan | outline of 4b8e3d7 on 4be37bf | not yet measured in a committed run |
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.102 ns | `make lane-place`, e5d6e3b | met |
-| top placed WNS | no worse than -0.36 ns | -1.227 ns, TNS -56.2 ns; the same netlist places from -0.9 to -12.5 ns as global placement diverges | RT2, e217b53 | open |
+| top placed WNS | no worse than -0.36 ns | -0.660 ns, TNS -142.9 ns with the lanes' sides blocked (TR4, RTL of 4be37bf); -1.227 ns, TNS -56.2 ns for the second RTL round on the earlier flow (RT2) | TR4, RT2 | open |
 | lane after clock tree and global route | no negative slack | WNS -0.576 ns, TNS -9.71 ns, hold +0.081 ns, 22 overflow gcells | R9, `lane_route.rst` | open |
-| top global route | no overflow | 232,262 overflow, 9.0 m of wire | TR2, `top_route.rst` | open |
+| top global route | no overflow | 9,782 overflow and 4.81 m of wire on the placed database once the channels and end strips beside the lanes are blocked (TR4); 232,262 before (TR2) | TR4, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
 | core_clk insertion delay, flat | 4.6 ns | 4.357 ns | `make own-flat` on clock-tree netlists, placement parasitics | estimate |
 | unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
-| clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against -1.0; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
+| clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against a plan revised to 0 after that run; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
 | hold buffers | under 8% of cell area | lane 1.15%, top 2.14% after the clock tree | `make own-hold` | met before routing |
 | setup and hold with parasitics in both modes, antennas, DRC, LVS, IR drop | as locked | not run: neither level has a routed database yet | | open |
 | lane detailed routing | no violations | did not converge: 25 violations, all in one 50 x 50 um square of the south pin field, after 25 iterations | R10, `lane_route.rst` | open |
