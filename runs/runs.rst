@@ -158,7 +158,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 1,039 hold buffers, 9.0 m of wire
    * - TR4
-     - e38ce5a
+     - 7005cc3
      - top, RTL of 4be37bf
      - placement with the channels and end strips blocked, trial global route
      - -0.660
