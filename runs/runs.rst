@@ -167,5 +167,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 9,782
      - \-
      - 4.81 m of wire, 55.7% at start
+   * - TP
+     - af320f3
+     - top, both RTL rounds, blocked channels
+     - placement (``make top-timing``)
+     - -1.865
+     - -225.2
+     - \-
+     - \-
+     - \-
+     - 34,197 cells, 55.98% at start, 63.1% placed
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP). Function runs are in ``function.rst``.

@@ -190,6 +190,25 @@ the same name (Yosys refused the final netlist), and ``--only equiv`` failed on 
 chains rewire (``macros: 32 of 2760 macro inputs differ``). The nets now have names of their own, and the lane
 scan inputs are compared held low, as the RTL ties them.
 
+TP, the landing state placed
+----------------------------
+
+``make -o lane-abstract top-timing`` on commit af320f3 (RTL of both RTL rounds, the blocked channels and end
+strips of TR4, outline of 4b8e3d7), four threads, placed lane abstract::
+
+    outline: die 8365 sites x 354 rows, DIE_AREA 0.000 0.000 4015.200 1338.120
+    worst slack max -1.865
+    tns max -225.196
+    placed: 34197 top cells 517645 um2, SRAMs 385067 um2, over 1431540 um2 of top area, utilization 63.1%
+
+``scripts/utilization.tcl`` reads 55.98% at the start on its floorplan database. The worst path runs from
+``u_carrier.car_omega[3]`` into ``car_phase_mid[42]`` through 17 single-load ``rebuffer*`` cells in series
+(1.9 ns) that setup repair strung on the wire to the far look-ahead register. A scratch session on this placed
+database removed every chain of three or more such cells (17 cells, only this one chain) and repaired again
+without buffering: -1.69 ns, TNS -188.4 ns, so the chain is not the whole cost. The same RTL placed at -1.227 ns
+in RT2 and TR4's RTL at -0.660 ns, so placement still decides a run by about 1 ns, as
+``top_rtl_timing.rst`` found.
+
 Runs
 ----
 

@@ -25,10 +25,10 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | cells a lane (estimate 18,000; locked 36,000) | | 34,221 at 3 taps | R6 | about twice the estimate |
 | cells at the top (estimate 13,000; locked 26,000) | | about 27,100 logic cells, 29,813 with split tie cells | `top_rtl_timing.rst`, 4be37bf | about twice the estimate |
 | starting utilization, lane | 56% | 55.8% (1,948 x 248 sites, 935.04 x 937.44 um) | `make lane-place`, e5d6e3b | met |
-| starting utilization, top | 56% | 55.98% (die 4,004.64 x 1,334.34 um, 3.001:1), from a scratch floorplan | outline of 4b8e3d7 on 4be37bf | not yet measured in a committed run |
+| starting utilization, top | 56% | 55.98% (die 4,015.20 x 1,338.12 um, 3.0006:1) | TP, `scripts/utilization.tcl`, af320f3 | met |
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.102 ns | `make lane-place`, e5d6e3b | met |
-| top placed WNS | no worse than -0.36 ns | -0.660 ns, TNS -142.9 ns with the lanes' sides blocked (TR4, RTL of 4be37bf); -1.227 ns, TNS -56.2 ns for the second RTL round on the earlier flow (RT2) | TR4, RT2 | open |
+| top placed WNS | no worse than -0.36 ns | best -0.660 ns, TNS -142.9 ns (TR4, RTL of 4be37bf); the landing state -1.865 ns, TNS -225.2 ns (TP, af320f3); placement moves a run by about 1 ns | TR4, TP | open |
 | lane after clock tree and global route | no negative slack | WNS -0.576 ns, TNS -9.71 ns, hold +0.081 ns, 22 overflow gcells | R9, `lane_route.rst` | open |
 | top global route | no overflow | 9,782 overflow and 4.81 m of wire on the placed database once the channels and end strips beside the lanes are blocked (TR4); 232,262 before (TR2) | TR4, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
