@@ -102,3 +102,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The midpoint was derotated half a symbol early, a whole omega wrong, which splits the OQPSK rails by 7.2 degrees at a 10 MHz offset.
      - The midpoint follows on-time by half a symbol and gets ``car_phase + omega/2``.
      - bench ``oqpsk_offset_pos`` and ``oqpsk_offset_neg`` at the largest specified offset
+   * - A1
+     - serious
+     - With the die taken from the lanes alone, the top started at 58.4% and, once the lane shrank, at 72%, and its global route did not converge (TR1). Growing the die gave room, but placement then spread the top's logic into the channels and beside the lanes, and the wire grew from 3.8 to 6.0 m (TR2).
+     - The outline grows a strip at each end of the lane row until the top starts at 56%, and placement is blocked in the channels and in the strips beside the lanes.
+     - ``scripts/utilization.tcl`` (55.98% in TP); the global route of TR4 (9,782 overflow, still open)
+   * - A2
+     - moderate
+     - R14's early B_CLK moves the miss from the read side of each buffer SRAM to its address and enable side, since both miss after the tree (TR1, TR2). The lane's SRAM read met by 1.14 ns without an offset (R8).
+     - Every SRAM stays on the common tree. The buffer read misses are wire from read registers placed far from their SRAM, and are left to placement.
+     - ``make own-schedule`` and the top's routed timing at slow (open)
+   * - A3
+     - minor
+     - The gains, LMS step, sync threshold and correlator mode are registered again beside their logic, so they take effect one cycle after the write lands.
+     - Stated in the datapath document. The four-cycle rule for writes still covers it.
+     - bench ``registers`` and ``paced_gains``
+   * - A4
+     - moderate
+     - A ring or ADC reset with ``core_clk`` stopped leaves ring nodes answering not ready until the next reset, and fires the timing NCO's assertions.
+     - None in the RTL. The interface document requires every clock to run through a reset.
+     - the two probes in the function runs' record; no bench run, since the case lies outside the specification
