@@ -19,7 +19,7 @@ ORFS_LANE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_LANE_RESULTS = $(LANE_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_lane/base
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-placed lane-place lane-timing lane-checks lane-early \
-  lane-abstract lane-trial lane-stitch lane-cts lane-grt lane-route lane-final lane-gds lane-views lane
+  lane-abstract lane-abstract-cts lane-trial lane-stitch lane-cts lane-grt lane-route lane-final lane-gds lane-views lane
 
 # SYNTHESIS
 lane-synth:
@@ -59,6 +59,16 @@ lane-abstract: lane-placed
 	  constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=fast openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl
 	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_typ.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/abstract.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=typ openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl
+
+# CLOCK-TREE ABSTRACT
+# The same views from the lane with its clock tree, whose latency the top's tree is balanced against until the
+# routed lane's views exist.
+lane-abstract-cts: lane-cts
+	@for corner in slow fast typ; do \
+	  $(STAGE) $(LANE_BUILD)/abstract_cts/demod_lane_$$corner.lib $(LANE_BUILD)/cts.odb $(LANE_TCL) \
+	    $(LANE_FLOW)/abstract.tcl constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_STAGE=cts openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl || exit 1; \
+	done
 
 # CHECKS
 # The placed lane is held to the floorplan and scan targets, and every stage's log must be free of warnings.

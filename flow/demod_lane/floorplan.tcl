@@ -110,7 +110,9 @@ set south_east [concat [ports eq_wr_* cfg_* lane_id* err_* lms_* dec_* soft_*] $
   [ports nbr_out_*] [ports scan_out*]]
 set south [concat $south_west $south_centre $south_east]
 
-set pin_pitch 0.96
+# Pins stand three tracks apart. At two, the port buffers of the nbr_out pins packed their square of the pin field
+# to 87% and detailed routing left 25 violations there.
+set pin_pitch 1.44
 set centre [expr {round($lane_width / 2 / 0.48) * 0.48}]
 set x [expr {$centre - ([llength $south_west] + 1.5) * $pin_pitch}]
 foreach name $south {
