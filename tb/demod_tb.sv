@@ -453,8 +453,12 @@ module demod_tb;
     return rotated;
   endfunction
 
-  always @(negedge adc_wclk) begin
+  // Each word arrives 3.3 ns after a rising edge, the port's largest input delay, and is taken on the next one
+  localparam real ADC_INPUT_DELAY_NS = 3.3;
+
+  always @(posedge adc_wclk) begin
     logic [128:0] word;
+    #(ADC_INPUT_DELAY_NS);
     case (adc_source)
       ADC_CASE: begin
         if (adc_junk_edges > 0) begin
@@ -508,6 +512,19 @@ module demod_tb;
     adc_junk_edges = junk;
     adc_pause = 0;
     adc_source = ADC_CASE;
+  endtask
+
+  // Starts the case stream from an ADC reset at its minimum length, released after the falling edge of a
+  // word-clock cycle. The synchronised copy holds the write side for the next two rising edges, so two junk
+  // words go first and the first case line is taken on the third edge, the first after the reset ends.
+  task automatic start_stream_after_adc_reset(int first, int last);
+    @(posedge adc_wclk);
+    #(period_ns * 0.3);
+    assert_resets(1'b1, 1'b0, 1'b0);
+    #(RESET_MIN_NS);
+    start_stream(first, last, 2);
+    #(period_ns * 0.5);
+    release_resets(1'b1, 1'b0, 1'b0);
   endtask
 
   task automatic wait_stream_end();
@@ -1133,7 +1150,12 @@ module demod_tb;
       start_collection(flavour == CHECK_OPEN);
       last_line = segment_line[segment + 1];
       if (segment_check.size() == 1 && adc_lines_used > 0 && adc_lines_used < last_line) last_line = adc_lines_used;
-      start_stream(segment_line[segment], last_line, 0);
+
+      // A bit-exact stream shows whether its first word was taken in the first cycle after an ADC reset
+      if (flavour == CHECK_OPEN)
+        start_stream_after_adc_reset(segment_line[segment], last_line);
+      else
+        start_stream(segment_line[segment], last_line, 0);
       if (watch_integ_on) watch_integrator();
       wait_stream_end();
       drain(300);
@@ -1145,7 +1167,8 @@ module demod_tb;
           fail($sformatf("%s: %0d symbols received, sym.hex holds %0d", label, received.size(),
                          expected_symbols.size()));
         else if (open_compare_errors == 0)
-          note($sformatf("%s: all %0d symbols equal sym.hex", label, received.size()));
+          note($sformatf("%s: all %0d symbols equal sym.hex, the first word taken in the first cycle after an ADC reset",
+                         label, received.size()));
         if (!case_timing_on) begin
           ring_read(0, REG_GROUPS, "GROUPS", groups);
           expected_groups = groups_for_samples(8 * adc_words_sent);
