@@ -9,6 +9,8 @@ The self-checking bench ``tb/demod_tb.sv`` runs twelve times at each level (``de
 
 The delivered rate is counted over 18,334 cycles after lock, with the transmitter's symbol clock 100 ppm high, and every symbol after lock arrived once and in order.
 
+On the bench of e4fd994 and the RTL of 4ce8c6f both levels passed again (``--only lock,design,bench -j 4``, out folders ``build/h7/bench`` and ``build/h7/lane_bench``), with the same figures except ``bench_tim_integ_highest=9822``, which the RTL round had already given. The twelve runs took 17.2 s of simulation at the top and 24.5 s at the lane.
+
 Mutants
 -------
 
@@ -21,6 +23,7 @@ The first run of this work, on commit e5d6e3b, left 6 of 30 mutants alive in the
 - Ring node. The register run stops ``core_clk`` 0 to 17 core cycles after each node issues a read, so that one step stops it just after the read data is captured, and it writes each free lane node twice with the clock stopped (the second must be not ready).
 - Resets. After the phase C core reset every lane's ERR_TIMING and ERR_PHASE must read zero, although the detectors' output registers keep their last errors.
 - Buffer capacity. After an ADC reset ``core_clk`` stops with the reader at the first word, and 256 words must leave STATUS[0] clear and 257 set it. The older overflow test passed for a limit wrong by up to 44 words.
+- First word after an ADC reset. The bench drove each ADC word on the falling edge of ``adc_wclk``, 3.64 ns after the rising edge, which is later than the port's input delay of 3.3 ns allows. It now drives each word 3.3 ns after the rising edge. Every bit-exact stream starts from an ADC reset at its minimum length, released 0.75 of a period after a rising edge, with valid junk words on the two rising edges of the synchroniser and the first case line in the first cycle after the reset ends. A stream that loses or gains a word at its start differs from ``sym.hex`` from the first symbol on.
 
 Results of ``signoff run ... --only lock,design,bench,mutants -j 2`` (out folders ``build/bench/mut_lane`` and ``build/bench/mut_top``):
 
@@ -30,24 +33,29 @@ level  bench commit  RTL as of    all (at least 26)  control (at least 14)
 lane   e5d6e3b       e5d6e3b      24 of 30           18 of 20
 lane   c405c1a       874b8c7 [*]  29 of 30           19 of 20
 lane   06193a5       a967eb7      29 of 30           19 of 20
+lane   e4fd994       4ce8c6f      29 of 30           19 of 20
 top    e5d6e3b       e5d6e3b      21 of 30           19 of 20
 top    6661b6a       874b8c7 [*]  26 of 30           20 of 20
 top    06193a5       a967eb7      25 of 30           20 of 20
 top    0442655       4be37bf      26 of 30           20 of 20
+top    0442655       4ce8c6f      25 of 30           20 of 20
+top    e4fd994       4ce8c6f      26 of 30           20 of 20
 =====  ============  ===========  =================  =====================
 
 [*] The RTL as it stood in the checkout before those edits were committed at 00:05.
 
-The run on 06193a5 drew a new top mutant in the timing filter's clamp bounds, whose branch no case reached. ``paced_gains`` was added for it and caught it on 0442655. Every run ends with ``fail pending/*`` because the rows ``demod_lane:mutants`` and ``demod_top:mutants`` in ``signoff/pending`` no longer cover a failure.
+The run on 06193a5 drew a new top mutant in the timing filter's clamp bounds, whose branch no case reached. ``paced_gains`` was added for it and caught it on 0442655. Those runs ended with ``fail pending/*`` because the rows ``demod_lane:mutants`` and ``demod_top:mutants`` in ``signoff/pending`` no longer covered a failure.
+
+The second RTL round (4ce8c6f) moved the top's draw, and the bench of 0442655 then caught 25 of 30 (``signoff run signoff/demod_top.toml --only mutants`` on af320f3). The new survivor was lane 1's LMS overrun pulse without its reset. The ADC reset before every bit-exact stream catches ``adc_wclk`` inverted at the root mux, a survivor since the first run, on e4fd994 (``--only mutants -j 4``, out folder ``build/h7/mutants``). Its synchroniser then releases on a falling edge, half a cycle after the rising edge that the specification implies, so the first case word is taken while the write side is still in reset and is lost. Run alone against that mutant, each of the four runs with a bit-exact case fails (open, LMS and both closed runs with paced cases). The top's row in ``signoff/pending`` was then removed, since nothing failed under it. The lane kept its figures on the same bench (``build/h7/lane_mutants``), with the same two survivors. Two of its mutants, ``valid_l5`` and ``valid_l6`` inverted, now end the latency run by the bench's watchdog instead of a failed check, which the command also counts as caught.
 
 Survivors that stay, each examined in the RTL:
 
 - Lane, L5 clock-gate enable of the derotator stuck on (``lane_derot.sv``). The L5 register then reloads from L4 in bubble cycles, and L4 holds its value, so only ``nbr_out_data`` in cycles without ``nbr_out_valid`` can differ, after scan shifting has left L4 and L5 unequal. Nothing reads those cycles.
 - Lane control, ``req_event`` inverted as the load condition of ``reg_addr`` (``ring_node.sv``). ``reg_addr`` then follows the ring side's held header except in the request cycle. The header cannot change for two core cycles before a request, so ``reg_addr`` is the same whenever it is used.
-- Top, lane 1's midpoint select for a tap that lane 1 never uses (``lane_interp.sv``). Lane 1's midpoint base is always 4 or 5.
-- Top, ``meta`` of the ring-up synchroniser never reset (``sync_2ff.sv``). Its input is constant 1, so it is 1 after the first core edge, and the ring side is still in reset for two ring cycles when the core half leaves reset one core edge earlier.
+- Top, lane 1's midpoint select for first tap 5 stuck at 0 in one bit (``lane_interp.sv``). Lane 1's on-time point lies at 1.0 + frac(P) + step from the window start, where step is a quarter of the group increment, 2.2 samples within 0.0375 under the integrator clamp. The point is therefore between 3.16 and 4.24 samples, and the midpoint's first tap is 3 or 4, never 5.
+- Top, lane 1's one-cycle LMS overrun pulse without its reset (``lane_lms.sv``). The register loads ``block_end && sending && !send_last`` at every edge, and ``sending`` is held in reset, so the pulse is 0 from the first ``core_clk`` edge of any reset. The lane STATUS flag that it sets is held in the same reset, and every reset lasts at least 160 ns with ``core_clk`` running. The pulse is never 1 in operation either (see coverage). The mutant runs start from all ones, and the reset runs read every lane's STATUS after the first reset, which did not catch it.
+- Top, ``meta`` of the ring-up synchroniser never reset (``sync_2ff.sv``). Its input is constant 1, so it is 1 after the first core edge, and the ring side is still in reset for two ring cycles when the core half leaves reset one core edge earlier. No request can reach the core half before bit 11 of a packet that starts after the release.
 - Top, the lane STATUS clear decoded at address 0x00 (``lane_regs.sv``). The overrun flag that it clears is never set (see coverage).
-- Top, ``adc_wclk`` inverted at the root mux. Within the port's input delay of 3.3 ns the data is stable from 3.3 ns after an edge to the next edge, which includes the falling edge, so a falling-edge sampler reads the same words.
 
 Coverage
 --------
@@ -60,6 +68,8 @@ level  lines               branches          excluded points
 lane   99.08% (860/868)    98.13% (473/482)  2
 top    99.07% (1599/1614)  98.38% (728/740)  4
 =====  ==================  ================  ===============
+
+On the bench of e4fd994 and the RTL of 4ce8c6f (``--only coverage -j 4``, out folders ``build/h7/coverage`` and ``build/h7/lane_coverage``) the figures were 99.10% and 98.16% (lane) and 99.10% and 98.42% (top), in 126 s and 116 s.
 
 Without exclusions, on commit e5d6e3b's bench, the figures were 98.85% and 97.93% (lane) and 98.70% and 97.84% (top). Two branches are excluded, because they cannot be reached in operation:
 

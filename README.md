@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The placed top of run RT (commit 4be37bf, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The placed lane is in `runs/demod_lane_placed.png`.
 
-**Status: not signed off.** The full-size RTL of both levels passes its testbench and coverage at both levels, and the lane its mutant bars; the top's mutant draw fell one short after the last RTL changes. The lane has scan chains, a clock tree and global routing, but its detailed routing did not converge in the pin field of the south edge (`runs/lane_route.rst`), so neither level has a routed database, GDS, hand-off views or a whole sign-off run yet. The top has scan chains through every lane and a clock tree on the placed lane abstract, but its global routing overflows (`runs/top_route.rst`). Every miss stands in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane has scan chains, a clock tree and global routing, but its detailed routing did not converge in the pin field of the south edge (`runs/lane_route.rst`), so neither level has a routed database, GDS, hand-off views or a whole sign-off run yet. The top has scan chains through every lane and a clock tree on the placed lane abstract, but its global routing overflows (`runs/top_route.rst`). Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -18,8 +18,8 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | bench `peak`, 4a6f9fb | met |
 | carrier loop latency | at most 10 cycles | 9 (asserted, measured from the ports) | bench `latency`, 4a6f9fb | met |
 | timing loop latency | at most 11 cycles | 10 (stage count, asserted) | RTL assertions | met by count |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19 and top 26 / 20 on RTL 4be37bf; top 25 of 30 on af320f3, after the second RTL round | `function.rst`, bench 0442655; `signoff --only mutants` on af320f3 | open at the top |
-| coverage, lines / branches | 90% / 90% | lane 99.08% / 98.13%, top 99.07% / 98.38% | `function.rst`, 0442655 | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19 and top 26 / 20 on the RTL of 4ce8c6f | `function.rst`, bench e4fd994 | met |
+| coverage, lines / branches | 90% / 90% | lane 99.10% / 98.16%, top 99.10% / 98.42% | `function.rst`, bench e4fd994 | met |
 | gate-level simulation, 12 runs from random starts | pass | synthesized top netlist 12 of 12; clock-tree netlist of TR2 0 of 12 (lane 1 assertion at 105 ns) | `signoff --only gatesim`, 5f83efe | open |
 | no control output unknown after reset (Icarus, four-state) | none | none | `make reset-x`, cf15276 | met |
 | cells a lane (estimate 18,000; locked 36,000) | | 34,221 at 3 taps | R6 | about twice the estimate |
