@@ -54,7 +54,8 @@ step lane-chains sh -c 'make lane-stitch && CHAIN_ODB=build/flow_lane/stitched.o
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 step top-synth make top-synth
 step top-early signoff_ok build/ci/top_early.log run signoff/demod_top.toml \
-  --early build/flow_top/synth.v --out build/flow_top/early
+  --early build/flow_top/synth.v --out build/flow_top/early \
+  -D lane_views=build/flow_lane/abstract -D lane_lef=build/flow_top/lane/demod_lane.lef
 
 echo
 for name in "${failures[@]}"; do

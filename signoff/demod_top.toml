@@ -6,6 +6,8 @@ patience = 4
 [vars]
 dir = "build/flow_top"
 stage = "final"
+lane_views = "build/flow_lane/views"
+lane_lef = "build/flow_top/lane_routed/demod_lane.lef"
 
 [files]
 synth = "$dir/synth.v"
@@ -15,12 +17,14 @@ gds = "$dir/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The lane's views come from its placed database until the lane is routed, and that abstract has no layout. The
-# LEF is the flow's run-time copy with the obstruction opened at the pin edges (flow/demod_top/lane_lef.tcl).
+# The lane comes in as its routed views and layout. The LEF is the flow's run-time copy with the obstruction opened
+# at the pin edges (flow/demod_top/lane_lef.tcl). An early run on the synthesized top reads the placed lane's
+# abstract instead: -D lane_views=build/flow_lane/abstract -D lane_lef=build/flow_top/lane/demod_lane.lef.
 [[macro]]
 name = "demod_lane"
-lef = "build/flow_top/lane/demod_lane.lef"
-lib = { slow = "build/lane_abstract_placed/demod_lane_slow.lib", typical = "build/lane_abstract_placed/demod_lane_typ.lib", fast = "build/lane_abstract_placed/demod_lane_fast.lib" }
+lef = "$lane_lef"
+gds = "build/flow_lane/demod_lane.gds"
+lib = { slow = "$lane_views/demod_lane_slow.lib", typical = "$lane_views/demod_lane_typ.lib", fast = "$lane_views/demod_lane_fast.lib" }
 
 # SCAN
 # The chains are stitched after placement (flow/demod_top/scan_stitch.tcl). Functional mode holds scan_en low,

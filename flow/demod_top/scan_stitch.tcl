@@ -352,6 +352,8 @@ foreach tree {ring adc core} {
   puts "scan: $tree segments [lmap i {0 1 2 3 4 5 6 7} { set n 0; foreach unit [dict get $segments $tree $i] { incr n [llength [lindex $unit 2]] }; set n }]"
 }
 
+source $::env(TOP_FLOW_DIR)/gate_clones.tcl
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
 # TOP FLOW SETTINGS
-# The top runs on four threads and reads the lane through the abstract of its placed database.
+# The top runs on four threads. Synthesis and placement read the lane through the abstract of its placed
+# database, and the stages from the clock tree on through the routed lane's views.
 TOP_THREADS ?= 4
 TOP_BUILD ?= build/flow_top
 TOP_BUILD_DIR = $(abspath $(TOP_BUILD))
@@ -12,6 +13,9 @@ TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW)/,outline.tcl scan_replace.tcl tracks
 TOP_FLOW_SDC = constraints/demod_top.flow.sdc
 LANE_VIEWS = $(abspath $(LANE_BUILD))/abstract
 LANE_VIEW_FILES = $(LANE_VIEWS)/demod_lane.lef $(LANE_VIEWS)/demod_lane_slow.lib $(LANE_VIEWS)/demod_lane_fast.lib
+LANE_ROUTED_VIEWS = $(abspath $(LANE_BUILD))/views
+LANE_ROUTED_FILES = $(LANE_ROUTED_VIEWS)/demod_lane.lef $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib \
+  $(LANE_ROUTED_VIEWS)/demod_lane_fast.lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
@@ -19,10 +23,13 @@ TOP_ENV = env NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 
 TOP_LANE_LEF = $(TOP_BUILD)/lane/demod_lane.lef
-ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
-  SDC_FILE=$(abspath $(TOP_SDC)) \
+TOP_ROUTED_LANE_LEF = $(TOP_BUILD)/lane_routed/demod_lane.lef
+ORFS_TOP_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
+  LANE_GDS=$(abspath $(LANE_BUILD))/demod_lane.gds SDC_FILE=$(abspath $(TOP_SDC)) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
+ORFS_TOP = $(call ORFS_TOP_WITH,$(LANE_VIEWS),$(TOP_LANE_LEF))
+ORFS_TOP_BACK = $(call ORFS_TOP_WITH,$(LANE_ROUTED_VIEWS),$(TOP_ROUTED_LANE_LEF))
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
@@ -38,6 +45,9 @@ top-synth: lane-abstract $(TOP_LANE_LEF)
 
 # LANE ABSTRACT WITH OPEN PIN EDGES
 $(TOP_LANE_LEF): $(LANE_VIEWS)/demod_lane.lef $(TOP_FLOW)/lane_lef.tcl
+	@$(STAGE) $@ $^ -- tclsh $(TOP_FLOW)/lane_lef.tcl $< $@
+
+$(TOP_ROUTED_LANE_LEF): $(LANE_ROUTED_VIEWS)/demod_lane.lef $(TOP_FLOW)/lane_lef.tcl
 	@$(STAGE) $@ $^ -- tclsh $(TOP_FLOW)/lane_lef.tcl $< $@
 
 # FLOORPLAN, SCAN REPLACEMENT, POWER GRID AND PLACEMENT
@@ -74,28 +84,28 @@ top-early: top-place
 # the lane views are newer. Each stage's database is kept.
 LANE_CLOCKS ?= propagated
 TOP_CORNERS = CORNERS="slow fast" LANE_CLOCKS=$(LANE_CLOCKS)
-TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_VIEW_FILES)
+TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
 
 # SCAN CHAINS, CLOCK TREE AND REPAIR
-top-cts: top-place
+top-cts: top-place $(TOP_ROUTED_LANE_LEF)
 	@$(STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/cts_repair.tcl \
-	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/gate_taps.tcl $(TOP_BACK_END_FILES) -- \
-	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
+	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/gate_taps.tcl $(TOP_BACK_END_FILES) -- \
+	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
 
 # GLOBAL ROUTE WITH THE LANE-EDGE DIODES
 top-grt: top-cts
 	@$(STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/lane_diodes.tcl $(TOP_BACK_END_FILES) -- \
-	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
+	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
 
 # DETAILED ROUTE, ANTENNA REPAIR AND FILLER CELLS
 top-route: top-grt
 	@$(STAGE) $(TOP_BUILD)/routed.odb $(TOP_BUILD)/grt.odb $(TOP_BACK_END_FILES) -- \
-	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
+	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
 
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
 top-final: top-route
-	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.odb $(TOP_BACK_END_FILES) -- \
-	  sh -c '$(ORFS_TOP) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
+	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
 	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
 
 # ROUTED PICTURE
