@@ -23,7 +23,7 @@ The first run of this work, on commit e5d6e3b, left 6 of 30 mutants alive in the
 - Ring node. The register run stops ``core_clk`` 0 to 17 core cycles after each node issues a read, so that one step stops it just after the read data is captured, and it writes each free lane node twice with the clock stopped (the second must be not ready).
 - Resets. After the phase C core reset every lane's ERR_TIMING and ERR_PHASE must read zero, although the detectors' output registers keep their last errors.
 - Buffer capacity. After an ADC reset ``core_clk`` stops with the reader at the first word, and 256 words must leave STATUS[0] clear and 257 set it. The older overflow test passed for a limit wrong by up to 44 words.
-- First word after an ADC reset. The bench drove each ADC word on the falling edge of ``adc_wclk``, 3.64 ns after the rising edge, which is later than the port's input delay of 3.3 ns allows. It now drives each word 3.3 ns after the rising edge. Every bit-exact stream starts from an ADC reset at its minimum length, released 0.75 of a period after a rising edge, with valid junk words on the two rising edges of the synchroniser and the first case line in the first cycle after the reset ends. A stream that loses or gains a word at its start differs from ``sym.hex`` from the first symbol on.
+- First word after an ADC reset. The bench drove each ADC word on the falling edge of ``adc_wclk``, 3.64 ns after the rising edge, which is later than the port's input delay of 3.3 ns allows. It now drives each word 3.3 ns after the rising edge. Every bit-exact stream starts from an ADC reset of at least its minimum length, released 0.75 of a period after a rising edge, with valid junk words on the two rising edges of the synchroniser and the first case line in the first cycle after the reset ends. A stream that loses or gains a word at its start differs from ``sym.hex`` from the first symbol on.
 
 Results of ``signoff run ... --only lock,design,bench,mutants -j 2`` (out folders ``build/bench/mut_lane`` and ``build/bench/mut_top``):
 

@@ -514,8 +514,8 @@ module demod_tb;
     adc_source = ADC_CASE;
   endtask
 
-  // Starts the case stream from an ADC reset at its minimum length, released after the falling edge of a
-  // word-clock cycle. The synchronised copy holds the write side for the next two rising edges, so two junk
+  // Starts the case stream from an ADC reset of at least its minimum length, released after the falling edge
+  // of a word-clock cycle. The synchronised copy holds the write side for the next two rising edges, so two junk
   // words go first and the first case line is taken on the third edge, the first after the reset ends.
   task automatic start_stream_after_adc_reset(int first, int last);
     @(posedge adc_wclk);
