@@ -1072,7 +1072,9 @@ module demod_tb;
   endtask
 
   // All three resets together at their minimum length. With random_start the inputs are random
-  // for a while first, so that the design starts from whatever state they leave.
+  // for a while first, so that the design starts from whatever state they leave. scan_en stays low,
+  // as functional mode requires, because on a netlist with scan chains it shifts the reset
+  // synchronisers and pulses the lanes' resets.
   task automatic reset_all(bit random_start);
     ring_judge_on = 1'b0;
     collect_on = 1'b0;
@@ -1082,9 +1084,7 @@ module demod_tb;
         @(negedge ring_clk);
         ring_in_frame = 1'($urandom());
         ring_in_data = 1'($urandom());
-        scan_en = 1'($urandom());
       end
-      scan_en = 1'b0;
     end
     #($urandom_range(0, 9999) / 1000.0);
     assert_resets(1, 1, 1);
