@@ -122,3 +122,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A ring or ADC reset with ``core_clk`` stopped leaves ring nodes answering not ready until the next reset, and fires the timing NCO's assertions.
      - None in the RTL. The interface document requires every clock to run through a reset.
      - the two probes in the function runs' record; no bench run, since the case lies outside the specification
+   * - A5
+     - serious
+     - Each of the top's clock gates drives registers spread over up to 2.7 mm, so its own tree took 2.0 to 2.4 ns at slow and its registers arrived 1.5 ns after the ungated ones, more than the skew limit of 0.7 ns (TR2).
+     - Every gate is split into copies of at most eight nearby registers before the tree is built, and the enable nets are buffered to the copies. The copies' clock pins then move up the root tree.
+     - the top's clock-tree report of TR5 (gated registers 3.71 to 4.19 ns against an ungated mean of 4.15 ns); ``make own-flat`` on routed netlists (open)
+   * - A6
+     - serious
+     - The tree builder buffered the long wire from the ``ring_clk`` pin in the north-west corner to its root mux on a straight line, inside lane 1, and detailed placement failed there (TR5).
+     - ``ring_clk`` enters at the south edge beside ``core_clk``.
+     - the clock tree of TR5

@@ -101,18 +101,18 @@ Floorplan
 
 The first estimate, redone after the first synthesis: with about 19 um2 a cell, a lane needs (18,000 x 19 + 96,270) / 0.56 = 0.78 mm2. On the site grid (0.48 x 3.78 um) the lane is 1,834 sites by 235 rows, 880.32 x 888.30 um. Four lanes in a row with 40 um channels and 40 um margins make the die about 3,721 um wide, so a 3:1 die is about 3,721 x 1,240 um. The lanes sit along the north edge on the top's rows, and the south band (about 82 rows) holds the top.
 
-After the first synthesis the lane is 34,221 cells at three taps. The flow derives its outline from the synthesized area in whole sites and rows, at 56%: 1,948 sites by 248 rows, 935.04 x 937.44 um, 55.8% to start (392,845 um2 of cells and the SRAM's 96,267). The top follows from the lanes and from its own area. Four lanes in a row with 83-site (39.84 um) channels sit in the middle of the core, with 84-site (40.32 um) margins and a strip of top logic at each end of the row. The outline widens the end strips, and the die with them at 3:1, until the top's cells and the four buffer SRAMs fill 56% of the core less the lanes. With the top's netlist of commit 4be37bf that gives 67-site end strips and a die of 8,343 sites by 353 rows, 4,004.64 x 1,334.34 um (3.001:1), at 55.98% to start. The top's own logic is about 27,100 cells (29,813 with the split tie cells) against its estimate of 13,000.
+After the first synthesis the lane is 34,221 cells at three taps. The flow derives its outline from the synthesized area in whole sites and rows, at 56%: 1,948 sites by 248 rows, 935.04 x 937.44 um, 55.8% to start (392,845 um2 of cells and the SRAM's 96,267). The synthesis of run R11 gave 392,262 um2 and 1,946 sites by 248 rows (934.08 x 937.44 um), also 55.8%. The top follows from the lanes and from its own area. Four lanes in a row with 83-site (39.84 um) channels sit in the middle of the core, with 84-site (40.32 um) margins and a strip of top logic at each end of the row. The outline widens the end strips, and the die with them at 3:1, until the top's cells and the four buffer SRAMs fill 56% of the core less the lanes. With the top's netlist of commit 4be37bf that gives 67-site end strips and a die of 8,343 sites by 353 rows, 4,004.64 x 1,334.34 um (3.001:1), at 55.98% to start. The top's own logic is about 27,100 cells (29,813 with the split tie cells) against its estimate of 13,000.
 
 Starting utilization counts the synthesized netlist after the synthesis buffers are removed, with each tie load on a tie cell of its own, and before scan replacement, at both levels. Scan flops take 63.5 um2 against 49.0 for the plain flop, so scan replacement then adds about four points (the top's floorplan database reads 59.4%).
 
-- Lane. The SRAM lies along the north edge with its pins facing south into the logic. Window and loop pins are grouped at the middle of the south edge, ``nbr_in`` to the west and ``nbr_out`` to the east, clock pins at the centre, ring pins on the north edge beside the SRAM.
-- Top. The four buffer SRAMs lie along the south edge, flipped so that their pins face north, two west and two east of a central block, which holds the window, loops, LMS, correlator and packer. The ADC write logic is at the west end and the packer's output registers at the east end.
+- Lane. The SRAM lies along the north edge with its pins facing south into the logic. Window and loop pins are grouped at the middle of the south edge, ``nbr_in`` to the west and ``nbr_out`` to the east, clock pins at the centre, ring pins on the north edge beside the SRAM. The south pins stand 1.44 um (three tracks) apart, because at 0.96 um their port buffers packed the ``nbr_out`` corner to 87% and detailed routing did not converge there (R10).
+- Top. The four buffer SRAMs lie along the south edge, flipped so that their pins face north, two west and two east of a central block, which holds the window, loops, LMS, correlator and packer. The ADC write logic is at the west end and the packer's output registers at the east end. ``ring_clk`` enters at the south edge beside ``core_clk``, because its root mux is in the central block, and the ring's data pins are at the west and east ends of the north edge.
 - Routing. Lanes use Metal1 to Metal5, with their grid on Metal5 and TopMetal1. The top routes up to TopMetal1, and TopMetal2 carries chip power.
 
 Clocks
 ------
 
-``adc_wclk`` and ``core_clk`` are 7.2727 ns (137.5 MHz), ``ring_clk`` and ``scan_clk`` 40 ns. All four are mutually asynchronous. ``core_clk`` enters at the south edge and a trunk along the band reaches each lane's clock pin and the top's sinks. The top balances its sinks against the lane's internal latency. Targets at the slow corner: insertion delay at most 4.6 ns and unscheduled skew at most 0.7 ns over every ``core_clk`` register of the top and all lanes.
+``adc_wclk`` and ``core_clk`` are 7.2727 ns (137.5 MHz), ``ring_clk`` and ``scan_clk`` 40 ns. All four are mutually asynchronous. ``core_clk`` enters at the south edge and a trunk along the band reaches each lane's clock pin and the top's sinks. The top balances its sinks against the lane's internal latency. Each of the top's clock gates is split into copies that drive at most eight nearby registers, so that a gate's registers arrive with the rest rather than after a tree of their own. Targets at the slow corner: insertion delay at most 4.6 ns and unscheduled skew at most 0.7 ns over every ``core_clk`` register of the top and all lanes.
 
 The clock schedule, revised after the lane's clock tree (run R8). The lane's read path met by 1.14 ns on ideal clocks, and an early clock would only cost setup on the paths into the SRAM and hold on its read data, so the lane's SRAM stays on the common tree. After the top's clock tree both the read side and the address and enable side of each buffer SRAM missed (runs TR1 and TR2), so an early read clock would only move the miss, and the buffer SRAMs stay on the common tree too. Their read misses come from wire and are left to placement.
 
