@@ -71,6 +71,605 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# IR DROP FEED
+# The top feeds the lane from its TopMetal2 straps through vias onto the lane's TopMetal1 straps, so the lane is fed
+# where straps of one net cross. Written by flow/demod_lane/power_sources.tcl (make lane-power-sources) from the
+# top's database with lane 0 at 359.10 um; the points must be written again whenever either grid or the lane's
+# height in the top changes.
+[power]
+sources.VDD = [
+  ["TopMetal1", 27.18, 32.68],
+  ["TopMetal1", 27.18, 108.28],
+  ["TopMetal1", 27.18, 183.88],
+  ["TopMetal1", 27.18, 259.48],
+  ["TopMetal1", 27.18, 335.08],
+  ["TopMetal1", 27.18, 410.68],
+  ["TopMetal1", 27.18, 486.28],
+  ["TopMetal1", 27.18, 561.88],
+  ["TopMetal1", 27.18, 637.48],
+  ["TopMetal1", 27.18, 713.08],
+  ["TopMetal1", 27.18, 788.68],
+  ["TopMetal1", 27.18, 864.28],
+  ["TopMetal1", 64.98, 32.68],
+  ["TopMetal1", 64.98, 108.28],
+  ["TopMetal1", 64.98, 183.88],
+  ["TopMetal1", 64.98, 259.48],
+  ["TopMetal1", 64.98, 335.08],
+  ["TopMetal1", 64.98, 410.68],
+  ["TopMetal1", 64.98, 486.28],
+  ["TopMetal1", 64.98, 561.88],
+  ["TopMetal1", 64.98, 637.48],
+  ["TopMetal1", 64.98, 713.08],
+  ["TopMetal1", 64.98, 788.68],
+  ["TopMetal1", 64.98, 864.28],
+  ["TopMetal1", 102.78, 32.68],
+  ["TopMetal1", 102.78, 108.28],
+  ["TopMetal1", 102.78, 183.88],
+  ["TopMetal1", 102.78, 259.48],
+  ["TopMetal1", 102.78, 335.08],
+  ["TopMetal1", 102.78, 410.68],
+  ["TopMetal1", 102.78, 486.28],
+  ["TopMetal1", 102.78, 561.88],
+  ["TopMetal1", 102.78, 637.48],
+  ["TopMetal1", 102.78, 713.08],
+  ["TopMetal1", 102.78, 788.68],
+  ["TopMetal1", 102.78, 864.28],
+  ["TopMetal1", 140.58, 32.68],
+  ["TopMetal1", 140.58, 108.28],
+  ["TopMetal1", 140.58, 183.88],
+  ["TopMetal1", 140.58, 259.48],
+  ["TopMetal1", 140.58, 335.08],
+  ["TopMetal1", 140.58, 410.68],
+  ["TopMetal1", 140.58, 486.28],
+  ["TopMetal1", 140.58, 561.88],
+  ["TopMetal1", 140.58, 637.48],
+  ["TopMetal1", 140.58, 713.08],
+  ["TopMetal1", 140.58, 788.68],
+  ["TopMetal1", 140.58, 864.28],
+  ["TopMetal1", 178.38, 32.68],
+  ["TopMetal1", 178.38, 108.28],
+  ["TopMetal1", 178.38, 183.88],
+  ["TopMetal1", 178.38, 259.48],
+  ["TopMetal1", 178.38, 335.08],
+  ["TopMetal1", 178.38, 410.68],
+  ["TopMetal1", 178.38, 486.28],
+  ["TopMetal1", 178.38, 561.88],
+  ["TopMetal1", 178.38, 637.48],
+  ["TopMetal1", 178.38, 713.08],
+  ["TopMetal1", 178.38, 788.68],
+  ["TopMetal1", 178.38, 864.28],
+  ["TopMetal1", 216.18, 32.68],
+  ["TopMetal1", 216.18, 108.28],
+  ["TopMetal1", 216.18, 183.88],
+  ["TopMetal1", 216.18, 259.48],
+  ["TopMetal1", 216.18, 335.08],
+  ["TopMetal1", 216.18, 410.68],
+  ["TopMetal1", 216.18, 486.28],
+  ["TopMetal1", 216.18, 561.88],
+  ["TopMetal1", 216.18, 637.48],
+  ["TopMetal1", 216.18, 713.08],
+  ["TopMetal1", 216.18, 788.68],
+  ["TopMetal1", 216.18, 864.28],
+  ["TopMetal1", 253.98, 32.68],
+  ["TopMetal1", 253.98, 108.28],
+  ["TopMetal1", 253.98, 183.88],
+  ["TopMetal1", 253.98, 259.48],
+  ["TopMetal1", 253.98, 335.08],
+  ["TopMetal1", 253.98, 410.68],
+  ["TopMetal1", 253.98, 486.28],
+  ["TopMetal1", 253.98, 561.88],
+  ["TopMetal1", 253.98, 637.48],
+  ["TopMetal1", 253.98, 713.08],
+  ["TopMetal1", 253.98, 788.68],
+  ["TopMetal1", 253.98, 864.28],
+  ["TopMetal1", 291.78, 32.68],
+  ["TopMetal1", 291.78, 108.28],
+  ["TopMetal1", 291.78, 183.88],
+  ["TopMetal1", 291.78, 259.48],
+  ["TopMetal1", 291.78, 335.08],
+  ["TopMetal1", 291.78, 410.68],
+  ["TopMetal1", 291.78, 486.28],
+  ["TopMetal1", 291.78, 561.88],
+  ["TopMetal1", 291.78, 637.48],
+  ["TopMetal1", 291.78, 713.08],
+  ["TopMetal1", 291.78, 788.68],
+  ["TopMetal1", 291.78, 864.28],
+  ["TopMetal1", 329.58, 32.68],
+  ["TopMetal1", 329.58, 108.28],
+  ["TopMetal1", 329.58, 183.88],
+  ["TopMetal1", 329.58, 259.48],
+  ["TopMetal1", 329.58, 335.08],
+  ["TopMetal1", 329.58, 410.68],
+  ["TopMetal1", 329.58, 486.28],
+  ["TopMetal1", 329.58, 561.88],
+  ["TopMetal1", 329.58, 637.48],
+  ["TopMetal1", 329.58, 713.08],
+  ["TopMetal1", 329.58, 788.68],
+  ["TopMetal1", 329.58, 864.28],
+  ["TopMetal1", 367.38, 32.68],
+  ["TopMetal1", 367.38, 108.28],
+  ["TopMetal1", 367.38, 183.88],
+  ["TopMetal1", 367.38, 259.48],
+  ["TopMetal1", 367.38, 335.08],
+  ["TopMetal1", 367.38, 410.68],
+  ["TopMetal1", 367.38, 486.28],
+  ["TopMetal1", 367.38, 561.88],
+  ["TopMetal1", 367.38, 637.48],
+  ["TopMetal1", 367.38, 713.08],
+  ["TopMetal1", 367.38, 788.68],
+  ["TopMetal1", 367.38, 864.28],
+  ["TopMetal1", 405.18, 32.68],
+  ["TopMetal1", 405.18, 108.28],
+  ["TopMetal1", 405.18, 183.88],
+  ["TopMetal1", 405.18, 259.48],
+  ["TopMetal1", 405.18, 335.08],
+  ["TopMetal1", 405.18, 410.68],
+  ["TopMetal1", 405.18, 486.28],
+  ["TopMetal1", 405.18, 561.88],
+  ["TopMetal1", 405.18, 637.48],
+  ["TopMetal1", 405.18, 713.08],
+  ["TopMetal1", 405.18, 788.68],
+  ["TopMetal1", 405.18, 864.28],
+  ["TopMetal1", 442.98, 32.68],
+  ["TopMetal1", 442.98, 108.28],
+  ["TopMetal1", 442.98, 183.88],
+  ["TopMetal1", 442.98, 259.48],
+  ["TopMetal1", 442.98, 335.08],
+  ["TopMetal1", 442.98, 410.68],
+  ["TopMetal1", 442.98, 486.28],
+  ["TopMetal1", 442.98, 561.88],
+  ["TopMetal1", 442.98, 637.48],
+  ["TopMetal1", 442.98, 713.08],
+  ["TopMetal1", 442.98, 788.68],
+  ["TopMetal1", 442.98, 864.28],
+  ["TopMetal1", 480.78, 32.68],
+  ["TopMetal1", 480.78, 108.28],
+  ["TopMetal1", 480.78, 183.88],
+  ["TopMetal1", 480.78, 259.48],
+  ["TopMetal1", 480.78, 335.08],
+  ["TopMetal1", 480.78, 410.68],
+  ["TopMetal1", 480.78, 486.28],
+  ["TopMetal1", 480.78, 561.88],
+  ["TopMetal1", 480.78, 637.48],
+  ["TopMetal1", 480.78, 713.08],
+  ["TopMetal1", 480.78, 788.68],
+  ["TopMetal1", 480.78, 864.28],
+  ["TopMetal1", 518.58, 32.68],
+  ["TopMetal1", 518.58, 108.28],
+  ["TopMetal1", 518.58, 183.88],
+  ["TopMetal1", 518.58, 259.48],
+  ["TopMetal1", 518.58, 335.08],
+  ["TopMetal1", 518.58, 410.68],
+  ["TopMetal1", 518.58, 486.28],
+  ["TopMetal1", 518.58, 561.88],
+  ["TopMetal1", 518.58, 637.48],
+  ["TopMetal1", 518.58, 713.08],
+  ["TopMetal1", 518.58, 788.68],
+  ["TopMetal1", 518.58, 864.28],
+  ["TopMetal1", 556.38, 32.68],
+  ["TopMetal1", 556.38, 108.28],
+  ["TopMetal1", 556.38, 183.88],
+  ["TopMetal1", 556.38, 259.48],
+  ["TopMetal1", 556.38, 335.08],
+  ["TopMetal1", 556.38, 410.68],
+  ["TopMetal1", 556.38, 486.28],
+  ["TopMetal1", 556.38, 561.88],
+  ["TopMetal1", 556.38, 637.48],
+  ["TopMetal1", 556.38, 713.08],
+  ["TopMetal1", 556.38, 788.68],
+  ["TopMetal1", 556.38, 864.28],
+  ["TopMetal1", 594.18, 32.68],
+  ["TopMetal1", 594.18, 108.28],
+  ["TopMetal1", 594.18, 183.88],
+  ["TopMetal1", 594.18, 259.48],
+  ["TopMetal1", 594.18, 335.08],
+  ["TopMetal1", 594.18, 410.68],
+  ["TopMetal1", 594.18, 486.28],
+  ["TopMetal1", 594.18, 561.88],
+  ["TopMetal1", 594.18, 637.48],
+  ["TopMetal1", 594.18, 713.08],
+  ["TopMetal1", 594.18, 788.68],
+  ["TopMetal1", 594.18, 864.28],
+  ["TopMetal1", 631.98, 32.68],
+  ["TopMetal1", 631.98, 108.28],
+  ["TopMetal1", 631.98, 183.88],
+  ["TopMetal1", 631.98, 259.48],
+  ["TopMetal1", 631.98, 335.08],
+  ["TopMetal1", 631.98, 410.68],
+  ["TopMetal1", 631.98, 486.28],
+  ["TopMetal1", 631.98, 561.88],
+  ["TopMetal1", 631.98, 637.48],
+  ["TopMetal1", 631.98, 713.08],
+  ["TopMetal1", 631.98, 788.68],
+  ["TopMetal1", 631.98, 864.28],
+  ["TopMetal1", 669.78, 32.68],
+  ["TopMetal1", 669.78, 108.28],
+  ["TopMetal1", 669.78, 183.88],
+  ["TopMetal1", 669.78, 259.48],
+  ["TopMetal1", 669.78, 335.08],
+  ["TopMetal1", 669.78, 410.68],
+  ["TopMetal1", 669.78, 486.28],
+  ["TopMetal1", 669.78, 561.88],
+  ["TopMetal1", 669.78, 637.48],
+  ["TopMetal1", 669.78, 713.08],
+  ["TopMetal1", 669.78, 788.68],
+  ["TopMetal1", 669.78, 864.28],
+  ["TopMetal1", 707.58, 32.68],
+  ["TopMetal1", 707.58, 108.28],
+  ["TopMetal1", 707.58, 183.88],
+  ["TopMetal1", 707.58, 259.48],
+  ["TopMetal1", 707.58, 335.08],
+  ["TopMetal1", 707.58, 410.68],
+  ["TopMetal1", 707.58, 486.28],
+  ["TopMetal1", 707.58, 561.88],
+  ["TopMetal1", 707.58, 637.48],
+  ["TopMetal1", 707.58, 713.08],
+  ["TopMetal1", 707.58, 788.68],
+  ["TopMetal1", 707.58, 864.28],
+  ["TopMetal1", 745.38, 32.68],
+  ["TopMetal1", 745.38, 108.28],
+  ["TopMetal1", 745.38, 183.88],
+  ["TopMetal1", 745.38, 259.48],
+  ["TopMetal1", 745.38, 335.08],
+  ["TopMetal1", 745.38, 410.68],
+  ["TopMetal1", 745.38, 486.28],
+  ["TopMetal1", 745.38, 561.88],
+  ["TopMetal1", 745.38, 637.48],
+  ["TopMetal1", 745.38, 713.08],
+  ["TopMetal1", 745.38, 788.68],
+  ["TopMetal1", 745.38, 864.28],
+  ["TopMetal1", 783.18, 32.68],
+  ["TopMetal1", 783.18, 108.28],
+  ["TopMetal1", 783.18, 183.88],
+  ["TopMetal1", 783.18, 259.48],
+  ["TopMetal1", 783.18, 335.08],
+  ["TopMetal1", 783.18, 410.68],
+  ["TopMetal1", 783.18, 486.28],
+  ["TopMetal1", 783.18, 561.88],
+  ["TopMetal1", 783.18, 637.48],
+  ["TopMetal1", 783.18, 713.08],
+  ["TopMetal1", 783.18, 788.68],
+  ["TopMetal1", 783.18, 864.28],
+  ["TopMetal1", 820.98, 32.68],
+  ["TopMetal1", 820.98, 108.28],
+  ["TopMetal1", 820.98, 183.88],
+  ["TopMetal1", 820.98, 259.48],
+  ["TopMetal1", 820.98, 335.08],
+  ["TopMetal1", 820.98, 410.68],
+  ["TopMetal1", 820.98, 486.28],
+  ["TopMetal1", 820.98, 561.88],
+  ["TopMetal1", 820.98, 637.48],
+  ["TopMetal1", 820.98, 713.08],
+  ["TopMetal1", 820.98, 788.68],
+  ["TopMetal1", 820.98, 864.28],
+  ["TopMetal1", 858.78, 32.68],
+  ["TopMetal1", 858.78, 108.28],
+  ["TopMetal1", 858.78, 183.88],
+  ["TopMetal1", 858.78, 259.48],
+  ["TopMetal1", 858.78, 335.08],
+  ["TopMetal1", 858.78, 410.68],
+  ["TopMetal1", 858.78, 486.28],
+  ["TopMetal1", 858.78, 561.88],
+  ["TopMetal1", 858.78, 637.48],
+  ["TopMetal1", 858.78, 713.08],
+  ["TopMetal1", 858.78, 788.68],
+  ["TopMetal1", 858.78, 864.28],
+  ["TopMetal1", 896.58, 32.68],
+  ["TopMetal1", 896.58, 108.28],
+  ["TopMetal1", 896.58, 183.88],
+  ["TopMetal1", 896.58, 259.48],
+  ["TopMetal1", 896.58, 335.08],
+  ["TopMetal1", 896.58, 410.68],
+  ["TopMetal1", 896.58, 486.28],
+  ["TopMetal1", 896.58, 561.88],
+  ["TopMetal1", 896.58, 637.48],
+  ["TopMetal1", 896.58, 713.08],
+  ["TopMetal1", 896.58, 788.68],
+  ["TopMetal1", 896.58, 864.28],
+]
+sources.VSS = [
+  ["TopMetal1", 8.28, 70.48],
+  ["TopMetal1", 8.28, 146.08],
+  ["TopMetal1", 8.28, 221.68],
+  ["TopMetal1", 8.28, 297.28],
+  ["TopMetal1", 8.28, 372.88],
+  ["TopMetal1", 8.28, 448.48],
+  ["TopMetal1", 8.28, 524.08],
+  ["TopMetal1", 8.28, 599.68],
+  ["TopMetal1", 8.28, 675.28],
+  ["TopMetal1", 8.28, 750.88],
+  ["TopMetal1", 8.28, 826.48],
+  ["TopMetal1", 8.28, 902.08],
+  ["TopMetal1", 46.08, 70.48],
+  ["TopMetal1", 46.08, 146.08],
+  ["TopMetal1", 46.08, 221.68],
+  ["TopMetal1", 46.08, 297.28],
+  ["TopMetal1", 46.08, 372.88],
+  ["TopMetal1", 46.08, 448.48],
+  ["TopMetal1", 46.08, 524.08],
+  ["TopMetal1", 46.08, 599.68],
+  ["TopMetal1", 46.08, 675.28],
+  ["TopMetal1", 46.08, 750.88],
+  ["TopMetal1", 46.08, 826.48],
+  ["TopMetal1", 46.08, 902.08],
+  ["TopMetal1", 83.88, 70.48],
+  ["TopMetal1", 83.88, 146.08],
+  ["TopMetal1", 83.88, 221.68],
+  ["TopMetal1", 83.88, 297.28],
+  ["TopMetal1", 83.88, 372.88],
+  ["TopMetal1", 83.88, 448.48],
+  ["TopMetal1", 83.88, 524.08],
+  ["TopMetal1", 83.88, 599.68],
+  ["TopMetal1", 83.88, 675.28],
+  ["TopMetal1", 83.88, 750.88],
+  ["TopMetal1", 83.88, 826.48],
+  ["TopMetal1", 83.88, 902.08],
+  ["TopMetal1", 121.68, 70.48],
+  ["TopMetal1", 121.68, 146.08],
+  ["TopMetal1", 121.68, 221.68],
+  ["TopMetal1", 121.68, 297.28],
+  ["TopMetal1", 121.68, 372.88],
+  ["TopMetal1", 121.68, 448.48],
+  ["TopMetal1", 121.68, 524.08],
+  ["TopMetal1", 121.68, 599.68],
+  ["TopMetal1", 121.68, 675.28],
+  ["TopMetal1", 121.68, 750.88],
+  ["TopMetal1", 121.68, 826.48],
+  ["TopMetal1", 121.68, 902.08],
+  ["TopMetal1", 159.48, 70.48],
+  ["TopMetal1", 159.48, 146.08],
+  ["TopMetal1", 159.48, 221.68],
+  ["TopMetal1", 159.48, 297.28],
+  ["TopMetal1", 159.48, 372.88],
+  ["TopMetal1", 159.48, 448.48],
+  ["TopMetal1", 159.48, 524.08],
+  ["TopMetal1", 159.48, 599.68],
+  ["TopMetal1", 159.48, 675.28],
+  ["TopMetal1", 159.48, 750.88],
+  ["TopMetal1", 159.48, 826.48],
+  ["TopMetal1", 159.48, 902.08],
+  ["TopMetal1", 197.28, 70.48],
+  ["TopMetal1", 197.28, 146.08],
+  ["TopMetal1", 197.28, 221.68],
+  ["TopMetal1", 197.28, 297.28],
+  ["TopMetal1", 197.28, 372.88],
+  ["TopMetal1", 197.28, 448.48],
+  ["TopMetal1", 197.28, 524.08],
+  ["TopMetal1", 197.28, 599.68],
+  ["TopMetal1", 197.28, 675.28],
+  ["TopMetal1", 197.28, 750.88],
+  ["TopMetal1", 197.28, 826.48],
+  ["TopMetal1", 197.28, 902.08],
+  ["TopMetal1", 235.08, 70.48],
+  ["TopMetal1", 235.08, 146.08],
+  ["TopMetal1", 235.08, 221.68],
+  ["TopMetal1", 235.08, 297.28],
+  ["TopMetal1", 235.08, 372.88],
+  ["TopMetal1", 235.08, 448.48],
+  ["TopMetal1", 235.08, 524.08],
+  ["TopMetal1", 235.08, 599.68],
+  ["TopMetal1", 235.08, 675.28],
+  ["TopMetal1", 235.08, 750.88],
+  ["TopMetal1", 235.08, 826.48],
+  ["TopMetal1", 235.08, 902.08],
+  ["TopMetal1", 272.88, 70.48],
+  ["TopMetal1", 272.88, 146.08],
+  ["TopMetal1", 272.88, 221.68],
+  ["TopMetal1", 272.88, 297.28],
+  ["TopMetal1", 272.88, 372.88],
+  ["TopMetal1", 272.88, 448.48],
+  ["TopMetal1", 272.88, 524.08],
+  ["TopMetal1", 272.88, 599.68],
+  ["TopMetal1", 272.88, 675.28],
+  ["TopMetal1", 272.88, 750.88],
+  ["TopMetal1", 272.88, 826.48],
+  ["TopMetal1", 272.88, 902.08],
+  ["TopMetal1", 310.68, 70.48],
+  ["TopMetal1", 310.68, 146.08],
+  ["TopMetal1", 310.68, 221.68],
+  ["TopMetal1", 310.68, 297.28],
+  ["TopMetal1", 310.68, 372.88],
+  ["TopMetal1", 310.68, 448.48],
+  ["TopMetal1", 310.68, 524.08],
+  ["TopMetal1", 310.68, 599.68],
+  ["TopMetal1", 310.68, 675.28],
+  ["TopMetal1", 310.68, 750.88],
+  ["TopMetal1", 310.68, 826.48],
+  ["TopMetal1", 310.68, 902.08],
+  ["TopMetal1", 348.48, 70.48],
+  ["TopMetal1", 348.48, 146.08],
+  ["TopMetal1", 348.48, 221.68],
+  ["TopMetal1", 348.48, 297.28],
+  ["TopMetal1", 348.48, 372.88],
+  ["TopMetal1", 348.48, 448.48],
+  ["TopMetal1", 348.48, 524.08],
+  ["TopMetal1", 348.48, 599.68],
+  ["TopMetal1", 348.48, 675.28],
+  ["TopMetal1", 348.48, 750.88],
+  ["TopMetal1", 348.48, 826.48],
+  ["TopMetal1", 348.48, 902.08],
+  ["TopMetal1", 386.28, 70.48],
+  ["TopMetal1", 386.28, 146.08],
+  ["TopMetal1", 386.28, 221.68],
+  ["TopMetal1", 386.28, 297.28],
+  ["TopMetal1", 386.28, 372.88],
+  ["TopMetal1", 386.28, 448.48],
+  ["TopMetal1", 386.28, 524.08],
+  ["TopMetal1", 386.28, 599.68],
+  ["TopMetal1", 386.28, 675.28],
+  ["TopMetal1", 386.28, 750.88],
+  ["TopMetal1", 386.28, 826.48],
+  ["TopMetal1", 386.28, 902.08],
+  ["TopMetal1", 424.08, 70.48],
+  ["TopMetal1", 424.08, 146.08],
+  ["TopMetal1", 424.08, 221.68],
+  ["TopMetal1", 424.08, 297.28],
+  ["TopMetal1", 424.08, 372.88],
+  ["TopMetal1", 424.08, 448.48],
+  ["TopMetal1", 424.08, 524.08],
+  ["TopMetal1", 424.08, 599.68],
+  ["TopMetal1", 424.08, 675.28],
+  ["TopMetal1", 424.08, 750.88],
+  ["TopMetal1", 424.08, 826.48],
+  ["TopMetal1", 424.08, 902.08],
+  ["TopMetal1", 461.88, 70.48],
+  ["TopMetal1", 461.88, 146.08],
+  ["TopMetal1", 461.88, 221.68],
+  ["TopMetal1", 461.88, 297.28],
+  ["TopMetal1", 461.88, 372.88],
+  ["TopMetal1", 461.88, 448.48],
+  ["TopMetal1", 461.88, 524.08],
+  ["TopMetal1", 461.88, 599.68],
+  ["TopMetal1", 461.88, 675.28],
+  ["TopMetal1", 461.88, 750.88],
+  ["TopMetal1", 461.88, 826.48],
+  ["TopMetal1", 461.88, 902.08],
+  ["TopMetal1", 499.68, 70.48],
+  ["TopMetal1", 499.68, 146.08],
+  ["TopMetal1", 499.68, 221.68],
+  ["TopMetal1", 499.68, 297.28],
+  ["TopMetal1", 499.68, 372.88],
+  ["TopMetal1", 499.68, 448.48],
+  ["TopMetal1", 499.68, 524.08],
+  ["TopMetal1", 499.68, 599.68],
+  ["TopMetal1", 499.68, 675.28],
+  ["TopMetal1", 499.68, 750.88],
+  ["TopMetal1", 499.68, 826.48],
+  ["TopMetal1", 499.68, 902.08],
+  ["TopMetal1", 537.48, 70.48],
+  ["TopMetal1", 537.48, 146.08],
+  ["TopMetal1", 537.48, 221.68],
+  ["TopMetal1", 537.48, 297.28],
+  ["TopMetal1", 537.48, 372.88],
+  ["TopMetal1", 537.48, 448.48],
+  ["TopMetal1", 537.48, 524.08],
+  ["TopMetal1", 537.48, 599.68],
+  ["TopMetal1", 537.48, 675.28],
+  ["TopMetal1", 537.48, 750.88],
+  ["TopMetal1", 537.48, 826.48],
+  ["TopMetal1", 537.48, 902.08],
+  ["TopMetal1", 575.28, 70.48],
+  ["TopMetal1", 575.28, 146.08],
+  ["TopMetal1", 575.28, 221.68],
+  ["TopMetal1", 575.28, 297.28],
+  ["TopMetal1", 575.28, 372.88],
+  ["TopMetal1", 575.28, 448.48],
+  ["TopMetal1", 575.28, 524.08],
+  ["TopMetal1", 575.28, 599.68],
+  ["TopMetal1", 575.28, 675.28],
+  ["TopMetal1", 575.28, 750.88],
+  ["TopMetal1", 575.28, 826.48],
+  ["TopMetal1", 575.28, 902.08],
+  ["TopMetal1", 613.08, 70.48],
+  ["TopMetal1", 613.08, 146.08],
+  ["TopMetal1", 613.08, 221.68],
+  ["TopMetal1", 613.08, 297.28],
+  ["TopMetal1", 613.08, 372.88],
+  ["TopMetal1", 613.08, 448.48],
+  ["TopMetal1", 613.08, 524.08],
+  ["TopMetal1", 613.08, 599.68],
+  ["TopMetal1", 613.08, 675.28],
+  ["TopMetal1", 613.08, 750.88],
+  ["TopMetal1", 613.08, 826.48],
+  ["TopMetal1", 613.08, 902.08],
+  ["TopMetal1", 650.88, 70.48],
+  ["TopMetal1", 650.88, 146.08],
+  ["TopMetal1", 650.88, 221.68],
+  ["TopMetal1", 650.88, 297.28],
+  ["TopMetal1", 650.88, 372.88],
+  ["TopMetal1", 650.88, 448.48],
+  ["TopMetal1", 650.88, 524.08],
+  ["TopMetal1", 650.88, 599.68],
+  ["TopMetal1", 650.88, 675.28],
+  ["TopMetal1", 650.88, 750.88],
+  ["TopMetal1", 650.88, 826.48],
+  ["TopMetal1", 650.88, 902.08],
+  ["TopMetal1", 688.68, 70.48],
+  ["TopMetal1", 688.68, 146.08],
+  ["TopMetal1", 688.68, 221.68],
+  ["TopMetal1", 688.68, 297.28],
+  ["TopMetal1", 688.68, 372.88],
+  ["TopMetal1", 688.68, 448.48],
+  ["TopMetal1", 688.68, 524.08],
+  ["TopMetal1", 688.68, 599.68],
+  ["TopMetal1", 688.68, 675.28],
+  ["TopMetal1", 688.68, 750.88],
+  ["TopMetal1", 688.68, 826.48],
+  ["TopMetal1", 688.68, 902.08],
+  ["TopMetal1", 726.48, 70.48],
+  ["TopMetal1", 726.48, 146.08],
+  ["TopMetal1", 726.48, 221.68],
+  ["TopMetal1", 726.48, 297.28],
+  ["TopMetal1", 726.48, 372.88],
+  ["TopMetal1", 726.48, 448.48],
+  ["TopMetal1", 726.48, 524.08],
+  ["TopMetal1", 726.48, 599.68],
+  ["TopMetal1", 726.48, 675.28],
+  ["TopMetal1", 726.48, 750.88],
+  ["TopMetal1", 726.48, 826.48],
+  ["TopMetal1", 726.48, 902.08],
+  ["TopMetal1", 764.28, 70.48],
+  ["TopMetal1", 764.28, 146.08],
+  ["TopMetal1", 764.28, 221.68],
+  ["TopMetal1", 764.28, 297.28],
+  ["TopMetal1", 764.28, 372.88],
+  ["TopMetal1", 764.28, 448.48],
+  ["TopMetal1", 764.28, 524.08],
+  ["TopMetal1", 764.28, 599.68],
+  ["TopMetal1", 764.28, 675.28],
+  ["TopMetal1", 764.28, 750.88],
+  ["TopMetal1", 764.28, 826.48],
+  ["TopMetal1", 764.28, 902.08],
+  ["TopMetal1", 802.08, 70.48],
+  ["TopMetal1", 802.08, 146.08],
+  ["TopMetal1", 802.08, 221.68],
+  ["TopMetal1", 802.08, 297.28],
+  ["TopMetal1", 802.08, 372.88],
+  ["TopMetal1", 802.08, 448.48],
+  ["TopMetal1", 802.08, 524.08],
+  ["TopMetal1", 802.08, 599.68],
+  ["TopMetal1", 802.08, 675.28],
+  ["TopMetal1", 802.08, 750.88],
+  ["TopMetal1", 802.08, 826.48],
+  ["TopMetal1", 802.08, 902.08],
+  ["TopMetal1", 839.88, 70.48],
+  ["TopMetal1", 839.88, 146.08],
+  ["TopMetal1", 839.88, 221.68],
+  ["TopMetal1", 839.88, 297.28],
+  ["TopMetal1", 839.88, 372.88],
+  ["TopMetal1", 839.88, 448.48],
+  ["TopMetal1", 839.88, 524.08],
+  ["TopMetal1", 839.88, 599.68],
+  ["TopMetal1", 839.88, 675.28],
+  ["TopMetal1", 839.88, 750.88],
+  ["TopMetal1", 839.88, 826.48],
+  ["TopMetal1", 839.88, 902.08],
+  ["TopMetal1", 877.68, 70.48],
+  ["TopMetal1", 877.68, 146.08],
+  ["TopMetal1", 877.68, 221.68],
+  ["TopMetal1", 877.68, 297.28],
+  ["TopMetal1", 877.68, 372.88],
+  ["TopMetal1", 877.68, 448.48],
+  ["TopMetal1", 877.68, 524.08],
+  ["TopMetal1", 877.68, 599.68],
+  ["TopMetal1", 877.68, 675.28],
+  ["TopMetal1", 877.68, 750.88],
+  ["TopMetal1", 877.68, 826.48],
+  ["TopMetal1", 877.68, 902.08],
+  ["TopMetal1", 915.48, 70.48],
+  ["TopMetal1", 915.48, 146.08],
+  ["TopMetal1", 915.48, 221.68],
+  ["TopMetal1", 915.48, 297.28],
+  ["TopMetal1", 915.48, 372.88],
+  ["TopMetal1", 915.48, 448.48],
+  ["TopMetal1", 915.48, 524.08],
+  ["TopMetal1", 915.48, 599.68],
+  ["TopMetal1", 915.48, 675.28],
+  ["TopMetal1", 915.48, 750.88],
+  ["TopMetal1", 915.48, 826.48],
+  ["TopMetal1", 915.48, 902.08],
+]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "lane_regs"

@@ -50,11 +50,79 @@ sdc = ["constraints/demod_top.shift.sdc"]
 
 # IR DROP FEED
 # The top's TopMetal2 straps are part of the chip grid, which joins them where they leave the block, so each VDD and
-# VSS strap is fed at both ends. Written by flow/demod_top/power_sources.tcl from the floorplan of the die
-# 3,995.04 x 1,330.56 um; the points must be written again whenever the outline changes.
+# VSS strap is fed at both ends. Written by flow/demod_top/power_sources.tcl (make top-power-sources) from the
+# floorplan of the die 4,012.32 x 1,338.12 um; the points must be written again whenever the outline changes.
 [power]
-sources.VDD = [["TopMetal2", 3.00, 1072.18], ["TopMetal2", 3.00, 1147.78], ["TopMetal2", 3.00, 1223.38], ["TopMetal2", 3.00, 164.98], ["TopMetal2", 3.00, 240.58], ["TopMetal2", 3.00, 316.18], ["TopMetal2", 3.00, 391.78], ["TopMetal2", 3.00, 467.38], ["TopMetal2", 3.00, 542.98], ["TopMetal2", 3.00, 618.58], ["TopMetal2", 3.00, 694.18], ["TopMetal2", 3.00, 769.78], ["TopMetal2", 3.00, 845.38], ["TopMetal2", 3.00, 89.38], ["TopMetal2", 3.00, 920.98], ["TopMetal2", 3.00, 996.58], ["TopMetal2", 3992.04, 1072.18], ["TopMetal2", 3992.04, 1147.78], ["TopMetal2", 3992.04, 1223.38], ["TopMetal2", 3992.04, 164.98], ["TopMetal2", 3992.04, 240.58], ["TopMetal2", 3992.04, 316.18], ["TopMetal2", 3992.04, 391.78], ["TopMetal2", 3992.04, 467.38], ["TopMetal2", 3992.04, 542.98], ["TopMetal2", 3992.04, 618.58], ["TopMetal2", 3992.04, 694.18], ["TopMetal2", 3992.04, 769.78], ["TopMetal2", 3992.04, 845.38], ["TopMetal2", 3992.04, 89.38], ["TopMetal2", 3992.04, 920.98], ["TopMetal2", 3992.04, 996.58]]
-sources.VSS = [["TopMetal2", 3.00, 1034.38], ["TopMetal2", 3.00, 1109.98], ["TopMetal2", 3.00, 1185.58], ["TopMetal2", 3.00, 1261.18], ["TopMetal2", 3.00, 127.18], ["TopMetal2", 3.00, 202.78], ["TopMetal2", 3.00, 278.38], ["TopMetal2", 3.00, 353.98], ["TopMetal2", 3.00, 429.58], ["TopMetal2", 3.00, 505.18], ["TopMetal2", 3.00, 51.58], ["TopMetal2", 3.00, 580.78], ["TopMetal2", 3.00, 656.38], ["TopMetal2", 3.00, 731.98], ["TopMetal2", 3.00, 807.58], ["TopMetal2", 3.00, 883.18], ["TopMetal2", 3.00, 958.78], ["TopMetal2", 3992.04, 1034.38], ["TopMetal2", 3992.04, 1109.98], ["TopMetal2", 3992.04, 1185.58], ["TopMetal2", 3992.04, 1261.18], ["TopMetal2", 3992.04, 127.18], ["TopMetal2", 3992.04, 202.78], ["TopMetal2", 3992.04, 278.38], ["TopMetal2", 3992.04, 353.98], ["TopMetal2", 3992.04, 429.58], ["TopMetal2", 3992.04, 505.18], ["TopMetal2", 3992.04, 51.58], ["TopMetal2", 3992.04, 580.78], ["TopMetal2", 3992.04, 656.38], ["TopMetal2", 3992.04, 731.98], ["TopMetal2", 3992.04, 807.58], ["TopMetal2", 3992.04, 883.18], ["TopMetal2", 3992.04, 958.78]]
+sources.VDD = [
+  ["TopMetal2", 3.00, 1072.18],
+  ["TopMetal2", 3.00, 1147.78],
+  ["TopMetal2", 3.00, 1223.38],
+  ["TopMetal2", 3.00, 164.98],
+  ["TopMetal2", 3.00, 240.58],
+  ["TopMetal2", 3.00, 316.18],
+  ["TopMetal2", 3.00, 391.78],
+  ["TopMetal2", 3.00, 467.38],
+  ["TopMetal2", 3.00, 542.98],
+  ["TopMetal2", 3.00, 618.58],
+  ["TopMetal2", 3.00, 694.18],
+  ["TopMetal2", 3.00, 769.78],
+  ["TopMetal2", 3.00, 845.38],
+  ["TopMetal2", 3.00, 89.38],
+  ["TopMetal2", 3.00, 920.98],
+  ["TopMetal2", 3.00, 996.58],
+  ["TopMetal2", 4009.32, 1072.18],
+  ["TopMetal2", 4009.32, 1147.78],
+  ["TopMetal2", 4009.32, 1223.38],
+  ["TopMetal2", 4009.32, 164.98],
+  ["TopMetal2", 4009.32, 240.58],
+  ["TopMetal2", 4009.32, 316.18],
+  ["TopMetal2", 4009.32, 391.78],
+  ["TopMetal2", 4009.32, 467.38],
+  ["TopMetal2", 4009.32, 542.98],
+  ["TopMetal2", 4009.32, 618.58],
+  ["TopMetal2", 4009.32, 694.18],
+  ["TopMetal2", 4009.32, 769.78],
+  ["TopMetal2", 4009.32, 845.38],
+  ["TopMetal2", 4009.32, 89.38],
+  ["TopMetal2", 4009.32, 920.98],
+  ["TopMetal2", 4009.32, 996.58],
+]
+sources.VSS = [
+  ["TopMetal2", 3.00, 1034.38],
+  ["TopMetal2", 3.00, 1109.98],
+  ["TopMetal2", 3.00, 1185.58],
+  ["TopMetal2", 3.00, 1261.18],
+  ["TopMetal2", 3.00, 127.18],
+  ["TopMetal2", 3.00, 202.78],
+  ["TopMetal2", 3.00, 278.38],
+  ["TopMetal2", 3.00, 353.98],
+  ["TopMetal2", 3.00, 429.58],
+  ["TopMetal2", 3.00, 505.18],
+  ["TopMetal2", 3.00, 51.58],
+  ["TopMetal2", 3.00, 580.78],
+  ["TopMetal2", 3.00, 656.38],
+  ["TopMetal2", 3.00, 731.98],
+  ["TopMetal2", 3.00, 807.58],
+  ["TopMetal2", 3.00, 883.18],
+  ["TopMetal2", 3.00, 958.78],
+  ["TopMetal2", 4009.32, 1034.38],
+  ["TopMetal2", 4009.32, 1109.98],
+  ["TopMetal2", 4009.32, 1185.58],
+  ["TopMetal2", 4009.32, 1261.18],
+  ["TopMetal2", 4009.32, 127.18],
+  ["TopMetal2", 4009.32, 202.78],
+  ["TopMetal2", 4009.32, 278.38],
+  ["TopMetal2", 4009.32, 353.98],
+  ["TopMetal2", 4009.32, 429.58],
+  ["TopMetal2", 4009.32, 505.18],
+  ["TopMetal2", 4009.32, 51.58],
+  ["TopMetal2", 4009.32, 580.78],
+  ["TopMetal2", 4009.32, 656.38],
+  ["TopMetal2", 4009.32, 731.98],
+  ["TopMetal2", 4009.32, 807.58],
+  ["TopMetal2", 4009.32, 883.18],
+  ["TopMetal2", 4009.32, 958.78],
+]
 
 # CROSSINGS
 [[crossing]]

@@ -23,5 +23,10 @@ foreach name {VDD VSS} {
       }
     }
   }
-  puts "sources.$name = \[[join [lsort -unique $points] {, }]\]"
+  # One point a line, because the log truncates long lines.
+  puts "sources.$name = \["
+  foreach point [lsort -unique $points] {
+    puts "  $point,"
+  }
+  puts "\]"
 }

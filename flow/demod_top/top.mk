@@ -33,7 +33,8 @@ ORFS_TOP_BACK = $(call ORFS_TOP_WITH,$(LANE_ROUTED_VIEWS),$(TOP_ROUTED_LANE_LEF)
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
-.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-final top-routed
+.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-final top-routed \
+  top-power-sources lane-power-sources
 
 # SYNTHESIS
 # The lanes are black boxes of the abstract's Liberty, the buffer SRAMs the kit's macros.
@@ -113,3 +114,15 @@ top-routed: top-final
 	@$(STAGE) $(TOP_BUILD)/demod_top_routed.png $(TOP_BUILD)/final.odb $(TOP_FLOW)/report_routed.tcl -- \
 	  $(TOP_ENV) FINAL_ODB=$(TOP_BUILD_DIR)/final.odb ROUTED_PNG=$(TOP_BUILD_DIR)/demod_top_routed.png \
 	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/report_routed.tcl
+
+# IR DROP FEED POINTS
+# Print the [power] tables of both sign-off configurations from the top's database, to be pasted into
+# signoff/demod_top.toml and signoff/demod_lane.toml whenever the outline or a grid changes.
+POWER_ODB ?= $(TOP_BUILD)/cts.odb
+top-power-sources:
+	$(TOP_ENV) FINAL_ODB=$(POWER_ODB) openroad -no_init -exit $(TOP_FLOW)/power_sources.tcl | \
+	  grep -E '^(\[power\]|sources|  \[|\])'
+
+lane-power-sources:
+	$(TOP_ENV) TOP_ODB=$(POWER_ODB) openroad -no_init -exit $(LANE_FLOW)/power_sources.tcl | \
+	  grep -E '^(\[power\]|sources|  \[|\])'
