@@ -4,13 +4,14 @@ Top back end
 The top's back end runs after ``make top-place`` in ORFS's own clock tree, global route, detailed route and finish steps, with our hooks in ``flow/demod_top``:
 
 - ``scan_stitch.tcl`` (before the tree) threads eight chains from ``scan_in[i]`` through the top's ring, ADC and core registers, cut into eight slices along x for each tree and ordered nearest first, then through chain ``i`` of lanes 0 to 3 to ``scan_out[i]``. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) clocked by the launching tree sits at each of the six hops of a chain, 48 in all. A synchroniser's second stage always follows its first.
+- ``gate_clones.tcl`` (before the tree, since TR5) splits each clock gate into copies of at most eight nearby registers and buffers the enable nets to them.
 - ``cts_repair.tcl`` (after the tree) reports the arrivals, moves the clock gates up the root tree (``gate_taps.tcl``), reads the flow constraints again on the built tree and repairs setup and hold with the slow and fast corners loaded.
 - ``lane_diodes.tcl`` (before global route) puts an antenna diode beside every lane input pin and beside every top gate that a lane output drives, because the lane abstract has no antenna areas.
 - ``lane_lef.tcl`` makes the run-time copy of the lane abstract that the top is built with (see TR1).
 
 ``constraints/demod_top.flow.sdc`` is the back end's constraint set: the functional SDC with ``scan_en`` and ``test_mode`` free, ``scan_clk`` on the root muxes, and the scan paths false on the functional clocks, so that shift paths get hold repair in the same session. Sign-off reads only the two mode SDCs.
 
-All runs below use four threads and the placed lane abstract (``build/lane_abstract_placed``, ideal clocks inside the lane), so every timing figure is an estimate. Slack is at slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainties. Clock arrivals are the mean of early and late arrival at slow.
+All runs below use four threads. TR1 to TR4 use the placed lane abstract (``build/lane_abstract_placed``, ideal clocks inside the lane), and TR5 builds its tree on the abstract of the lane's clock-tree database, so every timing figure is an estimate. Slack is at slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainties. Clock arrivals are the mean of early and late arrival at slow.
 
 TR1, first back end on the old outline
 --------------------------------------
@@ -209,6 +210,88 @@ without buffering: -1.69 ns, TNS -188.4 ns, so the chain is not the whole cost. 
 in RT2 and TR4's RTL at -0.660 ns, so placement still decides a run by about 1 ns, as
 ``top_rtl_timing.rst`` found.
 
+TR5, the lane with pins three tracks apart and a clock tree of its own
+----------------------------------------------------------------------
+
+Commit 9ef6b24, RTL of 4ce8c6f, four threads. The top was placed on the placed abstract of R11's lane (south pins
+1.44 um apart), and the tree was built on the abstract of R11's clock-tree database (``make lane-abstract-cts``),
+whose ``core_clk`` tree path at slow is 1.515 ns. That abstract has the routed lane's outline and pins, so the
+top's tree is balanced against a real lane latency (``LANE_CLOCKS = propagated``) for the first time.
+
+Placement. The first placement of this run reached the tree and stopped there::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire7394
+    [ERROR DPL-0036] Detailed placement failed.
+
+``wire7394`` is the repeater that the tree builder put on the ``ring_clk`` wire from its pin in the north-west
+corner to the root mux in the central block, halfway along the straight line and so inside lane 1. ``ring_clk``
+now enters at the south edge beside ``core_clk``. The top was placed again:
+
+=====================================  ==========  ===========
+placement                              WNS (ns)    TNS (ns)
+=====================================  ==========  ===========
+``ring_clk`` in the north-west corner  -1.997      -297.6
+``ring_clk`` at the south edge         -2.294      -691.8
+=====================================  ==========  ===========
+
+Both runs converged in global placement (overflow 0.0985 at iteration 455) without the divergence seen before.
+The worst path in both is the window's barrel shifter, from ``u_window.head`` through a 4.4 ns select tree to
+``win_data_east``, ahead of the carrier look-ahead (``car_omega`` to ``car_phase_mid``, -1.88 ns).
+
+Clock gates. ``gate_clones.tcl`` splits each of the twelve ``core_clk`` gates into copies that drive at most eight
+nearby registers, 164 copies in all, placed at the centre of their registers, before the tree is built.
+``gate_taps.tcl`` then moves each copy's clock pin up the root tree as before:
+
+==========================  =======================  =======================
+core_clk at slow            TR2, after the taps      TR5, after the taps
+==========================  =======================  =======================
+registers                   3,216                    3,449
+mean arrival                2.84 ns                  4.10 ns
+earliest to latest          2.53 to 4.11 ns          3.71 to 4.69 ns
+gated registers, by gate    up to 1.5 ns late        3.71 to 4.19 ns
+lane clock pins             ideal                    2.34 to 2.43 ns
+==========================  =======================  =======================
+
+The lane adds 1.515 ns inside, so its registers arrive at about 3.9 ns. The mean has risen by the lane's latency,
+and 195 delay buffers balance the top's registers against it. The latest top register, 4.69 ns, is over the
+4.6 ns insertion limit. Flat timing on routed netlists is still to measure it.
+
+The copies at first missed their enable by 4.44 ns at slow, since ``repair_design`` was never run on the enable
+nets after the split and one ``nor3_1`` drove 16 copies over 1.6 mm (7.0 ns). ``gate_clones.tcl`` now ends with
+``repair_design``, which buffered them, but only with ``buf_1`` chains (-4.03 ns, ``u_timing.position`` to a copy
+of ``u_gate_east``). Setup repair after the tree (``TOP_REPAIR_SETUP=1``, 15 minutes) took it to:
+
+========================================  ==========  ===========  =========  ==============
+after the tree                            WNS (ns)    TNS (ns)     hold (ns)  buffers
+========================================  ==========  ===========  =========  ==============
+hold repair only                          -4.031      -1,201.4     +0.050     716 hold
+setup and hold repair (TR5b)              -2.660      -743.7       +0.050     718 hold, 252
+========================================  ==========  ===========  =========  ==============
+
+Global route. The hold-only database went into global routing with ``SKIP_INCREMENTAL_REPAIR=1``. Pin access
+took 407 s, and the router was still in its extra iterations after 60 minutes, when it was stopped. Its
+congestion report after 20 iterations (``congestion-20.rpt``) gives 12,158 gcells of overflow, 11,456 of them
+horizontal, almost all in the west half:
+
+=======================  ===================  ==================
+region                   band (y < 359 um)    lane row
+=======================  ===================  ==================
+under lane 0             2,453                646
+channel 0 to 1           708                  54
+under lane 1             4,911                3,228
+under lane 2             117                  \-
+under lane 3             7                    \-
+=======================  ===================  ==================
+
+The overflow in the lane row is wire forced over lane 1, which has no capacity. The nets most often named in
+the west half are ``win_data_west`` (12,049 gcell entries), unnamed repair nets, ``nbr_out_data``, ``adc_data``
+and the buffer's read data. Under lanes 0 and 1 the two west buffer SRAMs fill the lower half of the band, so
+only Metal5 runs over them, and every ``win_data_west`` bit spans from lane 0's pin to lane 1's, about 1 mm.
+The east half, with the same SRAMs and the east copy of the window, has almost no overflow, so the cause lies
+in what the placement put under lanes 0 and 1 rather than in the band's size alone. It was not found in this
+run. Detailed routing was not started.
+
 Runs
 ----
 
@@ -218,6 +301,7 @@ run   RTL      stage reached                 WNS (ns)   TNS (ns)    hold      ov
 TR1   e5d6e3b  global route, not converged   -3.396     -584.3      +0.050    62 iterations          \-   34,646 placed, 72.1%
 TR2   ad72c27  global route, not converged   -6.682     -1,846.6    +0.031    232,262 (3 iter.)      \-   56.0% at start
 TR4   4be37bf  placement, trial route        -0.660     -142.9      \-        9,782 (placed, 3 it.)  \-   55.7% at start
+TR5   4ce8c6f  tree, setup and hold repair   -2.660     -743.7      +0.050    12,158 (20 iter.)      \-   34,236 placed, 63.1%
 ====  =======  ============================  =========  ==========  ========  =====================  ===  ================
 
 Not done
