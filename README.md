@@ -20,7 +20,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | timing loop latency | at most 11 cycles | 10 (stage count, asserted) | RTL assertions | met by count |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | lane 29 / 19 and top 26 / 20 on the RTL of 4ce8c6f | `function.rst`, bench e4fd994 | met |
 | coverage, lines / branches | 90% / 90% | lane 99.10% / 98.16%, top 99.10% / 98.42% | `function.rst`, bench e4fd994 | met |
-| gate-level simulation, 12 runs from random starts | pass | synthesized top netlist 12 of 12; clock-tree netlist of TR2 0 of 12 (lane 1 assertion at 105 ns) | `signoff --only gatesim`, 5f83efe | open |
+| gate-level simulation, 12 runs from random starts | pass | top: 24 of 24 on the synthesized and the clock-tree netlist of TR5b (the bench now holds `scan_en` low before a reset) | whole top sign-off run on TR5b, 8ba1136 | met before routing |
 | no control output unknown after reset (Icarus, four-state) | none | none | `make reset-x`, cf15276 | met |
 | cells a lane (estimate 18,000; locked 36,000) | | 34,221 at 3 taps | R6 | about twice the estimate |
 | cells at the top (estimate 13,000; locked 26,000) | | about 27,100 logic cells, 29,813 with split tie cells | `top_rtl_timing.rst`, 4be37bf | about twice the estimate |
