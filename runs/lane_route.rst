@@ -132,3 +132,49 @@ Not reached in this session, and so not measured: the routed database, GDS and h
 ``lane-gds`` and ``lane-views`` are written, and ``final.tcl``, ``views.tcl`` and ``mode_sdc.tcl`` ran once on a
 copy of the globally routed database to prove the scripts), the extracted timing of both modes, a whole sign-off
 run, DRC and LVS, IR drop, the hold buffer share of the cell area and the layout picture of the routed lane.
+
+R11, pins three tracks apart, routed to GDS
+-------------------------------------------
+
+Commit afb5080 moved the lane's south pins from 0.96 um to 1.44 um apart, which spreads the port buffers of
+``nbr_out_data`` over half as much again of the edge. The lane was rebuilt from synthesis (``make lane-checks
+lane-abstract lane-grt``, eight threads). The new synthesis gives 392,262 um2 of cells and an outline of 1,946 by
+248 sites (934.08 x 937.44 um), 55.8% to start.
+
+=============================  ==========  ========  =========  ==========  ==========
+step                           WNS (ns)    TNS (ns)  hold (ns)  overflow    area (um2)
+=============================  ==========  ========  =========  ==========  ==========
+placed (ideal clocks)          +0.241      0         \-         \-          \-
+tree built, repaired           +0.060      0         +0.080     \-          588,368
+first global route             -0.568      -38.37    +0.030     0           588,368
+repaired, rerouted             -0.215      -1.556    +0.081     0           591,601
+=============================  ==========  ========  =========  ==========  ==========
+
+R9 had 22 overflowing gcells in the pin field and -0.576 ns after repair, so the wider pitch helped timing as well
+as routing. The first detailed route of this database ran 16 iterations as R10 had, then stood at four violations
+from iteration 14, shorts between signal wires and the grid's via stacks on Metal4 beside the ``nbr_out`` pins::
+
+    [INFO DRT-0199]   Number of violations = 41.     (iterations 12 and 13)
+    [INFO DRT-0199]   Number of violations = 4.      (iterations 14 and 15)
+    violation type: Short
+        srcs: net:VSS net:u_derot/_01015_
+        bbox = (764.5400, 30.0950) - (764.7400, 30.3850) on Layer Metal4
+
+Iteration 16 was 20% through after 2 minutes at about 10 minutes an iteration, and was stopped. ``route.tcl`` now
+ends detailed routing after iteration 16 (``-droute_end_iter 16``) and reroutes the nets of any violation left,
+up to three rounds. The second run removed the last violations at iteration 16 itself, so the repair did not
+run. Antenna repair then found 8 violations and placed 10 diodes, and one more detailed route ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO DPL-0001] Placed 77489 filler instances.
+    Design area 592173 um^2 68% utilization.
+
+One net still breaks the router's antenna check after that round (``reports/route_antennas.rpt``); sign-off's
+antenna check judges the GDS. The routed lane has 1.56 m of wire (Metal2 441 mm, Metal3 590 mm, Metal4 334 mm,
+Metal5 197 mm) and 253,804 vias. ``make lane`` then wrote the final database, the GDS (KLayout, with the kit's
+cell and SRAM layouts) and the views: the netlist, one SPEF, Liberty at slow, typical and fast, each in a
+session of its own, and the SDC of each mode. The routed lane is in ``runs/demod_lane_routed.png``.
+
+The first detailed route reached iteration 16 in about 80 minutes on eight threads. The second took 113 minutes
+to the filled database, while the CI checks ran on the other cores.

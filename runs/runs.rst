@@ -117,6 +117,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 25 markers
      - \-
+   * - R11
+     - afb5080
+     - lane
+     - south pins 1.44 um apart: placement, tree, global route
+     - +0.241 placed, -0.215 routed globally
+     - -1.556
+     - +0.081
+     - 0
+     - \-
+     - 591,601 um2 after global route
    * - RT
      - 4be37bf
      - top
@@ -177,5 +187,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - 34,197 cells, 55.98% at start, 63.1% placed
+   * - TR5
+     - 9ef6b24
+     - top, RTL of 4ce8c6f
+     - placement, tree on the lane's clock-tree abstract with split gates, setup and hold repair; global route stopped
+     - -2.660
+     - -743.7
+     - +0.050
+     - 12,158 after 20 iterations
+     - \-
+     - 34,236 cells placed, 63.1%
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R9 and on), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R11), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5). Function runs are in ``function.rst``.
