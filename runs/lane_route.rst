@@ -178,3 +178,40 @@ session of its own, and the SDC of each mode. The routed lane is in ``runs/demod
 
 The first detailed route reached iteration 16 in about 80 minutes on eight threads. The second took 113 minutes
 to the filled database, while the CI checks ran on the other cores.
+
+R11, the whole sign-off run
+---------------------------
+
+``signoff run signoff/demod_lane.toml -j 12 --record`` on the final database, GDS and netlist of R11 (commit
+ad6120e), both modes, every check, 33 minutes (DRC alone 31). The figures are in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL demod_lane (not signed off): 25 passed; failed: antenna, slack, electrical
+
+Passed: bench, gatesim (24 of 24 on the synthesized and the final netlist), coverage, mutants, equiv, crossings,
+structure, rtl, size, placement, grid, routing, parasitics, corners, clocks, sdc, constrained, exceptions, power,
+ir, drc, lvs and macros. IR drop is 5.05 mV (0.42%) with the lane fed where the top's TopMetal2 straps cross its
+TopMetal1 straps. Power in the workload is 49.5 mW.
+
+========================  ======================================================================================
+check                     miss
+========================  ======================================================================================
+slack, setup func slow    -0.531 ns, 55 endpoints, ``u_interp/win_data_l0`` into the on-time Farrow magnitude
+slack, output setup       -0.225 ns, 2 endpoints, ``u_neighbour/nbr_in_q[37]`` to ``nbr_out_data[81]``
+slack, hold shift         -0.508 ns at slow, -0.254 ns at fast, 11 endpoints, ring node toggles into synchronisers
+electrical                ``u_neighbour/nbr_in_q[21]`` drives 334.4 fF against 300; eight ``scan_out`` ports unbuffered
+antenna                   ``scan_en_buffered4886``, ratio 355 on Metal3 against 200
+========================  ======================================================================================
+
+Setup at slow is -0.215 ns at global route and -0.531 ns extracted, so the lane loses about 0.3 ns from global to
+extracted wires. Functional hold is +0.070 ns at fast. The shift-mode hold miss is new: in shift one
+``scan_clk`` reaches both clock ports, and the ring tree (0.27 ns to ``req_toggle``) is 0.46 ns shorter than the
+core tree (0.73 ns to the synchroniser), so the toggles' functional inputs into the synchronisers are timed for
+hold. The flow repairs hold only with the functional SDC, in which those paths are crossings.
+
+``flow/demod_lane/eco.tcl`` is the fix in progress: on the routed database it reads the shift SDC and extracted
+wires, buffers the ``scan_out`` ports, runs ``repair_design`` and hold repair (22 hold buffers for the 11
+endpoints in its first run), and reroutes incrementally. Its first run stopped in detailed routing on the router's
+own short jogs at three port pins (``DRT-1010``, a non-orthogonal Metal4 wire on ``err_phase[7]``), so port nets
+are now rerouted too. It is not yet part of ``make lane``. Own checks on the final database: hold buffers 354
+cells, 1.17% of cell area (``scripts/hold_buffers.tcl``), utilization 55.79% at the start and 67.63% final
+(``scripts/utilization.tcl``).
