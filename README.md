@@ -4,9 +4,9 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 ![placed top](runs/demod_top_placed.png)
 
-The placed top of run RT (commit 4be37bf, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The placed lane is in `runs/demod_lane_placed.png`.
+The placed top of run TR5 (commit 9ef6b24, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The routed lane of R11 is in `runs/demod_lane_routed.png`.
 
-**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane has scan chains, a clock tree and global routing, but its detailed routing did not converge in the pin field of the south edge (`runs/lane_route.rst`), so neither level has a routed database, GDS, hand-off views or a whole sign-off run yet. The top has scan chains through every lane and a clock tree on the placed lane abstract, but its global routing overflows (`runs/top_route.rst`). Every miss stands in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R11), and its whole sign-off run passes 25 checks, DRC, LVS and IR drop among them, and fails on setup (-0.531 ns), shift-mode hold (-0.508 ns), two electrical items and one antenna net (`runs/lane_route.rst`). The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows under lanes 0 and 1 (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -24,20 +24,22 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | no control output unknown after reset (Icarus, four-state) | none | none | `make reset-x`, cf15276 | met |
 | cells a lane (estimate 18,000; locked 36,000) | | 34,221 at 3 taps | R6 | about twice the estimate |
 | cells at the top (estimate 13,000; locked 26,000) | | about 27,100 logic cells, 29,813 with split tie cells | `top_rtl_timing.rst`, 4be37bf | about twice the estimate |
-| starting utilization, lane | 56% | 55.8% (1,948 x 248 sites, 935.04 x 937.44 um) | `make lane-place`, e5d6e3b | met |
+| starting utilization, lane | 56% | 55.79% (1,946 x 248 sites, 934.08 x 937.44 um) | R11, `scripts/utilization.tcl`, afb5080 | met |
 | starting utilization, top | 56% | 55.98% (die 4,015.20 x 1,338.12 um, 3.0006:1) | TP, `scripts/utilization.tcl`, af320f3 | met |
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
-| lane placed WNS | no worse than -0.36 ns | +0.102 ns | `make lane-place`, e5d6e3b | met |
+| lane placed WNS | no worse than -0.36 ns | +0.241 ns | R11, `make lane-place`, afb5080 | met |
 | top placed WNS | no worse than -0.36 ns | best -0.660 ns, TNS -142.9 ns (TR4, RTL of 4be37bf); the landing state -1.865 ns, TNS -225.2 ns (TP, af320f3); placement moves a run by about 1 ns | TR4, TP | open |
-| lane after clock tree and global route | no negative slack | WNS -0.576 ns, TNS -9.71 ns, hold +0.081 ns, 22 overflow gcells | R9, `lane_route.rst` | open |
-| top global route | no overflow | 9,782 overflow and 4.81 m of wire on the placed database once the channels and end strips beside the lanes are blocked (TR4); 232,262 before (TR2) | TR4, `top_route.rst` | open |
+| lane after clock tree and global route | no negative slack | WNS -0.215 ns, TNS -1.556 ns, hold +0.081 ns, no overflow | R11, `lane_route.rst`, afb5080 | open |
+| top global route | no overflow | 12,158 gcells after 20 iterations, under lanes 0 and 1 (TR5); 9,782 on the placed database of TR4 | TR5, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
 | core_clk insertion delay, flat | 4.6 ns | 4.357 ns | `make own-flat` on clock-tree netlists, placement parasitics | estimate |
 | unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
 | clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against a plan revised to 0 after that run; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
-| hold buffers | under 8% of cell area | lane 1.15%, top 2.14% after the clock tree | `make own-hold` | met before routing |
-| setup and hold with parasitics in both modes, antennas, DRC, LVS, IR drop | as locked | not run: neither level has a routed database yet | | open |
-| lane detailed routing | no violations | did not converge: 25 violations, all in one 50 x 50 um square of the south pin field, after 25 iterations | R10, `lane_route.rst` | open |
+| hold buffers | under 8% of cell area | lane 1.17% on the final database (R11); top 2.14% after the clock tree (TR2) | `scripts/hold_buffers.tcl` | lane met, top before routing |
+| lane setup and hold, extracted, both modes | no negative slack | setup -0.531 ns (func, slow, 55 endpoints); hold +0.070 ns func fast, -0.508 ns shift slow (11 endpoints); electrical 2 items, antenna 1 net | R11, whole sign-off run, ad6120e | open |
+| static IR drop | 1.5% a level | lane 0.42% (5.05 mV); top not run | R11, whole sign-off run | lane met, top open |
+| top setup, hold, antennas, DRC, LVS, IR drop | as locked | not run: the top has no routed database | TR5 | open |
+| lane detailed routing | no violations | 0 violations after 16 iterations and one antenna round; DRC and LVS pass | R11, whole sign-off run, ad6120e | met |
 
 ## Using it
 
