@@ -208,10 +208,15 @@ extracted wires. Functional hold is +0.070 ns at fast. The shift-mode hold miss 
 core tree (0.73 ns to the synchroniser), so the toggles' functional inputs into the synchronisers are timed for
 hold. The flow repairs hold only with the functional SDC, in which those paths are crossings.
 
-``flow/demod_lane/eco.tcl`` is the fix in progress: on the routed database it reads the shift SDC and extracted
-wires, buffers the ``scan_out`` ports, runs ``repair_design`` and hold repair (22 hold buffers for the 11
-endpoints in its first run), and reroutes incrementally. Its first run stopped in detailed routing on the router's
-own short jogs at three port pins (``DRT-1010``, a non-orthogonal Metal4 wire on ``err_phase[7]``), so port nets
-are now rerouted too. It is not yet part of ``make lane``. Own checks on the final database: hold buffers 354
+An ECO on the routed database was tried and is not in the flow. A scratch script read the shift SDC and
+extracted wires, buffered the ``scan_out`` ports, ran ``repair_design`` and hold repair (22 hold buffers for the 11
+endpoints) and rerouted incrementally. Detailed routing then stopped twice while reading the existing wires::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(545.76, 0.42) end=(546.24, 0.84), layer Metal4 on net err_phase[7]
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(709.09, 800.6) end=(711.36, 800.1), layer Metal2 on net net2257
+
+first on jogs at three port pins, and, with the port nets taken up, on jogs beside the SRAM's pins. The routed
+database keeps short diagonal segments that the router wrote and cannot read back, so an ECO has to take up
+every net with such a segment, or start from the globally routed database. That is the next step. Own checks on the final database: hold buffers 354
 cells, 1.17% of cell area (``scripts/hold_buffers.tcl``), utilization 55.79% at the start and 67.63% final
 (``scripts/utilization.tcl``).
