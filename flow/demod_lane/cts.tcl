@@ -39,7 +39,10 @@ foreach scene {slow fast} {
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at slow and hold at fast. Hold buffers and their legalisation
-# lengthen some setup paths, so setup is repaired once more after them.
+# lengthen some setup paths, so setup is repaired once more after them. repair_design keeps 20% below each
+# capacitance limit, because in R11 one register's routed load (334 fF) passed the 300 fF limit that it had met
+# before routing. Shift-mode hold is repaired after this stage, in a session of its own (shift_hold.tcl).
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 detailed_placement
@@ -50,4 +53,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage cts
 
-write_db $build_dir/cts.odb
+write_db $build_dir/cts_func.odb

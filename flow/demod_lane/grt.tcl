@@ -24,12 +24,15 @@ estimate_parasitics -global_routing
 report_stage grt_first
 
 # REPAIR ON ROUTED WIRES
-repair_design
+# Setup is repaired with a margin of 0.3 ns, because R11 lost about 0.3 ns from these estimates to extracted wires
+# (-0.215 here, -0.531 at sign-off on the same paths, weak drivers on long interpolator nets). repair_design keeps
+# 20% below each capacitance limit for the same reason.
+repair_design -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 50
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

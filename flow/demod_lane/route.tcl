@@ -60,9 +60,11 @@ for { set round 1 } { $round <= 3 } { incr round } {
   detailed_route {*}$route_args
 }
 
-# What the routed wires still break gets diodes and one more routing pass.
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp
+# What the routed wires still break gets diodes and another routing pass, up to three rounds. In R11 one round
+# left scan_en_buffered4886 at a ratio of 355 against 200.
+for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
+  puts "antenna repair $round"
+  repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build_dir/reports/route_antennas.rpt

@@ -313,6 +313,23 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered \
     -location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMax]) / $dbu + 2.0}]]
 }
+
+# SCAN OUTPUT BUFFERS
+# Each scan_out port is driven by its test_mode gate, whose output is constant under the case analysis that
+# buffer_ports saw, so it was skipped there. Each port gets its own buffer inside the core beside the pin.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) }]
+  set index [regsub -all {[^0-9]} [$bterm getName] {}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 \
+    -buffer_name scan_out_port_buffer_$index -net_name scan_out_buffered_$index \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
 estimate_parasitics -placement
 repair_design
 
