@@ -220,3 +220,42 @@ database keeps short diagonal segments that the router wrote and cannot read bac
 every net with such a segment, or start from the globally routed database. That is the next step. Own checks on the final database: hold buffers 354
 cells, 1.17% of cell area (``scripts/hold_buffers.tcl``), utilization 55.79% at the start and 67.63% final
 (``scripts/utilization.tcl``).
+
+R12, shift hold and port repairs before routing
+-----------------------------------------------
+
+R12 takes the repairs that the ECO attempt could not make on the routed database into the flow, from the chains
+on. Placement is that of R11.
+
+- ``stitch.tcl`` puts a ``sg13g2_buf_2`` beside each ``scan_out`` port. ``buffer_ports`` had skipped them, since
+  their test_mode gates are constant under the case analysis it saw. ``scripts/check_chains.tcl`` passes on the
+  stitched database (eight chains of 282 to 283 flops, each leaving through its lockup latch).
+- ``shift_hold.tcl`` is a second session of the clock-tree stage. It reads the shift SDC alone on the built tree
+  and repairs hold at both corners. With a margin of 0.15 ns it found 416 endpoints, put 394 buffers on port and
+  chain paths that met hold, among them the ``tim_mu`` inputs, and setup at global route fell to -0.774 ns
+  (``tim_mu[2]`` through a 0.87 ns delay cell). At 0.05 ns it found the 11 synchroniser endpoints and added 22
+  buffers::
+
+      0 | 0 | 0 | 0 | +0.0% | -0.448 | -3.734 | u_regs/u_node.u_req_sync.meta$_DFF_PN0_/D
+      final | 0 | 22 | 0 | +0.1% | 0.073 | 0.000 | u_interp/win_data_l0[92]$_DFF_P_/SCD
+
+- ``repair_design`` keeps 20% below each capacitance limit at the tree and at global route, for the register
+  that drove 334 fF against 300 fF in R11.
+- Setup at global route is repaired with a margin of 0.3 ns, for the 0.3 ns that R11 lost to extraction.
+- After detailed routing, antenna repair and rerouting repeat up to three rounds.
+
+==========================  =================  =================
+placement estimates (R12)   R11                R12
+==========================  =================  =================
+tree, setup / hold          +0.060 / +0.080    +0.060 / +0.080
+shift hold after the tree   not repaired       +0.073 (-0.448 before)
+global route, overflow      0                  0
+global route, setup         -0.215, TNS -1.556 -0.161, TNS -1.118
+global route, hold          +0.081             +0.082
+cell area                   591,601 um2        595,450 um2
+==========================  =================  =================
+
+The worst path at global route is now logic depth in the slicer (``u_equalizer/z_re[1]`` to ``u_slicer``, 24
+cells), 12 endpoints. Detailed routing of R12 was started from this database. Its result, the extracted timing
+and the sign-off run on it are not in this record.
+

@@ -197,5 +197,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 12,158 after 20 iterations
      - \-
      - 34,236 cells placed, 63.1%
+   * - R12
+     - 4853384
+     - lane
+     - R11's placement; scan_out buffers, shift-mode hold repair, margins; tree and global route
+     - +0.060 after the tree, -0.161 routed globally
+     - -1.118
+     - +0.082, shift +0.073
+     - 0
+     - \-
+     - 595,450 um2 after global route
+   * - TR6
+     - 4853384 and the region in ``top_route.rst``
+     - top
+     - central block region; global placement stopped (GPL-0301)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,127 cells in the region
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R11), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R12), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5, TR6). Function runs are in ``function.rst``.

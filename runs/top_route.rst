@@ -324,3 +324,50 @@ Not done
   Placing each gate at its registers' centre, or cloning it per cluster, is the next step.
 - The synchroniser stages of ``u_buffer.g_read_ptr_sync[2]`` were placed far enough apart to get a repeater
   between them, which costs MTBF: they need a placement group.
+
+Band crossings and TR6, a region for the central block
+------------------------------------------------------
+
+To see whether the band can carry TR5's placement at all, a scratch script counted the signal nets whose pins lie
+on both sides of a vertical cut, every 100 um along the placed TR5 database. That is a lower bound on the
+horizontal wires through each cut:
+
+============  ==========  =============================================================
+cut x (um)    nets        band there
+============  ==========  =============================================================
+550           663         above ``u_sbuf0``
+1,150         1,044       above ``u_sbuf1``
+1,450         942         west edge of the central block
+2,150         1,084       central block
+2,750         703         above ``u_sbuf2``
+3,350         577         above ``u_sbuf3``
+============  ==========  =============================================================
+
+Above an SRAM the band is 173 um high, which gives 412 tracks on each of Metal3 and Metal5. With the global-route
+adjustments of 0.3 and 0.15 and Metal5 over the SRAM between its straps, that is about 830 horizontal tracks, so
+the cut at 1,150 um already asks for more than there is before any local wiring. The plan counted about 600 nets
+for each side of the central block. Of the nets at 1,150 um, 189 are the west window copy and 333 are unnamed
+nets of the window and loop logic, which placement pulled west under lanes 0 and 1.
+
+Synthesis is flat, so only registers keep their unit's name. The script labelled each logic cell with the unit of
+the registers it feeds, searching backwards from every register input one level at a time. Cell area by unit on
+TR5's floorplan (469,521 um2 in all): window 128,600 (its two output copies about 14,000), correlator 91,600,
+packer 82,100, carrier 38,700, timing 31,600, register ring 31,500, LMS 26,400, sample buffer 26,100 um2. The
+central block between the SRAM pairs is 1,100 x 310 um (341,000 um2), so it holds the window and the loops at
+about 58%, but not the correlator and packer as well, which the plan put there.
+
+TR6 put the window (without its output copies), timing and carrier cells, 12,127 cells and 171,780 um2, in an
+inclusive region over the central block, made in ``macros.tcl`` before placement. Global placement stopped at
+once in both trials, first with the region reaching 106 um over each inner SRAM, then with the central block
+alone::
+
+    [INFO GPL-0015] Region area:                340971.498 um^2
+    [INFO GPL-0017] Fixed instances area:       240632.986 um^2
+    [INFO GPL-0018] Movable instances area:     194382.858 um^2
+    [ERROR GPL-0301] Utilization 193.727 % exceeds 100%.
+
+The region holds no fixed instance, yet the placer counts 240,633 um2 of fixed area in it, the same figure for
+both outlines. The cause was not found in this session, and the region is not in the flow. Next steps are to
+find where that figure comes from (the lanes' blockages and keep-outs are the first suspects), or to hold the
+group in place by a soft blockage outside the central block instead of a region.
+

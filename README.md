@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The placed top of run TR5 (commit 9ef6b24, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The routed lane of R11 is in `runs/demod_lane_routed.png`.
 
-**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R11), and its whole sign-off run passes 25 checks, DRC, LVS and IR drop among them, and fails on setup (-0.531 ns), shift-mode hold (-0.508 ns), two electrical items and one antenna net (`runs/lane_route.rst`). The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows under lanes 0 and 1 (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Every miss stands in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R11), and its whole sign-off run passes 25 checks, DRC, LVS and IR drop among them, and fails on setup (-0.531 ns), shift-mode hold (-0.508 ns), two electrical items and one antenna net (`runs/lane_route.rst`). The flow now repairs shift-mode hold, the `scan_out` port buffers and the capacitance margin before routing (R12, 4853384). R12 reaches global route at -0.161 ns with shift hold met on placement estimates, and its detailed route, extraction and sign-off run are still to come, so the hand-off views and the sign-off figures below are those of R11. The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows under lanes 0 and 1 (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.241 ns | R11, `make lane-place`, afb5080 | met |
 | top placed WNS | no worse than -0.36 ns | best -0.660 ns, TNS -142.9 ns (TR4, RTL of 4be37bf); the landing state -1.865 ns, TNS -225.2 ns (TP, af320f3); placement moves a run by about 1 ns | TR4, TP | open |
-| lane after clock tree and global route | no negative slack | WNS -0.215 ns, TNS -1.556 ns, hold +0.081 ns, no overflow | R11, `lane_route.rst`, afb5080 | open |
-| top global route | no overflow | 12,158 gcells after 20 iterations, under lanes 0 and 1 (TR5); 9,782 on the placed database of TR4 | TR5, `top_route.rst` | open |
+| lane after clock tree and global route | no negative slack | WNS -0.161 ns, TNS -1.118 ns, hold +0.082 ns, shift hold +0.073 ns, no overflow | R12, `lane_route.rst`, 4853384 | open |
+| top global route | no overflow | 12,158 gcells after 20 iterations, under lanes 0 and 1 (TR5); 9,782 on the placed database of TR4; 1,044 nets cross the band above `u_sbuf1` against about 830 tracks, and a central-block region (TR6) stopped global placement (GPL-0301) | TR5, TR6, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
 | core_clk insertion delay, flat | 4.6 ns | 4.357 ns | `make own-flat` on clock-tree netlists, placement parasitics | estimate |
 | unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
