@@ -256,6 +256,33 @@ cell area                   591,601 um2        595,450 um2
 ==========================  =================  =================
 
 The worst path at global route is now logic depth in the slicer (``u_equalizer/z_re[1]`` to ``u_slicer``, 24
-cells), 12 endpoints. Detailed routing of R12 was started from this database. Its result, the extracted timing
-and the sign-off run on it are not in this record.
+cells), 12 endpoints.
+
+Detailed routing reached 0 violations. The first antenna check found 12 nets, the first repair round left 3, and
+the second left none (``Found 0 net violations``). ``make lane`` wrote the final database (596,179 um2 of cells),
+the GDS and the views. Sign-off was run on it with ``--only slack,electrical,antenna`` only::
+
+    OPEN  electrical   17 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 4 pins over; worst u_interp/_17177_/A 2.52 ns (at most 2.507)
+    OPEN  slack        34 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.61165 ns, u_interp/on_select_l0[2]$_DFF_P_/Q to
+               u_interp/u_farrow_on_q.a_magnitude_l1[3]$_SDFF_PP0_/D; 40 of 4584 endpoints miss
+          fail output_setup/func/slow_1p08V_125C: -0.41656 ns, u_neighbour/nbr_in_q[36]$_DFF_P_/Q to nbr_out_data[80]
+    figures: period_ns=7.2727 setup_slack_ns=-0.61165 hold_slack_ns=0.066804
+
+==========================  =================  ========================
+extracted, sign-off         R11                R12
+==========================  =================  ========================
+setup, func, slow           -0.531 (55)        -0.612 (40)
+output setup                -0.225             -0.417 (6 endpoints)
+hold, shift, slow           -0.508 (11)        met (worst hold +0.067)
+capacitance                 334 fF over 300    met
+scan_out port buffers       none               met
+slew                        met                2.52 ns over 2.507 (4 pins)
+antenna                     one net at 355     met
+==========================  =================  ========================
+
+The shift hold, capacitance, port-buffer and antenna misses are closed. Setup is worse: R12 loses about 0.45 ns
+from global route to extracted wires, on interpolator paths whose drivers are sized for the estimates, and the
+0.3 ns margin at global route did not cover it. DRC, LVS, IR drop and the other checks were not run on R12.
 

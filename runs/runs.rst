@@ -200,13 +200,13 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
    * - R12
      - 4853384
      - lane
-     - R11's placement; scan_out buffers, shift-mode hold repair, margins; tree and global route
-     - +0.060 after the tree, -0.161 routed globally
-     - -1.118
-     - +0.082, shift +0.073
+     - R11's placement; scan_out buffers, shift-mode hold repair, margins; routed to GDS and views
+     - -0.161 routed globally, -0.612 extracted (sign-off)
+     - -1.118 at global route
+     - +0.067 extracted, both modes
      - 0
-     - \-
-     - 595,450 um2 after global route
+     - 0, antennas 0
+     - 596,179 um2 final
    * - TR6
      - 4853384 and the region in ``top_route.rst``
      - top

@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The placed top of run TR5 (commit 9ef6b24, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The routed lane of R11 is in `runs/demod_lane_routed.png`.
 
-**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R11), and its whole sign-off run passes 25 checks, DRC, LVS and IR drop among them, and fails on setup (-0.531 ns), shift-mode hold (-0.508 ns), two electrical items and one antenna net (`runs/lane_route.rst`). The flow now repairs shift-mode hold, the `scan_out` port buffers and the capacitance margin before routing (R12, 4853384). R12 reaches global route at -0.161 ns with shift hold met on placement estimates, and its detailed route, extraction and sign-off run are still to come, so the hand-off views and the sign-off figures below are those of R11. The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows under lanes 0 and 1 (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Every miss stands in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R11), and its whole sign-off run passes 25 checks, DRC, LVS and IR drop among them, and fails on setup (-0.531 ns), shift-mode hold (-0.508 ns), two electrical items and one antenna net (`runs/lane_route.rst`). The flow now repairs shift-mode hold, the `scan_out` port buffers and the capacitance margin before routing (R12, 4853384). R12 routes clean with no antenna violations, and sign-off's slack, electrical and antenna checks on it pass shift hold, capacitance and antennas but read setup -0.612 ns and four slew pins 0.013 ns over. DRC, LVS and the rest were not run on R12, so those rows below keep R11's whole run. The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows under lanes 0 and 1 (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
 | clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against a plan revised to 0 after that run; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
 | hold buffers | under 8% of cell area | lane 1.17% on the final database (R11); top 2.14% after the clock tree (TR2) | `scripts/hold_buffers.tcl` | lane met, top before routing |
-| lane setup and hold, extracted, both modes | no negative slack | setup -0.531 ns (func, slow, 55 endpoints); hold +0.070 ns func fast, -0.508 ns shift slow (11 endpoints); electrical 2 items, antenna 1 net | R11, whole sign-off run, ad6120e | open |
+| lane setup and hold, extracted, both modes | no negative slack | setup -0.612 ns (func, slow, 40 endpoints), output setup -0.417 ns; hold met in both modes (+0.067 ns); slew 4 pins at 2.52 ns over 2.507; capacitance and antennas met | R12, sign-off `--only slack,electrical,antenna`, 4853384 | open |
 | static IR drop | 1.5% a level | lane 0.42% (5.05 mV); top not run | R11, whole sign-off run | lane met, top open |
 | top setup, hold, antennas, DRC, LVS, IR drop | as locked | not run: the top has no routed database | TR5 | open |
 | lane detailed routing | no violations | 0 violations after 16 iterations and one antenna round; DRC and LVS pass | R11, whole sign-off run, ad6120e | met |
