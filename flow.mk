@@ -7,6 +7,7 @@ LANE_FLOW = flow/demod_lane
 LANE_RTL = rtl/demod_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_SDC = constraints/demod_lane.func.sdc constraints/demod_lane.shift.sdc
 LANE_TCL = $(LANE_FLOW)/setup.tcl
+LANE_RC = flow/rc.tcl
 STAGE = flow/stage.sh
 
 LANE_ENV = env LANE_BUILD=$(LANE_BUILD_DIR) NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp \
@@ -43,21 +44,21 @@ lane-pdn: lane-scan
 	  -- $(LANE_OPENROAD) $(LANE_FLOW)/pdn.tcl
 
 lane-placed: lane-pdn
-	@$(STAGE) $(LANE_BUILD)/placed.odb $(LANE_BUILD)/pdn.odb $(LANE_TCL) $(LANE_FLOW)/place.tcl \
+	@$(STAGE) $(LANE_BUILD)/placed.odb $(LANE_BUILD)/pdn.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/place.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/place.tcl
 
 lane-timing: lane-placed
-	@$(STAGE) $(LANE_BUILD)/demod_lane_placed.png $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/timing.tcl \
+	@$(STAGE) $(LANE_BUILD)/demod_lane_placed.png $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/timing.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/timing.tcl
 
 # PLACED ABSTRACT
 # LEF and Liberty of the placed lane, with ideal clocks, for the top's floorplan and placement until the lane is routed.
 lane-abstract: lane-placed
-	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_slow.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/abstract.tcl \
+	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_slow.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/abstract.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=slow openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl
-	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_fast.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/abstract.tcl \
+	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_fast.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/abstract.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=fast openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl
-	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_typ.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/abstract.tcl \
+	@$(STAGE) $(LANE_BUILD)/abstract/demod_lane_typ.lib $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/abstract.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=typ openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl
 
 # CLOCK-TREE ABSTRACT
@@ -65,7 +66,7 @@ lane-abstract: lane-placed
 # routed lane's views exist.
 lane-abstract-cts: lane-cts
 	@for corner in slow fast typ; do \
-	  $(STAGE) $(LANE_BUILD)/abstract_cts/demod_lane_$$corner.lib $(LANE_BUILD)/cts.odb $(LANE_TCL) \
+	  $(STAGE) $(LANE_BUILD)/abstract_cts/demod_lane_$$corner.lib $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) \
 	    $(LANE_FLOW)/abstract.tcl constraints/demod_lane.func.sdc -- $(LANE_ENV) ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_STAGE=cts openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/abstract.tcl || exit 1; \
 	done
@@ -84,17 +85,17 @@ lane-early: lane-placed
 # BACK END
 # Chains, clock tree, routing and the final database, each a stage of its own after placement.
 lane-stitch: lane-placed
-	@$(STAGE) $(LANE_BUILD)/stitched.odb $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_FLOW)/stitch.tcl \
+	@$(STAGE) $(LANE_BUILD)/stitched.odb $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/stitch.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/stitch.tcl
 
 lane-cts: lane-stitch
-	@$(STAGE) $(LANE_BUILD)/cts.odb $(LANE_BUILD)/stitched.odb $(LANE_TCL) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/cts.tcl \
+	@$(STAGE) $(LANE_BUILD)/cts.odb $(LANE_BUILD)/stitched.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/cts.tcl \
 	  $(LANE_FLOW)/shift_hold.tcl $(LANE_SDC) -- sh -c '$(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl && \
 	    $(LANE_ENV) SHIFT_IN=cts_func.odb SHIFT_OUT=cts.odb openroad -no_init -threads $(FLOW_THREADS) -exit \
 	    $(LANE_FLOW)/shift_hold.tcl'
 
 lane-grt: lane-cts
-	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl \
+	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/grt.tcl
 
 lane-route: lane-grt

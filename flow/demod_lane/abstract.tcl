@@ -35,7 +35,7 @@ read_sdc $view_sdc
 if {$stage ne "placed"} {
   set_propagated_clock [all_clocks]
 }
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 estimate_parasitics -placement
 
 # BOUNDARY

@@ -3,7 +3,7 @@ source [file dirname [info script]]/report.tcl
 
 read_db $build_dir/stitched.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # CLOCK TREES
@@ -41,8 +41,9 @@ foreach scene {slow fast} {
 # Both corners are loaded, so setup is repaired at slow and hold at fast. Hold buffers and their legalisation
 # lengthen some setup paths, so setup is repaired once more after them. repair_design keeps 20% below each
 # capacitance limit, because in R11 one register's routed load (334 fF) passed the 300 fF limit that it had met
-# before routing. Shift-mode hold is repaired after this stage, in a session of its own (shift_hold.tcl).
-repair_design -cap_margin 20
+# before routing, and 10% below each slew limit, since R12's routed slew on four interpolator pins passed 2.507 ns.
+# Shift-mode hold is repaired after this stage, in a session of its own (shift_hold.tcl).
+repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 detailed_placement

@@ -5,7 +5,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # GLOBAL ROUTING
@@ -24,16 +24,28 @@ estimate_parasitics -global_routing
 report_stage grt_first
 
 # REPAIR ON ROUTED WIRES
-# Setup is repaired with a margin of 0.3 ns, because R11 lost about 0.3 ns from these estimates to extracted wires
-# (-0.215 here, -0.531 at sign-off on the same paths, weak drivers on long interpolator nets). repair_design keeps
-# 20% below each capacitance limit for the same reason.
-repair_design -cap_margin 20
+# Setup is repaired with a margin of 0.3 ns. Up to R12 the estimates here took the platform's wire values and were
+# 0.3 to 1.3 ns optimistic on long interpolator nets against sign-off extraction; with the fitted values of
+# flow/rc.tcl the worst of R12's paths come within 0.2 ns of it, and the margin covers that and detailed routing's
+# detours. repair_design keeps 20% below each capacitance limit and 10% below each slew limit, because R11's routed
+# load of one register (334 fF) and R12's slew on four interpolator pins (2.52 ns) passed limits met here.
+repair_design -cap_margin 20 -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# LAST ELECTRICAL REPAIR
+# Timing repair and the rerouting after it can load a net again: in R13 one neighbour register ended this stage at
+# 253 fF on these estimates, above the 240 fF that the first repair keeps to, and was extracted at 300.1 fF against
+# 300 fF. Capacitance and slew are therefore repaired once more, with 25% kept below each capacitance limit.
+estimate_parasitics -global_routing
+repair_design -cap_margin 25 -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

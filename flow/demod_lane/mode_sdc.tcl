@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/final.odb
 set view_dir $build_dir/views
-read_spef $view_dir/demod_lane.spef
+read_spef $view_dir/demod_lane_slow.spef
 
 # HAND-OFF CONSTRAINTS
 # Written back from the session, so that the port delays carry the routed lane's mean clock arrival as a reference

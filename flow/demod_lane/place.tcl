@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/pdn.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 
 # The platform keeps these out of synthesis and repair. The clock gates are instantiated by the RTL's wrapper.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

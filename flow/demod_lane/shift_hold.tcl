@@ -10,7 +10,7 @@ source [file dirname [info script]]/report.tcl
 read_db $build_dir/$::env(SHIFT_IN)
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/demod_lane.shift.sdc
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 estimate_parasitics -placement
 report_stage shift_before

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/placed.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/placed.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source $project_dir/flow/rc.tcl
 estimate_parasitics -placement
 
 set report_dir $build_dir/reports

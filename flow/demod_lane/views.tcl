@@ -22,7 +22,7 @@ close $source
 close $copy
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $view_dir/demod_lane.spef
+read_spef $view_dir/demod_lane_$corners.spef
 
 # BOUNDARY
 # The top times its own drivers, loads and wires, so the view leaves them out of every arc.
