@@ -52,6 +52,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 # overflow it can never remove: it inflated the cells round after round until
 # 69% of the tiles overflowed. Congestion is judged by global routing instead.
 export PLACE_DENSITY = 0.62
+# With TOP_REGIONS = 1 the units are held in regions for global placement, with the blockages set aside
+# meanwhile (regions.tcl, restore_blockages.tcl). TR7d placed so at -1.413 ns and overflowed a trial global route
+# 87,636 times against TR4's 9,782 (runs/top_route.rst), so it is not the default.
+TOP_REGIONS ?= 0
+ifeq ($(TOP_REGIONS),1)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/restore_blockages.tcl
+endif
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl

@@ -1,0 +1,174 @@
+# UNIT REGIONS
+# Run before the first global placement (PRE_GLOBAL_PLACE_SKIP_IO_TCL). Each top cell is held in the region of its
+# unit: the window, the two loops, the LMS update and the small units in the central block between the SRAM pairs;
+# the correlator, the write side of the sample buffer and the read side of the two west SRAMs in the band above the
+# west SRAMs, beside the ADC pins; the packer, the register ring and the read side of the two east SRAMs in the band
+# above the east SRAMs, beside the symbol pins. Each band is a region of its own, because global placement spreads a
+# region of several boxes over their bounding box, and in TR7 detailed placement then could not move cells from the
+# central block back into the band (DPL-0017). In TR5 nothing held the window, which was placed under lanes 0 and 1
+# with its west copy, and about 1,000 nets crossed the band above each west SRAM against about 830 horizontal tracks
+# there (runs/top_route.rst).
+#
+# Synthesis is flat, so only registers keep their unit's name. Each logic cell takes the unit of the registers
+# that it feeds, found by a search backwards from every register input, one level of logic at a time. The
+# window's two output copies go to the band on their side, where each settles between the two lanes it drives.
+#
+# Global placement counts every placement blockage as fixed area inside each region, wherever the blockage lies
+# (GPL-0301 in TR6: 240,633 um2 of blockages counted inside a central block that holds none). The blockages are
+# therefore taken out here, their boxes kept in a property of the block, and put back after global placement by
+# restore_blockages.tcl, before any cell is legalised. The regions keep the units out of the channels and end
+# strips meanwhile.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set west_units {u_correlator u_buffer u_buffer0 u_buffer1 west_copy}
+set east_units {u_packer u_regs u_buffer2 u_buffer3 east_copy}
+
+# GEOMETRY
+# The SRAMs are found by their master and sorted west to east; the band lies between the keep-out strip above
+# them and the keep-out strip under the lanes.
+set srams {}
+set lane_y [$core yMax]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master eq "RM_IHPSG13_2P_256x32_c2_bm_bist" } {
+    lappend srams [list [[$inst getBBox] xMin] $inst]
+  } elseif { $master eq "demod_lane" } {
+    set lane_y [expr { min($lane_y, [[$inst getBBox] yMin]) }]
+  }
+}
+if { [llength $srams] != 4 || $lane_y == [$core yMax] } {
+  utl::error FLW 140 "regions: expected 4 buffer SRAMs and the lanes, found [llength $srams] SRAMs"
+}
+set srams [lmap pair [lsort -integer -index 0 $srams] { lindex $pair 1 }]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keepout [expr { 2 * $row_height }]
+set band_y0 [expr { [[[lindex $srams 0] getBBox] yMax] + $keepout }]
+set band_y1 [expr { $lane_y - $keepout }]
+set central_x0 [[[lindex $srams 1] getBBox] xMax]
+set central_x1 [[[lindex $srams 2] getBBox] xMin]
+
+# BLOCKAGES OUT
+set boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+}
+odb::dbStringProperty_create $block top_blockages [join [lmap box $boxes { join $box , }] " "]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+puts "regions: [llength $boxes] placement blockages kept aside for global placement"
+
+# UNIT OF EVERY CELL
+# The sample buffer's read side is split by SRAM, from the index in its register names.
+proc unit_of_register { name } {
+  if { [regexp {^u_buffer[./](?:g_read_register\[([0-3])\]|u_sbuf([0-3]))} $name -> read sram] } {
+    return u_buffer$read$sram
+  }
+  if { [regexp {^(u_[a-z]+)[./]} $name -> unit] } {
+    return $unit
+  }
+  return ""
+}
+
+set unit [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || !([$master isSequential] || [regexp {_(s?dfrbpq?|dllrq|s?lgcp)_} [$master getName]]) } {
+    continue
+  }
+  dict set unit [$inst getName] [unit_of_register [$inst getName]]
+  lappend frontier $inst
+}
+while { [llength $frontier] > 0 } {
+  set next {}
+  foreach inst $frontier {
+    set name [dict get $unit [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if { ![$driver isOutputSignal] || [[$source getMaster] isBlock] || [dict exists $unit [$source getName]] } {
+          continue
+        }
+        dict set unit [$source getName] $name
+        lappend next $source
+      }
+    }
+  }
+  set frontier $next
+}
+
+# A cell that feeds no register takes the unit of a cell that drives it, and otherwise goes to the central
+# block with the clock and reset units, the neighbour wrap register and the unit-less top registers. In
+# TR7b these 1,984 cells were left free, and the top level's own placement diverged (GPL-0305) once the
+# regions had settled.
+proc driving_unit { inst unit } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set name [[$driver getInst] getName]
+      if { [$driver isOutputSignal] && [dict exists $unit $name] } {
+        return [dict get $unit $name]
+      }
+    }
+  }
+  return ""
+}
+
+# REGIONS
+proc make_region { block name boxes } {
+  set region [odb::dbRegion_create $block $name]
+  if { $region eq "NULL" } {
+    utl::error FLW 141 "regions: region $name exists already"
+  }
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  return [odb::dbGroup_create $region $name]
+}
+
+set central [make_region $block central_block [list [list $central_x0 [$core yMin] $central_x1 $band_y1]]]
+set west [make_region $block west_band [list [list [$core xMin] $band_y0 $central_x0 $band_y1]]]
+set east [make_region $block east_band [list [list $central_x1 $band_y0 [$core xMax] $band_y1]]]
+
+set totals [dict create central_block {0 0.0} west_band {0 0.0} east_band {0 0.0}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst isFixed] } {
+    continue
+  }
+  set name [$inst getName]
+  set owner [expr { [dict exists $unit $name] ? [dict get $unit $name] : "" }]
+  if { [regexp {win_data_(west|east)} $name -> side] } {
+    set owner ${side}_copy
+  } elseif { $owner eq "" } {
+    set owner [driving_unit $inst $unit]
+  }
+  if { [lsearch -exact $west_units $owner] >= 0 } {
+    set where west_band
+    $west addInst $inst
+  } elseif { [lsearch -exact $east_units $owner] >= 0 } {
+    set where east_band
+    $east addInst $inst
+  } else {
+    set where central_block
+    $central addInst $inst
+  }
+  lassign [dict get $totals $where] count area
+  dict set totals $where [list [incr count] \
+    [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]]
+}
+dict for {where figures} $totals {
+  puts [format "regions: %-13s %6d cells, %9.0f um2" $where {*}$figures]
+}
