@@ -286,3 +286,116 @@ The shift hold, capacitance, port-buffer and antenna misses are closed. Setup is
 from global route to extracted wires, on interpolator paths whose drivers are sized for the estimates, and the
 0.3 ns margin at global route did not cover it. DRC, LVS, IR drop and the other checks were not run on R12.
 
+
+R13, a wire model fitted to the sign-off extraction
+---------------------------------------------------
+
+R12's worst path read +0.69 ns on global-route estimates with propagated clocks and -0.612 ns at sign-off. Stage
+by stage, the routed nets carried more than the estimates gave them: the ``sg13g2_nor4_1`` driving the
+interpolator's select net (``u_interp/_07934_``, 460 um, 274 um of it on Metal5) saw 65 fF estimated and 97 fF
+extracted, and took 2.10 ns instead of 1.49 ns. Three causes were read from the files:
+
+- the platform's wire file gives Metal5 0.086 fF/um, against about 0.18 fF/um extracted;
+- it gives each via 2 ohm, against the 20 ohm of the kit's technology LEF that the sign-off extraction applies;
+- the sign-off scales extracted capacitance by its interconnect spread, 1.12 at slow (``*C_UNIT 1.12 PF``).
+
+``scripts/fit_rc.py`` fits each layer's capacitance and resistance by least squares to R12's routed DEF and its
+typical SPEF from sign-off (12,971 nets with 20 um of wire or more, median capacitance error 11%)::
+
+    layer    C (pF/um)    R (kOhm/um)
+    Metal2   1.4986e-04   4.4162e-04
+    Metal3   1.6822e-04   4.4186e-04
+    Metal4   1.4732e-04   4.3497e-04
+    Metal5   1.7904e-04   4.4066e-04
+    via      1.1557e-04 pF  2.0076e-02 kOhm each
+    average  1.7039e-04   2.6300e-03
+
+``flow/rc.tcl`` takes these values, with the via capacitance spread over the layers and the spread of 1.12 and
+0.88 at slow and fast, and replaces the platform file in every stage that estimates wires. On R12's globally
+routed database the new values put the worst eight interpolator endpoints within 0.22 ns of their sign-off slack,
+where the platform values were 0.4 to 1.3 ns optimistic; the median over 668 endpoints is 0.09 ns pessimistic.
+R13 also keeps 10% below each slew limit in the tree and global-route repairs, and ``final.tcl`` extracts with the
+kit's via resistances and writes one SPEF a corner for the views.
+
+R13 ran from placement (same floorplan, scan and grid as R12)::
+
+    STAGE cts            worst slack max -0.001   worst slack min 0.080
+    STAGE shift_after    worst slack min 0.071
+    STAGE grt            worst slack max -0.258   tns max -2.127   setup endpoints failing: 15
+
+Global routing had 0 overflow; the 15 endpoints are slicer logic depth (``u_equalizer/z_re[1]`` to
+``u_slicer/err_phase``, 35 cells). Detailed routing ended at 0 violations, antenna repair found 0 nets, and
+``make lane`` wrote the final database, the GDS and the views. Sign-off with ``--only slack,electrical,antenna``
+(``build/signoff/demod_lane_r13``)::
+
+    PASS  antenna      1 of 1 items passed
+    OPEN  electrical   17 of 19 items passed
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_neighbour/nbr_in_q[33]$_DFF_P_/Q 300.1 fF (at most 300)
+    FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row demod_lane:slack: remove the row
+    figures: period_ns=7.2727 setup_slack_ns=0.12565 hold_slack_ns=0.069315
+
+==========================  =================  ========================
+extracted, sign-off         R12                R13
+==========================  =================  ========================
+setup, func, slow           -0.612 (40)        +0.126
+output setup                -0.417 (6)         met
+hold, worst                 +0.067             +0.069
+slew                        2.52 ns over 2.507 met
+capacitance                 met                300.1 fF over 300 (one pin)
+antenna                     met                met
+cell area, final            596,179 um2        600,938 um2
+==========================  =================  ========================
+
+The slicer paths that were 0.26 ns short on the fitted estimates meet at sign-off, since the estimates are
+pessimistic on short nets. The one capacitance miss is a neighbour register whose net was repaired to 240 fF at
+global route, then loaded again by timing repair and rerouting to 253 fF before detailed routing.
+
+The whole sign-off run on R13 (``build/signoff/demod_lane_r13_whole``, without ``--record``) ended::
+
+    SIGNOFF FAIL demod_lane (not signed off): 26 passed; failed: slack, record; open: electrical
+
+Slack fails only because its pending row no longer has a miss to cover, and record because setup and hold moved
+from R11's recorded -0.531 and -0.508 ns. DRC (862 KLayout rules), LVS (114,112 instances, 39,365 nets), routing,
+antennas, parasitics, corners, bench, coverage, gate-level simulation and the rest pass. Static IR drop is 0.40%
+(4.85 mV) at the worst point, 50.14 mW at typical on the workload.
+
+R14, a last electrical repair at global route
+---------------------------------------------
+
+R14 is R13 with one more ``repair_design`` at the end of the global-route stage (25% kept below each capacitance
+limit, 10% below each slew limit), after timing repair and its rerouting, for the neighbour register that had been
+loaded back to 253 fF there. Placement, chains and tree are R13's (stages up to date). At the end of the stage the
+register reads 35 fF (buffered) and the heaviest neighbour register 214.5 fF; slack is unchanged (-0.258 ns,
+TNS -2.127 ns, 15 slicer endpoints; hold +0.080 ns). Detailed routing reached 0 violations after 10 iterations;
+antenna repair went from 7 nets to 1 to 0 in two rounds. Final cell area 601,252 um2 (``Design area``, routed).
+
+A first sign-off read with ``--only slack,electrical`` (``build/signoff/demod_lane_r14_quick``)::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row demod_lane:electrical: remove the row
+    OPEN  slack        33 of 36 items passed
+          fail output_hold/shift/slow_1p08V_125C: -0.11404 ns (at least 0), u_regs/u_node.ring_out_data$_DFF_PN0_/Q
+               to ring_out_data; 2 of 168 endpoints miss
+    figures: period_ns=7.2727 setup_slack_ns=0.14058 hold_slack_ns=-0.11404
+
+The new miss is output hold in shift mode on ``ring_out_data`` and ``ring_out_frame`` (-0.114 ns at slow, -0.088
+at typical, -0.083 at fast). The path runs from the ring_clk tree (0.68 ns) through the register and
+``wire6317`` (``sg13g2_buf_8``, 182 fF), which the last repair put on the port wire, against the port's reference
+on the core_clk tree (1.56 ns); in R13 the same port met hold by +0.073 ns at fast. The shift-mode hold repair
+runs at the tree stage, before this repair, so it never saw the faster wire. The next run repeats the shift-mode
+hold session after global route. Figures of the whole run are below.
+
+The whole sign-off run on R14, with ``--record`` (``build/signoff/demod_lane``, figures in ``runs/signoff.csv``)::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row demod_lane:electrical: remove the row
+    OPEN  slack        33 of 36 items passed
+    PASS  drc          3 of 3 items passed      (862 KLayout rules)
+    PASS  lvs          10 of 10 items passed    (114,032 instances, 39,379 nets and 550 ports compared)
+    PASS  ir           2 of 2 items passed      (0.398% and 0.084% for the two supplies, 4.77 mV at worst)
+    SIGNOFF FAIL demod_lane (not signed off): 26 passed; failed: electrical; open: slack
+
+The electrical row is removed from ``signoff/pending``, since nothing fails under it; the slack row now names the
+output-hold miss. ``scripts/hold_buffers.tcl`` on the final database: 385 hold buffers, 6,260 of 504,986 um2,
+1.24% of cell area. ``runs/demod_lane_routed.png`` is R14's routed layout.

@@ -217,5 +217,35 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - 12,127 cells in the region
+   * - R13
+     - cd098bc, before its last repair at global route
+     - lane
+     - R12's placement inputs with the fitted wire model (``flow/rc.tcl``); routed to GDS and views; whole sign-off run
+     - -0.258 routed globally, +0.126 extracted (sign-off)
+     - -2.127 at global route
+     - +0.069 extracted
+     - 0
+     - 0, antennas 0; DRC and LVS pass
+     - 600,938 um2 final; one pin 300.1 fF over 300
+   * - R14
+     - cd098bc
+     - lane
+     - R13 with a last electrical repair at global route; routed to GDS and views; whole sign-off run, recorded
+     - -0.258 routed globally, +0.141 extracted (sign-off)
+     - -2.127 at global route
+     - +0.080 at global route; output hold in shift -0.114 extracted
+     - 0
+     - 0, antennas 0; DRC and LVS pass
+     - 601,252 um2 routed
+   * - TR7d
+     - regions of ``flow/demod_top/regions.tcl`` (``TOP_REGIONS=1``)
+     - top
+     - units held in regions for global placement; placement and trial global route
+     - -1.413 (placed report); -0.294 by the repair's own figure
+     - -12.0
+     - \-
+     - 87,636 (placed, 3 it.)
+     - \-
+     - 34,510 cells, 63.5%
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R12), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5, TR6). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R14), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5, TR6, TR7). Function runs are in ``function.rst``.

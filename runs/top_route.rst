@@ -371,3 +371,52 @@ both outlines. The cause was not found in this session, and the region is not in
 find where that figure comes from (the lanes' blockages and keep-outs are the first suspects), or to hold the
 group in place by a soft blockage outside the central block instead of a region.
 
+
+TR7, units held in regions for global placement
+-----------------------------------------------
+
+TR6's fixed-area figure is the placement blockages. Global placement turns each blockage into dummy instances and
+counts all of them as fixed area inside every region, wherever they lie: a test region of 1,000 x 140 um away
+from every blockage read the same 240,632.986 um2 with the blockages in, and 0 with them deleted (``Dummy
+instances: 1234`` against 0). Making the blockages soft changed nothing. The blockages of the channels, the end
+strips and the keep-out strips add up to about that area.
+
+``flow/demod_top/regions.tcl`` (run before the first global placement) therefore sets the blockages aside, keeps
+their boxes in a block property, labels every cell by unit as in TR6 and makes the regions;
+``restore_blockages.tcl`` (after global placement) puts the blockages back and removes the regions. Four trials,
+RTL of f2191e3, lane abstract of R13's placement, four threads:
+
+- TR7: central block (window, loops, LMS) and one band region of two boxes for the other units, others free. The
+  placer spread the band region over its bounding box, the whole band, and detailed placement could not bring
+  cells from the central block back into the band boxes (``DPL-0017``).
+- TR7b: one region a band. The three regions converged (iterations 356 to 412), then the top level's 1,984 free
+  cells diverged (``GPL-0305``, overflow 0.75 to 0.9 for 500 iterations).
+- TR7c: every cell in a region (a cell feeding no register takes the unit of its driver, the rest go to the
+  central block): 210,467 um2 central, 131,359 west, 127,696 east. Detailed placement kept the repair buffers,
+  which belong to no group, out of every region and could not place 4,411 of them (``DPL-0034``).
+- TR7d: as TR7c, with the regions removed before resizing and detailed placement. Placed (``TOP_REGIONS=1``)::
+
+      final |  144 |  434 |  348 |  0 |  175 | +0.1% | -0.294 | -35.9 | -6.8 | 58 | u_buffer.g_read_register\[3\].read_data\[30\]$_DFF_P_/D
+      placed: 34510 top cells 524106 um2, SRAMs 385067 um2, over 1431525 um2 of top area, utilization 63.5%
+      worst slack max -1.413     tns max -12.033
+
+  The repair's own figure is -0.294 ns; the placed report, on the platform's wire values with its own slew
+  repair view, reads -1.413 ns on ``u_regs.ctrl[4]`` to ``u_packer.pending`` through a chain of 48 ``buf_1``
+  rebuffers, and four long-wire buffers at 12 ns of slew. A global route of the placed database alone with three
+  extra iterations, as for TR4, gives::
+
+      Metal3          311485        247009           79.30%            14 /  2 / 47694
+      Metal5          440122        297151           67.52%            17 /  1 / 29371
+      Total          1310714        744525           56.80%            34 / 24 / 87636
+      [INFO GRT-0018] Total wirelength: 6358068 um
+
+  against 9,782 and 4.81 m for TR4. Signal nets across the cut at 1,150 um rose from 1,044 (TR5) to 1,326, and
+  to 1,502 at 1,450 um: with the correlator and sample buffer west and the packer and register ring east, the
+  lanes' traffic to the shared units crosses the whole band in both directions.
+- TR7e: one band region of two boxes again, regions removed before detailed placement. Detailed placement could
+  not place one port buffer (``input2814``, ``DPL-0036``).
+
+Holding units in regions works as a mechanism, but this assignment of units makes the band's crossing traffic
+worse, not better. The regions stay in the flow behind ``TOP_REGIONS=1`` and are off by default, so the top flow
+places as in TR5. What the band needs is fewer nets along it: an assignment that keeps each unit next to the lanes
+it serves, or a floorplan with more horizontal capacity than the 830 tracks above an SRAM.

@@ -4,9 +4,9 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 ![placed top](runs/demod_top_placed.png)
 
-The placed top of run TR5 (commit 9ef6b24, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The routed lane of R11 is in `runs/demod_lane_routed.png`.
+The placed top of run TR5 (commit 9ef6b24, placed lane abstract): four lanes in a row along the north edge with 39.84 um channels and a strip of top logic at each end, the buffer SRAMs along the south edge either side of the central block. The routed lane of R14 is in `runs/demod_lane_routed.png`.
 
-**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R11), and its whole sign-off run passes 25 checks, DRC, LVS and IR drop among them, and fails on setup (-0.531 ns), shift-mode hold (-0.508 ns), two electrical items and one antenna net (`runs/lane_route.rst`). The flow now repairs shift-mode hold, the `scan_out` port buffers and the capacitance margin before routing (R12, 4853384). R12 routes clean with no antenna violations, and sign-off's slack, electrical and antenna checks on it pass shift hold, capacitance and antennas but read setup -0.612 ns and four slew pins 0.013 ns over. DRC, LVS and the rest were not run on R12, so those rows below keep R11's whole run. The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows under lanes 0 and 1 (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Every miss stands in `signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The full-size RTL of both levels passes its testbench, coverage and mutant bars at both levels. The lane is routed clean to GDS and hand-off views (R14), and its whole sign-off run (recorded in `runs/signoff.csv`) passes 26 checks, DRC, LVS, IR drop, antennas, electrical and gate-level simulation among them, and is open only on slack. R14 is the first run whose flow estimates wires with values fitted to the sign-off extraction (`flow/rc.tcl`, fitted by `scripts/fit_rc.py`): the platform's own values gave Metal5 half its capacitance and each via a tenth of its resistance, and R12 lost 0.45 ns of setup from global route to sign-off. Setup now passes at +0.141 ns (R12: -0.612 ns); the one lane miss is output hold in shift mode on two ring ports (-0.114 ns), from a buffer that the last capacitance repair put on that wire after the shift-mode hold repair (`runs/lane_route.rst`). The top has scan chains through every lane, split clock gates and a clock tree balanced against the lane's clock-tree abstract (TR5), but its global routing overflows in the band above the west SRAMs (`runs/top_route.rst`), so it has no routed database, GDS or timing on extracted wires. Holding the top's units in placement regions (TR7, `TOP_REGIONS=1`) made that overflow worse and is off by default. Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -28,18 +28,18 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | starting utilization, top | 56% | 55.98% (die 4,015.20 x 1,338.12 um, 3.0006:1) | TP, `scripts/utilization.tcl`, af320f3 | met |
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.241 ns | R11, `make lane-place`, afb5080 | met |
-| top placed WNS | no worse than -0.36 ns | best -0.660 ns, TNS -142.9 ns (TR4, RTL of 4be37bf); the landing state -1.865 ns, TNS -225.2 ns (TP, af320f3); placement moves a run by about 1 ns | TR4, TP | open |
-| lane after clock tree and global route | no negative slack | WNS -0.161 ns, TNS -1.118 ns, hold +0.082 ns, shift hold +0.073 ns, no overflow | R12, `lane_route.rst`, 4853384 | open |
-| top global route | no overflow | 12,158 gcells after 20 iterations, under lanes 0 and 1 (TR5); 9,782 on the placed database of TR4; 1,044 nets cross the band above `u_sbuf1` against about 830 tracks, and a central-block region (TR6) stopped global placement (GPL-0301) | TR5, TR6, `top_route.rst` | open |
+| top placed WNS | no worse than -0.36 ns | best -0.660 ns, TNS -142.9 ns (TR4, RTL of 4be37bf); the landing state -1.865 ns, TNS -225.2 ns (TP, af320f3); placement moves a run by about 1 ns; with the units held in regions -1.413 ns (TR7d) | TR4, TP, TR7d | open |
+| lane after clock tree and global route | no negative slack | WNS -0.258 ns, TNS -2.127 ns (slicer logic depth, 15 endpoints), hold +0.080 ns, shift hold +0.071 ns, no overflow, on the wire model fitted to sign-off extraction | R14, `lane_route.rst`, cd098bc | open on estimates, met extracted |
+| top global route | no overflow | 12,158 gcells after 20 iterations, under lanes 0 and 1 (TR5); 9,782 on the placed database of TR4; 1,044 nets cross the band above `u_sbuf1` against about 830 tracks, and a central-block region (TR6) stopped global placement (GPL-0301), traced in TR7 to the placer counting every placement blockage inside each region; with the units held in regions the placed database overflows a trial global route 87,636 times (TR7d) | TR5, TR6, TR7, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
 | core_clk insertion delay, flat | 4.6 ns | 4.357 ns | `make own-flat` on clock-tree netlists, placement parasitics | estimate |
 | unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
 | clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against a plan revised to 0 after that run; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
-| hold buffers | under 8% of cell area | lane 1.17% on the final database (R11); top 2.14% after the clock tree (TR2) | `scripts/hold_buffers.tcl` | lane met, top before routing |
-| lane setup and hold, extracted, both modes | no negative slack | setup -0.612 ns (func, slow, 40 endpoints), output setup -0.417 ns; hold met in both modes (+0.067 ns); slew 4 pins at 2.52 ns over 2.507; capacitance and antennas met | R12, sign-off `--only slack,electrical,antenna`, 4853384 | open |
-| static IR drop | 1.5% a level | lane 0.42% (5.05 mV); top not run | R11, whole sign-off run | lane met, top open |
+| hold buffers | under 8% of cell area | lane 1.24% on the final database (R14); top 2.14% after the clock tree (TR2) | `scripts/hold_buffers.tcl` | lane met, top before routing |
+| lane setup and hold, extracted, both modes | no negative slack | setup +0.141 ns and hold inside the lane met at every corner; output hold in shift -0.114 ns on `ring_out_data` and `ring_out_frame` (2 of 168 endpoints); slew, capacitance and antennas met | R14, whole sign-off run, cd098bc | open |
+| static IR drop | 1.5% a level | lane 0.40% (4.77 mV at the worst point); top not run | R14, whole sign-off run | lane met, top open |
 | top setup, hold, antennas, DRC, LVS, IR drop | as locked | not run: the top has no routed database | TR5 | open |
-| lane detailed routing | no violations | 0 violations after 16 iterations and one antenna round; DRC and LVS pass | R11, whole sign-off run, ad6120e | met |
+| lane detailed routing | no violations | 0 violations, 0 antenna nets; DRC and LVS pass (862 KLayout rules; 114,032 instances and 39,379 nets compared) | R14, whole sign-off run, cd098bc | met |
 
 ## Using it
 
@@ -49,7 +49,7 @@ The test command, which CI runs:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place`, `make top-timing`.
+`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place` (`TOP_REGIONS=1` holds the units in placement regions), `make top-timing`. `scripts/fit_rc.py ROUTED.def EXTRACTED.spef` refits the wire model of `flow/rc.tcl` to a sign-off extraction.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and Python 3 with NumPy. Only `SIGNOFF PASS` is signed off.
 
