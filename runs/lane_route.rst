@@ -399,3 +399,7 @@ The whole sign-off run on R14, with ``--record`` (``build/signoff/demod_lane``, 
 The electrical row is removed from ``signoff/pending``, since nothing fails under it; the slack row now names the
 output-hold miss. ``scripts/hold_buffers.tcl`` on the final database: 385 hold buffers, 6,260 of 504,986 um2,
 1.24% of cell area. ``runs/demod_lane_routed.png`` is R14's routed layout.
+
+A trial of that step, outside the flow: ``shift_hold.tcl`` run on R14's globally routed database with global-route
+estimates in place of placement estimates found the two ring ports at -0.091 ns and put two buffers on them
+(worst shift hold +0.073 ns afterwards). It was not routed or signed off.
