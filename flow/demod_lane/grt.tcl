@@ -9,14 +9,7 @@ source $project_dir/flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # GLOBAL ROUTING
-# Metal2 takes the least of its capacity and Metal4 and Metal5 the most, which keeps detailed routing off crowded
-# Metal2 pins. At 0.65 and 0.5 on Metal2 and Metal3 the pin field on the south edge overflowed by 117 gcells. A
-# small remaining overflow there is left to the detailed router, and the log gives it.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file dirname [info script]]/grt_layers.tcl
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion \
   -verbose
@@ -53,4 +46,5 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_stage grt
 
-write_db $build_dir/grt.odb
+# The shift-mode hold session (shift_hold.tcl) reads this database next and writes grt.odb.
+write_db $build_dir/grt_func.odb
