@@ -97,7 +97,18 @@ export TOP_REPAIR_SETUP ?= 1
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
+# No earlier run's global route converged: the band above the west buffer SRAMs carries more horizontal nets than
+# it has tracks (runs/top_route.rst, TR5 and TR6). The route is therefore taken on with its overflow after ten
+# iterations and handed to the detailed router, and the violations that remain are counted at sign-off. The
+# incremental repair is skipped, since its rerouting stops on the allowed overflow; timing was repaired after
+# the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/lane_diodes.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+# Bounded at ten iterations while the global route overflows, so that the first pass reaches a final database.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # FILL AND GDS
 # Filler cells only: decap cells placed after routing can break spacing to the
