@@ -420,3 +420,46 @@ Holding units in regions works as a mechanism, but this assignment of units make
 worse, not better. The regions stay in the flow behind ``TOP_REGIONS=1`` and are off by default, so the top flow
 places as in TR5. What the band needs is fewer nets along it: an assignment that keeps each unit next to the lanes
 it serves, or a floorplan with more horizontal capacity than the 830 tracks above an SRAM.
+
+
+TR8, the default placement taken into global routing with its overflow allowed
+------------------------------------------------------------------------------
+
+RTL of 4ce8c6f, flow of 05735a1 (``TOP_REGIONS=0``), views of the routed lane R14, six threads. The point was to
+reach a routed database at any overflow, so ``flow/demod_top/config.mk`` now ends global routing after ten
+iterations with ``-allow_congestion``, skips the incremental repair and bounds detailed routing at ten iterations.
+
+- Placement: setup repair ended at -2.333 ns, on ``u_window.win_data_east`` through the window's barrel shifter.
+  A trial global route of the placed database (three extra iterations, as for TR4) gave 13,150 gcells of overflow
+  (Metal3 4,421, Metal5 7,464) and 4.85 m of wire. By position, 6,229 of them lie between x = 1,000 and 1,500 um
+  and 2,181 between 500 and 1,000 um, all horizontal, and about 2,400 in the lane row over lanes 0 and 1 (wires
+  detoured over the lanes). The nets most often named are unnamed repair nets (30,676 gcell entries),
+  ``win_data_west`` (10,673) and ``nbr_out_data`` (3,384). Placement put the window's slot logic at a median x of
+  1,265 um (10th percentile 156 um), the carrier loop at 668 um, the timing loop at 2,507 um, the correlator at
+  2,273 um and the packer at 3,551 um.
+- Clock tree and repair: 2,872 s, of which setup repair spent about 45 minutes at -2.595 ns without moving. After
+  the tree: setup -2.674 ns, hold +0.050 ns, 721 hold buffers.
+- Global route: the ten iterations, the non-default rules dropped on the clock nets and ten more were run; the
+  machine was shut down during that second round, so no figure of the routed database was kept and detailed
+  routing was not reached.
+
+TR9, a region for the units that serve every lane
+-------------------------------------------------
+
+The band is crossed because the window, which feeds every lane, was placed west. TR9 held only the window (without
+its output copies), the timing loop and the carrier loop, 12,127 cells and 171,780 um2, in one region from the
+middle of ``u_sbuf1`` to the middle of ``u_sbuf2`` and from the core's bottom to the band's top, and left the
+other 17,593 cells free, in a working copy of ``regions.tcl`` (a ``central`` mode) and ``restore_blockages.tcl``.
+On RTL 4ce8c6f with the lane views of R14:
+
+- With the placer's stock step coefficient (1.05), global placement diverged at an overflow of 0.26
+  (``GPL-0307``).
+- With ``MAX_PLACE_STEP_COEF = 1.02`` it converged, but detailed placement left 2,312 free cells that had been
+  placed in the channels and end strips, where the restored blockages then stood (``DPL-0036``).
+- A second, incremental global placement after the blockages were restored did nothing, since every cell counted
+  as placed, and failed the same way.
+- A second global placement with ``-skip_initial_place`` and a low density penalty was running when the machine
+  was shut down; its result was lost.
+
+None of TR9's changes is in the flow. TR8 and TR9 left no database, and their figures above were read from
+their logs during the runs.

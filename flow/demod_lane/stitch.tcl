@@ -230,6 +230,8 @@ proc lockup_latch {chain data_net clock_net place} {
 # Each SCD takes the bit before it, which replaces the placeholder of its own Q.
 set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
 set test_mode [[$block findBTerm test_mode] getNet]
+# The reports folder is made here, since this stage can run without the placed timing report before it.
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/scan_chains.rpt w]
 puts $report "chain  flops  latches  first  last"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
