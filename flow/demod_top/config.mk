@@ -55,8 +55,14 @@ export PLACE_DENSITY = 0.62
 # With TOP_REGIONS = 1 the units are held in regions for global placement, with the blockages set aside
 # meanwhile (regions.tcl, restore_blockages.tcl). TR7d placed so at -1.413 ns and overflowed a trial global route
 # 87,636 times against TR4's 9,782 (runs/top_route.rst), so it is not the default.
-TOP_REGIONS ?= 0
-ifeq ($(TOP_REGIONS),1)
+# With TOP_REGIONS = central, the default, only the window and the two loops are held, in one region over the
+# middle of the band (regions.tcl): TR9 placed so with 1,284 gcells of overflow in a trial global route against
+# 13,150 for the same RTL placed free (TR10), and with 4.30 m of wire against 4.85 m. TOP_REGIONS = 0 places free.
+export TOP_REGIONS ?= central
+ifneq ($(TOP_REGIONS),0)
+# With the central region in, the free cells' placement diverged at an overflow of 0.26 (GPL-0307, TR9) at the
+# stock step bound of 1.05.
+export MAX_PLACE_STEP_COEF = 1.02
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/restore_blockages.tcl
 endif

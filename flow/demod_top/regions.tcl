@@ -138,6 +138,46 @@ proc make_region { block name boxes } {
   return [odb::dbGroup_create $region $name]
 }
 
+# TOP_REGIONS = 1 holds every cell in one of three regions (TR7d). TOP_REGIONS = central holds only the units that
+# serve all four lanes alike, the window (without its two output copies) and the timing and carrier loops, in one
+# region over the middle of the band, from the middle of u_sbuf1 to the middle of u_sbuf2, and leaves every other
+# cell free. In TR8, placed without regions, the window's 1,542 slot registers lay at a median x of 1,265 um and
+# the carrier loop's at 668 um, in the band above the west SRAMs, and the global route's overflow lay there.
+set mode $::env(TOP_REGIONS)
+if { $mode eq "central" } {
+  set middle_west [expr { ([[[lindex $srams 1] getBBox] xMin] + [[[lindex $srams 1] getBBox] xMax]) / 2 }]
+  set middle_east [expr { ([[[lindex $srams 2] getBBox] xMin] + [[[lindex $srams 2] getBBox] xMax]) / 2 }]
+  set central_units {u_window u_timing u_carrier}
+  set central [make_region $block central_block [list [list $middle_west [$core yMin] $middle_east $band_y1]]]
+  set placed [dict create central_block {0 0.0} free {0 0.0}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst isFixed] } {
+      continue
+    }
+    set name [$inst getName]
+    set owner [expr { [dict exists $unit $name] ? [dict get $unit $name] : "" }]
+    if { [regexp {win_data_(west|east)} $name] } {
+      set owner ""
+    }
+    set where free
+    if { [lsearch -exact $central_units $owner] >= 0 } {
+      set where central_block
+      $central addInst $inst
+    }
+    lassign [dict get $placed $where] count area
+    dict set placed $where [list [incr count] \
+      [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]]
+  }
+  dict for {where figures} $placed {
+    puts [format "regions: %-13s %6d cells, %9.0f um2" $where {*}$figures]
+  }
+  return
+}
+if { $mode ne "1" } {
+  utl::error FLW 144 "regions: TOP_REGIONS is $mode, not 1 or central"
+}
+
 set central [make_region $block central_block [list [list $central_x0 [$core yMin] $central_x1 $band_y1]]]
 set west [make_region $block west_band [list [list [$core xMin] $band_y0 $central_x0 $band_y1]]]
 set east [make_region $block east_band [list [list $central_x1 $band_y0 [$core xMax] $band_y1]]]

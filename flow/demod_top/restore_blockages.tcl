@@ -35,3 +35,14 @@ foreach region [$block getRegions] {
   incr regions
 }
 puts "restore_blockages: $regions placement regions removed"
+
+# FREE CELLS OUT OF THE BLOCKAGES
+# With TOP_REGIONS = central most cells belong to no region, and global placement, with the blockages aside, spread
+# some of them into the channels and end strips beside the lanes, where detailed placement could not bring 2,312 of
+# them back (DPL-0036, TR9). A second global placement with the blockages back moves them out, starting from the
+# regions' placement (-incremental skips a design whose cells are all placed) with a density penalty high from the
+# start, so that the cells move little.
+if { $::env(TOP_REGIONS) eq "central" } {
+  global_placement -skip_initial_place -init_density_penalty 1e-3 -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}

@@ -2,8 +2,9 @@
 # The top runs on four threads. Synthesis and placement read the lane through the abstract of its placed
 # database, and the stages from the clock tree on through the routed lane's views.
 TOP_THREADS ?= 4
-# 1 holds the units in regions for global placement (config.mk).
-TOP_REGIONS ?= 0
+# central (the default) holds the units that serve every lane in one region for global placement, 1 holds every
+# unit in a region, 0 places free (config.mk).
+TOP_REGIONS ?= central
 TOP_BUILD ?= build/flow_top
 TOP_BUILD_DIR = $(abspath $(TOP_BUILD))
 TOP_FLOW = flow/demod_top
