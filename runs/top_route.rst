@@ -461,5 +461,39 @@ On RTL 4ce8c6f with the lane views of R14:
 - A second global placement with ``-skip_initial_place`` and a low density penalty was running when the machine
   was shut down; its result was lost.
 
-None of TR9's changes is in the flow. TR8 and TR9 left no database, and their figures above were read from
-their logs during the runs.
+TR8 and TR9 left no database, and their figures above were read from their logs during the runs.
+
+TR9 again, and TR10, the free placement on the new machine
+----------------------------------------------------------
+
+The fourth TR9 trial was run again (RTL of 4ce8c6f, flow of c2ddcaf with the working copy of ``regions.tcl`` and
+``restore_blockages.tcl``, placed lane abstract of this flow's lane, six threads), beside TR10, the same flow with
+``TOP_REGIONS=0``. The second global placement after the blockages are back (``restore_blockages.tcl``) finished
+at iteration 306, with one warning that the target density of 0.62 is too low for the free area left
+(``GPL-0302``); detailed placement then placed every cell. A trial global route of each placed database, three
+extra iterations, one thread (a scratch script outside the flow)::
+
+    TR10, free placement                           TR9, central region
+    Metal2       448                               Metal2         1
+    Metal3     4,421                               Metal3       262
+    Metal4       506                               Metal4        52
+    Metal5     7,464                               Metal5       907
+    TopMetal1    311                               TopMetal1     62
+    Total     13,150   wire 4,850,776 um           Total      1,284   wire 4,302,482 um
+
+TR10's route is TR8's to the gcell, so the flow repeats at a fixed thread count. The placed reports:
+
+==========================  ==============  ==============
+placed, slow corner         TR10 (free)     TR9 (central)
+==========================  ==============  ==============
+WNS                         -2.309 ns       -2.402 ns
+TNS                         -693.4 ns       -11.9 ns
+top cells                   34,213          34,036
+top area, utilization       63.1%           62.9%
+==========================  ==============  ==============
+
+TR9's worst path is still the window's barrel shifter, but only a few endpoints fail. Holding the three units
+over the middle keeps the window, which reads every SRAM and feeds every lane, central, and the band's crossing
+traffic falls with it. ``TOP_REGIONS=central`` is now the flow's default (c2916a5). TR10 was taken through the
+clock tree (558 s: setup -2.529 ns, TNS -423.8 ns, hold +0.048 ns, 730 hold buffers) and stopped in global
+routing once TR9's figures were in.

@@ -7,5 +7,12 @@
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+# The chains that the repair leaves (unchain.tcl) are removed and setup repaired once more: on TR9's placement
+# -2.402 ns became -1.366 ns after the removal and -1.100 ns after the second repair (scratch trial).
+source $::env(TOP_FLOW_DIR)/unchain.tcl
+if { [remove_chained_buffers] > 0 } {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+}
 detailed_placement
 check_placement -verbose

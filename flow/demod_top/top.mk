@@ -12,7 +12,7 @@ TOP_RTL = rtl/demod_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rt
   $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC = constraints/demod_top.func.sdc
 TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl \
-  rows.tcl pdn.tcl regions.tcl restore_blockages.tcl resize.tcl repair_setup.tcl config.mk)
+  rows.tcl pdn.tcl regions.tcl restore_blockages.tcl resize.tcl repair_setup.tcl unchain.tcl config.mk)
 TOP_FLOW_SDC = constraints/demod_top.flow.sdc
 LANE_VIEWS = $(abspath $(LANE_BUILD))/abstract
 LANE_VIEW_FILES = $(LANE_VIEWS)/demod_lane.lef $(LANE_VIEWS)/demod_lane_slow.lib $(LANE_VIEWS)/demod_lane_fast.lib
@@ -93,7 +93,8 @@ TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROU
 # SCAN CHAINS, CLOCK TREE AND REPAIR
 top-cts: top-place $(TOP_ROUTED_LANE_LEF)
 	@$(STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/cts_repair.tcl \
-	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/gate_taps.tcl $(TOP_BACK_END_FILES) -- \
+	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/gate_taps.tcl $(TOP_FLOW)/unchain.tcl \
+	  $(TOP_BACK_END_FILES) -- \
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
 
 # GLOBAL ROUTE WITH THE LANE-EDGE DIODES
