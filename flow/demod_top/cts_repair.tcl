@@ -25,12 +25,15 @@ report_worst_slack -min -digits 3
 # layout while the RTL misses by more than the repair can recover.
 if { $::env(TOP_REPAIR_SETUP) } {
   repair_timing_helper
-  # Chains of repair buffers (unchain.tcl) are removed and both repairs run again, so that hold is mended on
-  # whatever delay the removal took away.
+  # Chains of repair buffers (unchain.tcl) are removed and both repairs run again; the chains of the second
+  # repair are removed too, and hold is repaired last, on whatever delay the removals took away.
   source $::env(TOP_FLOW_DIR)/unchain.tcl
   if { [remove_chained_buffers] > 0 } {
     estimate_parasitics -placement
     repair_timing_helper
+    remove_chained_buffers
+    estimate_parasitics -placement
+    repair_timing_helper -hold
   }
 } else {
   repair_timing_helper -hold
