@@ -403,3 +403,23 @@ output-hold miss. ``scripts/hold_buffers.tcl`` on the final database: 385 hold b
 A trial of that step, outside the flow: ``shift_hold.tcl`` run on R14's globally routed database with global-route
 estimates in place of placement estimates found the two ring ports at -0.091 ns and put two buffers on them
 (worst shift hold +0.073 ns afterwards). It was not routed or signed off.
+
+R15, the shift-mode hold session after global route
+---------------------------------------------------
+
+R15 is R14 with the shift-mode hold session (``shift_hold.tcl``) run a second time at the end of the global-route
+stage, on global-route estimates (``SHIFT_EST=global_routing``), after the last electrical repair; the routing
+layers and their capacities are in ``grt_layers.tcl``, shared by both sessions. It was built from a clean build
+folder on the machine of this record, flow of c2ddcaf, eight threads (``make lane``, 2,641 s from synthesis to
+views; detailed routing 1,964 s).
+
+At the end of global route, functional mode reads as in R14: setup -0.258 ns (TNS -2.127 ns), hold +0.080 ns.
+The shift session then found::
+
+    worst slack min -0.085
+    hold endpoints failing: 2
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    worst slack min 0.070
+
+Detailed routing reached 0 violations after 11 iterations; antenna repair went from 16 nets to 1 to 0 in two
+rounds. Final cell area 601,497 um2 (``Design area``, routed).

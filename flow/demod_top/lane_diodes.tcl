@@ -53,3 +53,6 @@ puts "lane diodes: $::lane_diode_count antenna diodes at the lane edges"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# The global-route hook also takes the clock nets' non-default rules off (clock_ndr.tcl).
+source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
