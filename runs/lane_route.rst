@@ -423,3 +423,21 @@ The shift session then found::
 
 Detailed routing reached 0 violations after 11 iterations; antenna repair went from 16 nets to 1 to 0 in two
 rounds. Final cell area 601,497 um2 (``Design area``, routed).
+
+The whole sign-off run on R15, with ``--record`` (``build/signoff/demod_lane``, figures in ``runs/signoff.csv``;
+the ``demod_lane:slack`` pending row was removed first, since a run with it in failed on 'nothing fails under the
+pending row')::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          10 of 10 items passed    (114,007 instances, 39,381 nets and 550 ports compared)
+    PASS  ir           2 of 2 items passed      (VSS 0.401%, 4.82 mV; VDD 0.084%, 1.01 mV)
+    PASS  drc          3 of 3 items passed      (862 KLayout rules)
+    figures: ... period_ns=7.2727 setup_slack_ns=0.055207 hold_slack_ns=0.064209 ...
+    SIGNOFF PASS demod_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup at slow is +0.055 ns (``tim_mu[5]`` to ``u_interp/mid_select_l0[1]``), against R14's +0.141 ns, since the
+buffers on the ring ports and the new routing moved that path; hold at fast +0.064 ns (``eq_wr_data[1]`` to
+``u_taps/wr_data_q[1]``). Output hold in shift, R14's miss, is +0.404 ns at slow and +0.147 ns at fast on
+``ring_out_data``. ``scripts/hold_buffers.tcl`` on the final database: 387 hold buffers, 6,292 of 505,231 um2,
+1.25% of cell area. ``runs/demod_lane_routed.png`` is R15's routed layout.

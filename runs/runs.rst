@@ -237,6 +237,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 0
      - 0, antennas 0; DRC and LVS pass
      - 601,252 um2 routed
+   * - R15
+     - 52d4ed9 (flow), c2ddcaf (build)
+     - lane
+     - R14 with the shift-mode hold session repeated after global route; clean build to GDS and views; whole sign-off run, recorded
+     - -0.258 routed globally, +0.055 extracted (sign-off)
+     - -2.127 at global route
+     - +0.080 at global route; +0.064 extracted at fast; output hold in shift +0.147 at fast
+     - 0
+     - 0, antennas 0; DRC and LVS pass; SIGNOFF PASS
+     - 601,497 um2 routed
    * - TR7d
      - regions of ``flow/demod_top/regions.tcl`` (``TOP_REGIONS=1``)
      - top
@@ -248,4 +258,4 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 34,510 cells, 63.5%
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R14), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5, TR6, TR7). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5, TR6, TR7). Function runs are in ``function.rst``.

@@ -11,16 +11,16 @@ demod_lane,bench_tim_integ_lowest,-9830
 demod_lane,bench_window_cycles,18334
 demod_lane,bench_window_end_ns,144952
 demod_lane,bench_window_start_ns,11615
-demod_lane,cell_area_um2,504986
+demod_lane,cell_area_um2,505231
 demod_lane,core_area_um2,875644
 demod_lane,die_area_um2,875644
 demod_lane,excepted_endpoints,110
 demod_lane,exceptions,9
-demod_lane,hold_slack_ns,-0.114044
+demod_lane,hold_slack_ns,0.064209
 demod_lane,max_delays_ns,47.2727
 demod_lane,period_ns,7.2727
-demod_lane,power_mw,50.1764
-demod_lane,setup_slack_ns,0.140576
+demod_lane,power_mw,50.182
+demod_lane,setup_slack_ns,0.055207
 demod_lane,synth_cells,34202
 demod_lane,timed_endpoints,9763
-demod_lane,wire_length_um,1.58125e+06
+demod_lane,wire_length_um,1.58278e+06

@@ -56,3 +56,5 @@ check_placement -verbose
 
 # The global-route hook also takes the clock nets' non-default rules off (clock_ndr.tcl).
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
+# And it lets the step's incremental routes end with the overflow allowed (allow_congestion.tcl).
+source $::env(TOP_FLOW_DIR)/allow_congestion.tcl

@@ -99,7 +99,8 @@ top-cts: top-place $(TOP_ROUTED_LANE_LEF)
 
 # GLOBAL ROUTE WITH THE LANE-EDGE DIODES
 top-grt: top-cts
-	@$(STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/lane_diodes.tcl $(TOP_FLOW)/clock_ndr.tcl $(TOP_BACK_END_FILES) -- \
+	@$(STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/lane_diodes.tcl $(TOP_FLOW)/clock_ndr.tcl \
+	  $(TOP_FLOW)/allow_congestion.tcl $(TOP_BACK_END_FILES) -- \
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
 
 # DETAILED ROUTE, ANTENNA REPAIR AND FILLER CELLS

@@ -14,6 +14,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
+| lane sign-off (`signoff run signoff/demod_lane.toml`, every check, both modes) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R15, whole run recorded in `runs/signoff.csv`, c2ddcaf | met |
 | throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s, every symbol after lock once and in order | bench `workload`, 4a6f9fb | met |
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | bench `peak`, 4a6f9fb | met |
 | carrier loop latency | at most 10 cycles | 9 (asserted, measured from the ports) | bench `latency`, 4a6f9fb | met |
@@ -29,17 +30,17 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.241 ns | R11, `make lane-place`, afb5080 | met |
 | top placed WNS | no worse than -0.36 ns | best -0.660 ns, TNS -142.9 ns (TR4, RTL of 4be37bf); the landing state -1.865 ns, TNS -225.2 ns (TP, af320f3); placement moves a run by about 1 ns; with the units held in regions -1.413 ns (TR7d) | TR4, TP, TR7d | open |
-| lane after clock tree and global route | no negative slack | WNS -0.258 ns, TNS -2.127 ns (slicer logic depth, 15 endpoints), hold +0.080 ns, shift hold +0.071 ns, no overflow, on the wire model fitted to sign-off extraction | R14, `lane_route.rst`, cd098bc | open on estimates, met extracted |
+| lane after clock tree and global route | no negative slack | WNS -0.258 ns, TNS -2.127 ns (slicer logic depth, 15 endpoints), hold +0.080 ns, shift hold +0.070 ns after the shift-mode session repeated at global route, no overflow, on the wire model fitted to sign-off extraction | R15, `lane_route.rst`, 52d4ed9 | open on estimates, met extracted |
 | top global route | no overflow | 12,158 gcells after 20 iterations, under lanes 0 and 1 (TR5); 9,782 on the placed database of TR4; 1,044 nets cross the band above `u_sbuf1` against about 830 tracks, and a central-block region (TR6) stopped global placement (GPL-0301), traced in TR7 to the placer counting every placement blockage inside each region; with the units held in regions the placed database overflows a trial global route 87,636 times (TR7d) | TR5, TR6, TR7, `top_route.rst` | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 of 1,543 to 1,546 flops through all four lanes; shift passes on the clock-tree netlists | `make own-scan` on clock-tree netlists; CI `lane-chains` | met before routing |
 | core_clk insertion delay, flat | 4.6 ns | 4.357 ns | `make own-flat` on clock-tree netlists, placement parasitics | estimate |
 | unscheduled skew, flat | 0.7 ns | 2.877 ns | the same | open |
 | clock schedule offsets | within 150 ps of plan | top B_CLK -1.32 to -0.99 ns against a plan revised to 0 after that run; loop boundary registers -1.30 to +0.44 ns against 0 | the same | open |
-| hold buffers | under 8% of cell area | lane 1.24% on the final database (R14); top 2.14% after the clock tree (TR2) | `scripts/hold_buffers.tcl` | lane met, top before routing |
-| lane setup and hold, extracted, both modes | no negative slack | setup +0.141 ns and hold inside the lane met at every corner; output hold in shift -0.114 ns on `ring_out_data` and `ring_out_frame` (2 of 168 endpoints); slew, capacitance and antennas met | R14, whole sign-off run, cd098bc | open |
-| static IR drop | 1.5% a level | lane 0.40% (4.77 mV at the worst point); top not run | R14, whole sign-off run | lane met, top open |
+| hold buffers | under 8% of cell area | lane 1.25% on the final database (R15); top 2.14% after the clock tree (TR2) | `scripts/hold_buffers.tcl` | lane met, top before routing |
+| lane setup and hold, extracted, both modes | no negative slack | setup +0.055 ns at slow, hold +0.064 ns at fast, output hold in shift +0.147 ns at fast; slew, capacitance and antennas met | R15, whole sign-off run (`runs/signoff.csv`), c2ddcaf | met |
+| static IR drop | 1.5% a level | lane 0.40% (4.82 mV at the worst point); top not run | R15, whole sign-off run | lane met, top open |
 | top setup, hold, antennas, DRC, LVS, IR drop | as locked | not run: the top has no routed database | TR5 | open |
-| lane detailed routing | no violations | 0 violations, 0 antenna nets; DRC and LVS pass (862 KLayout rules; 114,032 instances and 39,379 nets compared) | R14, whole sign-off run, cd098bc | met |
+| lane detailed routing | no violations | 0 violations, 0 antenna nets; DRC and LVS pass (862 KLayout rules; 114,007 instances and 39,381 nets compared) | R15, whole sign-off run, c2ddcaf | met |
 
 ## Using it
 
