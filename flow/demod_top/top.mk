@@ -104,9 +104,11 @@ top-grt: top-cts
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
 
 # DETAILED ROUTE, ANTENNA REPAIR AND FILLER CELLS
+# The antenna repair after detailed routing reroutes with the overflow allowed (allow_congestion.tcl as the
+# detailed-route hook).
 top-route: top-grt
-	@$(STAGE) $(TOP_BUILD)/routed.odb $(TOP_BUILD)/grt.odb $(TOP_BACK_END_FILES) -- \
-	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
+	@$(STAGE) $(TOP_BUILD)/routed.odb $(TOP_BUILD)/grt.odb $(TOP_FLOW)/allow_congestion.tcl $(TOP_BACK_END_FILES) -- \
+	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) PRE_DETAIL_ROUTE_TCL=$(abspath $(TOP_FLOW)/allow_congestion.tcl) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
 
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
 top-final: top-route
