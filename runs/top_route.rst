@@ -497,3 +497,59 @@ over the middle keeps the window, which reads every SRAM and feeds every lane, c
 traffic falls with it. ``TOP_REGIONS=central`` is now the flow's default (c2916a5). TR10 was taken through the
 clock tree (558 s: setup -2.529 ns, TNS -423.8 ns, hold +0.048 ns, 730 hold buffers) and stopped in global
 routing once TR9's figures were in.
+
+TR11, the central region with the repair chains removed, to a routed database
+-----------------------------------------------------------------------------
+
+RTL of 4ce8c6f, flow of f3bd167 (``TOP_REGIONS=central``, the default), six threads. Placement and detailed
+placement read the placed lane abstract of this flow's lane (R15); the tree, the repairs after it and the global
+route read the lane's clock-tree abstract (``make lane-abstract-cts``, ``LANE_ROUTED_VIEWS`` pointed at it), as
+TR5 did, so that the top could start before the lane was routed. Its LEF is R15's routed LEF byte for byte; its
+timing is that of the lane before routing.
+
+Placement. The second setup repair, after the first repair's chains were removed, built a new chain of 44
+``buf_1`` on the same correlator path (-1.890 ns in the placed report of the first try), so the chains are now
+removed after it as well (``unchain.tcl``, 70 and 46 buffers)::
+
+    final |  10 |  39 |  65 |  0 |  23 | +0.0% | -1.031 | -58.0 | -4.3 | 7 | u_correlator.sync_align\[1\]$_DFFE_PN0P_/D
+    remove_chained_buffers: 46 chained repair buffers removed
+    worst slack max -1.094
+    tns max -4.956
+    placed: 34021 top cells 514736 um2, SRAMs 385067 um2, over 1431525 um2 of top area, utilization 62.9%
+
+The worst path, ``u_correlator.threshold`` to ``sync_align`` and ``sync_skew``, has about 1.1 ns of logic and
+2.5 ns of wire: the correlator was placed free, west of the central region, and its decision logic is spread.
+
+Clock tree and repair: 221 s (the repair 193 s). 645 hold buffers, 84 and 35 chained buffers removed::
+
+    worst slack max -1.488
+    worst slack min 0.050
+    tns max -11.172
+
+against TR10's -2.529 ns and TNS -423.8 ns.
+
+Global route. Three faults of the flow showed here, each mended in the flow and the stage run again:
+
+- After ten iterations with overflow left, the router's congestion recovery took the non-default rule off one
+  clock net and ran all ten iterations again (``GRT-0273``), 2.4 minutes a round; 12 rounds had run after 30
+  minutes, and the tree had put the rule on 435 nets. ``clock_ndr.tcl`` now takes every rule off before global
+  routing, so the clock nets route at default width and spacing.
+- The step's incremental route around power recovery ended without ``-allow_congestion`` and stopped on the
+  overflow (``GRT-0116``). ``allow_congestion.tcl`` adds the flag to every ``-end_incremental``.
+- Antenna repair then rerouted the nets it changed over the congested gcells for more than 15 minutes without
+  ending (a stack trace showed ``repairAntennas`` in ``mazeRouteMSMD``); it now gets ``-allow_congestion`` too.
+
+The route (320 s)::
+
+    Metal2          180027         75530           41.95%             1 /  1 / 22
+    Metal3          311485        188847           60.63%             3 /  0 / 715
+    Metal4          313037         87110           27.83%             1 /  5 / 48
+    Metal5          440122        229048           52.04%             5 /  0 / 1476
+    TopMetal1          66043          6030            9.13%             1 /  1 / 13
+    Total          1310714        586565           44.75%            11 /  7 / 2274
+    [INFO GRT-0018] Total wirelength: 5193144 um
+
+Of the 2,274 gcells of overflow, 2,196 are horizontal and 2,030 lie in the band: 1,461 between x = 1,000 and
+1,500 um (the west edge of the central region, above ``u_sbuf1``), 547 between 500 and 1,000 um and 235 between
+2,500 and 3,000 um. The west side still carries more than the east: the correlator, placed free, sits west.
+Antenna repair at global route put in 139, 14 and 4 diodes and ended with no violation.
