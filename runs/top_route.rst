@@ -553,3 +553,58 @@ Of the 2,274 gcells of overflow, 2,196 are horizontal and 2,030 lie in the band:
 1,500 um (the west edge of the central region, above ``u_sbuf1``), 547 between 500 and 1,000 um and 235 between
 2,500 and 3,000 um. The west side still carries more than the east: the correlator, placed free, sits west.
 Antenna repair at global route put in 139, 14 and 4 diodes and ended with no violation.
+
+Detailed routing, bounded at ten iterations: 28,659 violations at the first, then 9,692, 8,708, 1,632, 1,093, 807,
+727, 613, 531, 322 and 154 at the tenth; antenna repair put in 32 diodes, after which ten more iterations took
+2,310 violations down to 250, with no antenna violation left. Fill, final database and GDS followed
+(``runs/demod_top_routed.png``). ``make own-utilization``: 38,455 cells, 606,293 um2, 69.25% of the top area at
+the end (55.98% at the start). ``make own-channels``: 39.84 um. ``make own-hold``: 645 hold buffers, 10,533 um2,
+1.74% of cell area.
+
+The whole sign-off run on TR11 (``signoff run signoff/demod_top.toml --record``, ``build/signoff/demod_top``; the
+lane's routed views of R15), the first on a routed top::
+
+    FAIL  electrical   7 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 608 pins over; worst lane_diode_1391/A 5.446 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 332 pins over; worst fanout3809/X 1160 fF (at most 600)
+    FAIL  slack        27 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -4.3822 ns (at least 0), u_correlator.threshold_inverted[1]$_DFF_PN0_/Q
+               to u_correlator.sync_align[1]$_DFFE_PN0P_/D; 877 of 9043 endpoints miss, by 617.2 ns in all
+          fail recovery/func/slow_1p08V_125C: -0.19567 ns, u_resets.u_sync_core.held to u_lms.step_index[2]
+          fail hold/func/fast_1p32V_m40C: -0.023667 ns, u_buffer.g_read_register[2].read_data[4] to
+               u_window.g_slot[5].word[113] SCD; 9 of 9003 endpoints miss
+          fail output_hold/shift/slow_1p08V_125C: -0.3495 ns, u_lane3/ring_out_data to ring_out_data
+    FAIL  clocks       13 of 16 items passed
+          fail slew/func/typ_1p20V_25C: 364.14 ps (at most 150), u_buffer.adc_in_data[65]$_DFF_P_/CLK
+          fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.824 ns (at most 1.2)
+    FAIL  constrained  17 of 19 items passed
+          fail endpoints/func: 32 endpoints are unconstrained: scan_lockup_0_u_lane1/D, ...
+    FAIL  sdc          22 of 23 items passed
+          fail output_delay/func: scan_out[0], ...: no [[timing.port]] gives output_ns
+    FAIL  routing      4 of 12 items passed    (37 shorts; Metal2 to Metal5 wires over u_lane1's edge)
+    FAIL  lvs          9 of 11 items passed    (224 wires touching the lane's inner Metal2; 11 shorts)
+    FAIL  ir           0 of 2 items passed     (VDD 1.926%, 23.1 mV, VSS 1.771%, 21.2 mV, near x = 2,122 um)
+    PASS  lock, design, size, placement, antenna, structure, crossings, grid, parasitics, equiv, corners, bench,
+          exceptions, coverage, macros, power, gatesim, rtl, mutants
+
+Diagnosis, each item against its cause:
+
+- Setup -4.382 ns against -1.488 ns after the tree: the top's stages estimate wires with the platform's values,
+  which give Metal5 less than half its extracted capacitance (the lane's finding in R12), and the band's long
+  wires are on Metal5. The incremental repair at global route was skipped. The next run estimates with the
+  fitted model from the tree on (``flow/demod_top/layer_rc.tcl``) and repairs at global route.
+- Slew and capacitance: no repair after the tree; the same two changes.
+- Routing and LVS: the 250 violations that the bounded detailed route left, most of them wires forced over the
+  west edge of ``u_lane1`` from the overflowing band, and their shorts. The next run lets the router go on.
+- Output hold in shift on ``ring_out_data`` (-0.350 ns): the lane's port is fast and the top has no shift-mode
+  hold session; not addressed in this run.
+- IR drop 1.93%: the top is fed only at the two ends of its TopMetal2 straps (``[power]`` in
+  ``signoff/demod_top.toml``), and the worst point is in the middle of the die, 2 mm from either end.
+- Unconstrained lockup latches and the scan-out budget: faults of the top's constraints and sign-off
+  configuration, not addressed in this run.
+
+Own checks on the routed netlists of TR11 and R15 with the sign-off SPEF (``make own-flat``, ``make own-scan``):
+setup -4.382 ns at slow; hold +0.056 ns at slow and -0.024 ns at fast (9 endpoints); shift hold -0.347 ns at slow
+(46 endpoints); core_clk insertion delay 4.467 ns at ``u_buffer.u_sbuf2`` B_CLK (at most 4.6); unscheduled skew
+1.031 ns (at most 0.7); buffer SRAM clocks 0.131 to 0.653 ns late against the schedule's 0, loop boundary
+registers -0.316 to +0.455 ns; every scan chain shifts (lane 282 to 283 flops, top 1,590 to 1,591 clocks).

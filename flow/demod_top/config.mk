@@ -102,19 +102,23 @@ export HOLD_SLACK_MARGIN = 0.05
 export TOP_REPAIR_SETUP ?= 1
 export TNS_END_PERCENT = 100
 
+# WIRE MODEL
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
 # GLOBAL ROUTE
 # No earlier run's global route converged: the band above the west buffer SRAMs carries more horizontal nets than
 # it has tracks (runs/top_route.rst, TR5 and TR6). The route is therefore taken on with its overflow after ten
 # iterations and handed to the detailed router, and the violations that remain are counted at sign-off. The
-# incremental repair is skipped, since its rerouting stops on the allowed overflow; timing was repaired after
-# the tree.
+# incremental repair ran with the overflow allowed from TR13 on (allow_congestion.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/lane_diodes.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# The incremental repair runs again (TR13): with allow_congestion.tcl its rerouting no longer stops on the
+# overflow, and TR11, which skipped it, missed slew at 608 pins and capacitance at 332 at sign-off.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
-# Bounded at ten iterations while the global route overflows, so that the first pass reaches a final database.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Not bounded: TR11, bounded at ten iterations on a global route with 2,274 gcells of overflow, went from 28,659
+# violations to 727 by the eighth iteration, so the router is let run to its own end.
 
 # FILL AND GDS
 # Filler cells only: decap cells placed after routing can break spacing to the

@@ -12,7 +12,7 @@ TOP_RTL = rtl/demod_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rt
   $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC = constraints/demod_top.func.sdc
 TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl \
-  rows.tcl pdn.tcl regions.tcl restore_blockages.tcl resize.tcl repair_setup.tcl unchain.tcl config.mk)
+  rows.tcl pdn.tcl regions.tcl restore_blockages.tcl resize.tcl repair_setup.tcl unchain.tcl layer_rc.tcl config.mk) flow/rc.tcl
 TOP_FLOW_SDC = constraints/demod_top.flow.sdc
 LANE_VIEWS = $(abspath $(LANE_BUILD))/abstract
 LANE_VIEW_FILES = $(LANE_VIEWS)/demod_lane.lef $(LANE_VIEWS)/demod_lane_slow.lib $(LANE_VIEWS)/demod_lane_fast.lib
@@ -88,7 +88,7 @@ top-early: top-place
 # the lane views are newer. Each stage's database is kept.
 LANE_CLOCKS ?= propagated
 TOP_CORNERS = CORNERS="slow fast" LANE_CLOCKS=$(LANE_CLOCKS)
-TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
+TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/rc.tcl $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
 
 # SCAN CHAINS, CLOCK TREE AND REPAIR
 top-cts: top-place $(TOP_ROUTED_LANE_LEF)
