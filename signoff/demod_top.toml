@@ -48,6 +48,16 @@ sdc = ["constraints/demod_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/demod_top.shift.sdc"]
 
+# TEST PORT BUDGETS
+# In functional mode the chain ends carry no data, but constraints/demod_top.func.sdc times them on core_clk with
+# the symbol outputs' budget so that no path is left unconstrained; the budget is stated here to match (TR11's run
+# failed sdc/output_delay without it).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
 # IR DROP FEED
 # The top's TopMetal2 straps are part of the chip grid, which joins them where they leave the block, so each VDD and
 # VSS strap is fed at both ends. Written by flow/demod_top/power_sources.tcl (make top-power-sources) from the
