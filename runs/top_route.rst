@@ -584,6 +584,9 @@ lane's routed views of R15), the first on a routed top::
     FAIL  routing      4 of 12 items passed    (37 shorts; Metal2 to Metal5 wires over u_lane1's edge)
     FAIL  lvs          9 of 11 items passed    (224 wires touching the lane's inner Metal2; 11 shorts)
     FAIL  ir           0 of 2 items passed     (VDD 1.926%, 23.1 mV, VSS 1.771%, 21.2 mV, near x = 2,122 um)
+    FAIL  drc          3 of 8 items passed     (M2.b 105, M3.b 4, M4.b 2, M5.b 6, TV1.b 1; 2,989 s)
+    SIGNOFF FAIL demod_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks,
+          electrical, sdc, constrained
     PASS  lock, design, size, placement, antenna, structure, crossings, grid, parasitics, equiv, corners, bench,
           exceptions, coverage, macros, power, gatesim, rtl, mutants
 
@@ -594,14 +597,17 @@ Diagnosis, each item against its cause:
   wires are on Metal5. The incremental repair at global route was skipped. The next run estimates with the
   fitted model from the tree on (``flow/demod_top/layer_rc.tcl``) and repairs at global route.
 - Slew and capacitance: no repair after the tree; the same two changes.
-- Routing and LVS: the 250 violations that the bounded detailed route left, most of them wires forced over the
+- Routing, DRC and LVS: the KLayout markers lie where the router's do, at x = 1,160 to 1,231 um along lane 1's
+  west edge and at (931, 156) above ``u_sbuf0``: the 250 violations that the bounded detailed route left, most of them wires forced over the
   west edge of ``u_lane1`` from the overflowing band, and their shorts. The next run lets the router go on.
 - Output hold in shift on ``ring_out_data`` (-0.350 ns): the lane's port is fast and the top has no shift-mode
   hold session; not addressed in this run.
 - IR drop 1.93%: the top is fed only at the two ends of its TopMetal2 straps (``[power]`` in
   ``signoff/demod_top.toml``), and the worst point is in the middle of the die, 2 mm from either end.
-- Unconstrained lockup latches and the scan-out budget: faults of the top's constraints and sign-off
-  configuration, not addressed in this run.
+- Unconstrained lockup latches: the latches at each hop into a lane take D from the lane's ``scan_out``, which the
+  lane's Liberty views, written from its functional SDC alone, give no arc; not addressed in this run.
+- The scan-out budget: ``signoff/demod_top.toml`` gave no ``[[timing.port]]`` budget for the chain ends, which the
+  functional SDC times at 3.6 ns. It does now, and ``--only sdc`` on TR11 passes (23 of 23).
 
 Own checks on the routed netlists of TR11 and R15 with the sign-off SPEF (``make own-flat``, ``make own-scan``):
 setup -4.382 ns at slow; hold +0.056 ns at slow and -0.024 ns at fast (9 endpoints); shift hold -0.347 ns at slow
