@@ -257,5 +257,45 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 87,636 (placed, 3 it.)
      - \-
      - 34,510 cells, 63.5%
+   * - TR8
+     - 05735a1
+     - top
+     - free placement, tree on R14's views, global route with overflow allowed; machine shut down in global route
+     - -2.333 placed; -2.674 after the tree
+     - \-
+     - +0.050 after the tree
+     - 13,150 (placed, 3 it.)
+     - \-
+     - \-
+   * - TR9
+     - working copy of ``regions.tcl`` (``central``)
+     - top
+     - window and loops held in a central region; placement and trial global route
+     - -2.402 (placed report)
+     - -11.9
+     - \-
+     - 1,284 (placed, 3 it.)
+     - \-
+     - 34,036 cells, 62.9%
+   * - TR10
+     - c2ddcaf (``TOP_REGIONS=0``)
+     - top
+     - free placement, as TR8; tree; stopped in global route
+     - -2.309 placed; -2.529 after the tree
+     - -693.4 placed; -423.8 after the tree
+     - +0.048 after the tree
+     - 13,150 (placed, 3 it.)
+     - \-
+     - 34,213 cells, 63.1%
+   * - TR11
+     - f3bd167
+     - top
+     - central region, buffer chains removed; tree on the lane's clock-tree abstract; routed to GDS; whole sign-off run, recorded
+     - -1.094 placed; -1.488 after the tree; -4.382 extracted (sign-off)
+     - -4.96 placed; -11.2 after the tree; -617.2 extracted
+     - +0.050 after the tree; -0.024 extracted at fast
+     - 2,274 (10 it., allowed)
+     - 250 after 20 iterations; KLayout 118; LVS 11 shorts
+     - 38,455 cells, 606,293 um2, 69.25% final
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5, TR6, TR7). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11). Function runs are in ``function.rst``.
