@@ -297,5 +297,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 2,274 (10 it., allowed)
      - 250 after 20 iterations; KLayout 118; LVS 11 shorts
      - 38,455 cells, 606,293 um2, 69.25% final
+   * - TR13
+     - f24d325
+     - top
+     - TR11 with the fitted wire model from the tree on and the repair at global route; detailed routing stopped on a plateau
+     - -2.031 after the tree; -1.922 at global route
+     - -19.1 after the tree; -152.4 at global route
+     - +0.050 at global route
+     - 2,253 (10 it., allowed)
+     - 65 to 120 from iteration 13 to 18, stopped
+     - \-
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13). Function runs are in ``function.rst``.

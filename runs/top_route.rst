@@ -614,3 +614,24 @@ setup -4.382 ns at slow; hold +0.056 ns at slow and -0.024 ns at fast (9 endpoin
 (46 endpoints); core_clk insertion delay 4.467 ns at ``u_buffer.u_sbuf2`` B_CLK (at most 4.6); unscheduled skew
 1.031 ns (at most 0.7); buffer SRAM clocks 0.131 to 0.653 ns late against the schedule's 0, loop boundary
 registers -0.316 to +0.455 ns; every scan chain shifts (lane 282 to 283 flops, top 1,590 to 1,591 clocks).
+
+TR13, fitted wire model and repair at global route
+--------------------------------------------------
+
+Flow of f24d325 (worktree copy before it landed; the same files), RTL of 4ce8c6f, eight threads, the routed views
+of R15 for the tree and everything after it. Placement repeats TR11's (placed repair figures identical). With the
+fitted wire model from the tree on (``layer_rc.tcl``), the tree's repair read -2.031 ns (TNS -19.1 ns) where TR11
+read -1.488 ns on the platform's values. Global route: 2,253 gcells of overflow after ten iterations; the
+incremental repair, now run with the overflow allowed, added 250 buffers for slew and capacitance and ended at::
+
+    final |  29 |  575 |  491 |  0 |  342 | +0.1% | -1.922 | -152.4 | -23.3 | 54 | u_lane0/scan_in[4]
+    final |   0 |   58 |    0 | +0.0% |  0.050 |  0.000 | u_window.g_slot[5].word[86]$_DFF_P_/SCD
+
+Antenna repair put in 172, 16 and 4 diodes. Detailed routing, unbounded::
+
+    32176 10818 9951 2414 1644 1444 1327 1011 775 566 336 160 86 66 66 65 65 120
+
+It was stopped in its nineteenth iteration on that plateau, before the antenna round, so TR13 has no routed
+database and was not signed off. The flow now bounds detailed routing at 30 iterations. What TR13 shows: the
+estimates after the tree and at global route are now on the sign-off model, and the worst setup endpoint after
+the global-route repair is a lane's scan input, not the correlator.

@@ -117,8 +117,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
-# Not bounded: TR11, bounded at ten iterations on a global route with 2,274 gcells of overflow, went from 28,659
-# violations to 727 by the eighth iteration, so the router is let run to its own end.
+# TR11, bounded at ten iterations on a global route with 2,274 gcells of overflow, went from 28,659 violations to
+# 154 by the tenth; TR13, unbounded, reached 66 at the thirteenth and then stayed between 65 and 120 up to the
+# eighteenth, when it was stopped. Thirty iterations leave the plateau room and keep the stage within an hour.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # FILL AND GDS
 # Filler cells only: decap cells placed after routing can break spacing to the
