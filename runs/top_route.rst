@@ -618,6 +618,10 @@ registers -0.316 to +0.455 ns; every scan chain shifts (lane 282 to 283 flops, t
 TR13, fitted wire model and repair at global route
 --------------------------------------------------
 
+(TR12, TR11's flow with the routed lane views and detailed routing unbounded but still without the repair at
+global route, was stopped in its eighth detailed-routing iteration, at 818 violations, once TR11's sign-off had
+shown the repair to be needed.)
+
 Flow of f24d325 (worktree copy before it landed; the same files), RTL of 4ce8c6f, eight threads, the routed views
 of R15 for the tree and everything after it. Placement repeats TR11's (placed repair figures identical). With the
 fitted wire model from the tree on (``layer_rc.tcl``), the tree's repair read -2.031 ns (TNS -19.1 ns) where TR11

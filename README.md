@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The routed top of run TR11 (commit f3bd167, with the lane of R15): four lanes in a row along the north edge with 39.84 um channels, the buffer SRAMs along the south edge, and the band between them carrying the top's logic and wiring, Metal5 (red) most of it; supply straps hidden. The routed lane of R15 is in `runs/demod_lane_routed.png`, the placed top of TR5 in `runs/demod_top_placed.png`.
 
-**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top was routed to GDS for the first time (TR11): holding the window and the two loops, which serve every lane, in one region over the middle of the band (`TOP_REGIONS=central`, now the default) cut the overflow of a trial global route of the placed database from 13,150 gcells to 1,284, and removing the chains of buffers that setup repair strings in series took the placed WNS from -2.402 ns to -1.094 ns. Its global route still overflows (2,274 gcells, taken on with the overflow allowed), detailed routing left 250 violations after its bounded twenty iterations, and its whole sign-off run fails on setup (-4.382 ns extracted: the top's stages estimated wires with the platform's values, which give Metal5 half its capacitance), slew and capacitance (no repair at global route), routing and LVS (wires forced over lane 1's edge), IR drop (1.93% with the feed only at the strap ends), shift-mode output hold, clock slew and scan-clock port skew, and two constraint faults (`runs/top_route.rst`). Every miss stands in `signoff/pending`. The RTL is not frozen.
+**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top was routed to GDS for the first time (TR11): holding the window and the two loops, which serve every lane, in one region over the middle of the band (`TOP_REGIONS=central`, now the default) cut the overflow of a trial global route of the placed database from 13,150 gcells to 1,284, and removing the chains of buffers that setup repair strings in series took the placed WNS from -2.402 ns to -1.094 ns. Its global route still overflows (2,274 gcells, taken on with the overflow allowed), detailed routing left 250 violations after its bounded twenty iterations, and its whole sign-off run fails on setup (-4.382 ns extracted: the top's stages estimated wires with the platform's values, which give Metal5 half its capacitance), slew and capacitance (no repair at global route), routing and LVS (wires forced over lane 1's edge), IR drop (1.93% with the feed only at the strap ends), shift-mode output hold, clock slew and scan-clock port skew, and two constraint faults (`runs/top_route.rst`). The next run, TR13, estimates wires with the fitted model from the tree on and repairs at global route (-1.922 ns there, against -4.382 ns extracted for TR11), but its detailed routing settled at 65 to 120 violations and was stopped before a routed database; the flow now bounds it at 30 iterations. Every miss stands in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
