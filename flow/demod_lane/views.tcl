@@ -21,6 +21,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 read_sdc $view_sdc
+# The functional SDC holds test_mode low, and test_mode gates each chain's end latch onto scan_out, so scan_out
+# would be constant and have no arc. The top's lockup latch behind each lane's scan_out was then unconstrained in
+# both modes (TR11: 32 endpoints). Only the gates' test_mode pins are held high here; every other test_mode load
+# keeps the functional value.
+set_case_analysis 1 [get_pins scan_out_gate_*/B]
 set_propagated_clock [all_clocks]
 read_spef $view_dir/demod_lane_$corners.spef
 

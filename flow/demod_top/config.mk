@@ -59,6 +59,12 @@ export PLACE_DENSITY = 0.62
 # middle of the band (regions.tcl): TR9 placed so with 1,284 gcells of overflow in a trial global route against
 # 13,150 for the same RTL placed free (TR10), and with 4.30 m of wire against 4.85 m. TOP_REGIONS = 0 places free.
 export TOP_REGIONS ?= central
+# With TOP_REGIONS = central, the units named here are also held in the band above the SRAMs on their side
+# (regions.tcl). None is by default: with the correlator held west (TR14a) the free cells' global placement
+# diverged (GPL-0307), since the placer counts every region's area as fixed for the cells outside it, and the free
+# 206,156 um2 had only the east band and the channels left.
+export TOP_WEST_UNITS ?=
+export TOP_EAST_UNITS ?=
 ifneq ($(TOP_REGIONS),0)
 # With the central region in, the free cells' placement diverged at an overflow of 0.26 (GPL-0307, TR9) at the
 # stock step bound of 1.05.
@@ -98,7 +104,9 @@ endif
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# TR11 repaired hold to +0.050 ns at fast in the flow and read -0.024 ns at sign-off on 9 endpoints (buffer read
+# registers into window slot SCD pins); 0.08 ns covers that difference.
+export HOLD_SLACK_MARGIN = 0.08
 export TOP_REPAIR_SETUP ?= 1
 export TNS_END_PERCENT = 100
 

@@ -10,6 +10,19 @@ source $::env(TOP_FLOW_DIR)/gate_taps.tcl
 estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/report_clocks.tcl
 
+# LONG LEAVES AND SHIFT-MODE BALANCE
+# Leaf nets that reach sinks far from their buffer get a buffer beside those sinks (clock_leaves.tcl), and the
+# scan_clk inputs of the adc and ring root muxes get delay cells that bring their trees' shift-mode arrival to the
+# core tree's (shift_balance.tcl). Both are measured on the functional constraints, before the flow constraints are
+# read.
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
+split_clock_leaves
+estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/shift_balance.tcl
+shift_balance
+estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/report_clocks.tcl
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean arrival at the registers, which exists
 # only now, so the flow constraints are read again before any repair.

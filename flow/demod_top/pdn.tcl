@@ -24,8 +24,13 @@ set tm1_pitch [expr { $lane_pitch / 12 }]
 set tm1_offset [expr { fmod($channel_middle - ($tm1_spacing + $tm1_width) / 2, $tm1_pitch) }]
 
 # TopMetal2 carries the supply across the whole die, over the lanes too, and
-# is where the chip grid joins the block.
-set tm2_width 6.0
+# is where the chip grid joins the block. Each strap is fed at both ends, 2 mm
+# from the middle of the die. TR11's straps of 6 um dropped 1.93% on VDD, of
+# which about 18 mV lie along the TopMetal2 straps (0.0145 ohm a square, 0.26 A
+# over 18 straps of a net); straps of 14 um take that part to about 8 mV. The
+# offset places each strap's centre line, which stays where the 6 um straps
+# had it, and so do the lanes' feed points.
+set tm2_width 14.0
 set tm2_pitch 75.6
 set tm2_offset 10.0
 

@@ -150,6 +150,23 @@ if { $mode eq "central" } {
   set central_units {u_window u_timing u_carrier}
   set central [make_region $block central_block [list [list $middle_west [$core yMin] $middle_east $band_y1]]]
   set placed [dict create central_block {0 0.0} free {0 0.0}]
+  # SIDE REGIONS
+  # TOP_WEST_UNITS and TOP_EAST_UNITS are each held in the band above the SRAMs on their side, from the core's edge
+  # to the middle of the inner SRAM. In TR11 the correlator, placed free, lay from x = 156 to 931 um, but the
+  # placer pulled its start registers and sync_align towards the packer 2.3 mm east, and the decision path
+  # crossed the band four times (-4.382 ns at sign-off).
+  set side_groups {}
+  foreach {side units x0 x1} [list west $::env(TOP_WEST_UNITS) [$core xMin] $middle_west \
+                                    east $::env(TOP_EAST_UNITS) $middle_east [$core xMax]] {
+    if { [llength $units] == 0 } {
+      continue
+    }
+    set group [make_region $block ${side}_band [list [list $x0 $band_y0 $x1 $band_y1]]]
+    foreach name $units {
+      dict set side_groups $name [list ${side}_band $group]
+    }
+    dict set placed ${side}_band {0 0.0}
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master isBlock] || [$inst isFixed] } {
@@ -164,6 +181,9 @@ if { $mode eq "central" } {
     if { [lsearch -exact $central_units $owner] >= 0 } {
       set where central_block
       $central addInst $inst
+    } elseif { $owner ne "" && [dict exists $side_groups $owner] } {
+      lassign [dict get $side_groups $owner] where group
+      $group addInst $inst
     }
     lassign [dict get $placed $where] count area
     dict set placed $where [list [incr count] \

@@ -5,6 +5,8 @@ TOP_THREADS ?= 4
 # central (the default) holds the units that serve every lane in one region for global placement, 1 holds every
 # unit in a region, 0 places free (config.mk).
 TOP_REGIONS ?= central
+TOP_WEST_UNITS ?=
+TOP_EAST_UNITS ?=
 TOP_BUILD ?= build/flow_top
 TOP_BUILD_DIR = $(abspath $(TOP_BUILD))
 TOP_FLOW = flow/demod_top
@@ -28,7 +30,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_LANE_LEF = $(TOP_BUILD)/lane/demod_lane.lef
 TOP_ROUTED_LANE_LEF = $(TOP_BUILD)/lane_routed/demod_lane.lef
 ORFS_TOP_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
+  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) TOP_WEST_UNITS="$(TOP_WEST_UNITS)" TOP_EAST_UNITS="$(TOP_EAST_UNITS)" LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
   LANE_GDS=$(abspath $(LANE_BUILD))/demod_lane.gds SDC_FILE=$(abspath $(TOP_SDC)) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 ORFS_TOP = $(call ORFS_TOP_WITH,$(LANE_VIEWS),$(TOP_LANE_LEF))
@@ -94,6 +96,7 @@ TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/rc.tcl 
 top-cts: top-place $(TOP_ROUTED_LANE_LEF)
 	@$(STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/cts_repair.tcl \
 	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/gate_clones.tcl $(TOP_FLOW)/gate_taps.tcl $(TOP_FLOW)/unchain.tcl \
+	  $(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/shift_balance.tcl \
 	  $(TOP_BACK_END_FILES) -- \
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
 
