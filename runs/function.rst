@@ -57,6 +57,8 @@ Survivors that stay, each examined in the RTL:
 - Top, ``meta`` of the ring-up synchroniser never reset (``sync_2ff.sv``). Its input is constant 1, so it is 1 after the first core edge, and the ring side is still in reset for two ring cycles when the core half leaves reset one core edge earlier. No request can reach the core half before bit 11 of a packet that starts after the release.
 - Top, the lane STATUS clear decoded at address 0x00 (``lane_regs.sv``). The overrun flag that it clears is never set (see coverage).
 
+A later pass over the same survivors (RTL of 4ce8c6f, ``--only bench,mutants -j 4`` at both levels) found each of them still out of reach of the ports within the specification, and the top's STATUS flag without a check of its write-one-to-clear rule. Both reset runs now read the buffer-overflow flag of the top STATUS a second time, and again after a write of 0x0000 and a write of 0x0006, before the clear that was already checked. Three faulty copies of ``top_regs.sv``, clearing the flag on a read, on a write of zero and on any write, each fail both reset runs with the check and passed all twelve runs without it; the committed RTL passes. The mutant verdicts did not change (top 8, 17 and 25, lane 8 and 105 survive; both levels pass), and the benches ran 13.5 s at the top and 11.4 s in the lane. A side-by-side simulation of the RTL and hand-mutated copies under the twelve runs, comparing every top and lane port each cycle, showed no difference for top 8, 17 and 25 and lane 105, and for lane 8 differences only in halves of ``nbr_out_data`` whose valid bit is low. That is simulation evidence, not a proof.
+
 Coverage
 --------
 

@@ -1740,6 +1740,13 @@ module demod_tb;
     core_clock_on = 1'b1;
     collect_on = 1'b0;
     ring_check(0, REG_STATUS, 16'h0001, 16'h0001, "STATUS after the core clock stopped");
+
+    // Only a one written to bit 0 clears it
+    ring_check(0, REG_STATUS, 16'h0001, 16'h0001, "STATUS read a second time");
+    ring_write(0, REG_STATUS, 16'h0000, "STATUS write of zero");
+    ring_check(0, REG_STATUS, 16'h0001, 16'h0001, "STATUS after a write of zero");
+    ring_write(0, REG_STATUS, 16'h0006, "STATUS write to the other flags");
+    ring_check(0, REG_STATUS, 16'h0001, 16'h0001, "STATUS after a write to the other flags");
     ring_write(0, REG_STATUS, 16'h0001, "STATUS overflow clear");
     ring_check(0, REG_STATUS, 16'h0000, 16'h0001, "STATUS after the overflow clear");
     buffer_capacity();
