@@ -65,6 +65,12 @@ export TOP_REGIONS ?= central
 # 206,156 um2 had only the east band and the channels left.
 export TOP_WEST_UNITS ?=
 export TOP_EAST_UNITS ?=
+# TOP_DECISION_BOX holds the correlator's decision stage (count, start, rotation and threshold registers, the logic
+# behind sync_* and the sync_* registers) in a box over the correlator's own cells in the west band (regions.tcl).
+# Placed free, the placer pulled sync_align and some start registers 2.3 mm east to the packer, and the decision
+# path crossed the band four times (TR11, TR14: -1.094 ns placed, -1.829 ns at global route). In the box, TR15 placed
+# at -0.055 ns (TNS -0.50 ns) and read -1.721 ns at global route, on a lane's scan input.
+export TOP_DECISION_BOX ?= 361 190 661 348
 ifneq ($(TOP_REGIONS),0)
 # With the central region in, the free cells' placement diverged at an overflow of 0.26 (GPL-0307, TR9) at the
 # stock step bound of 1.05.

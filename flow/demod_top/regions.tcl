@@ -64,6 +64,9 @@ puts "regions: [llength $boxes] placement blockages kept aside for global placem
 # UNIT OF EVERY CELL
 # The sample buffer's read side is split by SRAM, from the index in its register names.
 proc unit_of_register { name } {
+  if { [regexp {^u_correlator[./]sync_} $name] } {
+    return u_correlator_decision
+  }
   if { [regexp {^u_buffer[./](?:g_read_register\[([0-3])\]|u_sbuf([0-3]))} $name -> read sram] } {
     return u_buffer$read$sram
   }
@@ -150,6 +153,15 @@ if { $mode eq "central" } {
   set central_units {u_window u_timing u_carrier}
   set central [make_region $block central_block [list [list $middle_west [$core yMin] $middle_east $band_y1]]]
   set placed [dict create central_block {0 0.0} free {0 0.0}]
+  # CORRELATOR DECISION
+  # TOP_DECISION_BOX (x0 y0 x1 y1 in um, empty for none) holds the correlator's decision stage: its count, start,
+  # rotation and threshold registers, the comparators and priority logic behind sync_*, and the sync_* registers.
+  set decision ""
+  if { [llength $::env(TOP_DECISION_BOX)] == 4 } {
+    set box [lmap value $::env(TOP_DECISION_BOX) { expr { round($value * $dbu) } }]
+    set decision [make_region $block decision_block [list $box]]
+    dict set placed decision_block {0 0.0}
+  }
   # SIDE REGIONS
   # TOP_WEST_UNITS and TOP_EAST_UNITS are each held in the band above the SRAMs on their side, from the core's edge
   # to the middle of the inner SRAM. In TR11 the correlator, placed free, lay from x = 156 to 931 um, but the
@@ -178,7 +190,11 @@ if { $mode eq "central" } {
       set owner ""
     }
     set where free
-    if { [lsearch -exact $central_units $owner] >= 0 } {
+    if { $decision ne "" && ($owner eq "u_correlator_decision" || \
+          [regexp {^u_correlator[./](count_|start_of|point_rotation|threshold|counts_new)} $name]) } {
+      set where decision_block
+      $decision addInst $inst
+    } elseif { [lsearch -exact $central_units $owner] >= 0 } {
       set where central_block
       $central addInst $inst
     } elseif { $owner ne "" && [dict exists $side_groups $owner] } {

@@ -7,6 +7,7 @@ TOP_THREADS ?= 4
 TOP_REGIONS ?= central
 TOP_WEST_UNITS ?=
 TOP_EAST_UNITS ?=
+TOP_DECISION_BOX ?= 361 190 661 348
 TOP_BUILD ?= build/flow_top
 TOP_BUILD_DIR = $(abspath $(TOP_BUILD))
 TOP_FLOW = flow/demod_top
@@ -30,7 +31,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_LANE_LEF = $(TOP_BUILD)/lane/demod_lane.lef
 TOP_ROUTED_LANE_LEF = $(TOP_BUILD)/lane_routed/demod_lane.lef
 ORFS_TOP_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) TOP_WEST_UNITS="$(TOP_WEST_UNITS)" TOP_EAST_UNITS="$(TOP_EAST_UNITS)" LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
+  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) TOP_WEST_UNITS="$(TOP_WEST_UNITS)" TOP_EAST_UNITS="$(TOP_EAST_UNITS)" TOP_DECISION_BOX="$(TOP_DECISION_BOX)" LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
   LANE_GDS=$(abspath $(LANE_BUILD))/demod_lane.gds SDC_FILE=$(abspath $(TOP_SDC)) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 ORFS_TOP = $(call ORFS_TOP_WITH,$(LANE_VIEWS),$(TOP_LANE_LEF))
@@ -38,7 +39,7 @@ ORFS_TOP_BACK = $(call ORFS_TOP_WITH,$(LANE_ROUTED_VIEWS),$(TOP_ROUTED_LANE_LEF)
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
-.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-final top-routed \
+.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-final top-routed \
   top-power-sources lane-power-sources
 
 # SYNTHESIS
@@ -113,10 +114,26 @@ top-route: top-grt
 	@$(STAGE) $(TOP_BUILD)/routed.odb $(TOP_BUILD)/grt.odb $(TOP_FLOW)/allow_congestion.tcl $(TOP_BACK_END_FILES) -- \
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) PRE_DETAIL_ROUTE_TCL=$(abspath $(TOP_FLOW)/allow_congestion.tcl) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
 
+# ROUTING ECO
+# Rounds of rip-up and reroute on the nets that the router's last report names (route_eco.tcl), ahead of fill.
+TOP_ECO_ROUNDS ?= 3
+TOP_ECO_ITERATIONS ?= 10
+top-route-eco: top-route
+	@$(STAGE) $(TOP_BUILD)/routed_eco.odb $(TOP_BUILD)/routed.odb $(ORFS_TOP_REPORTS)/5_route_drc.rpt \
+	  $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/fastroute.tcl $(LANE_ROUTED_FILES) -- \
+	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/routed.odb \
+	    ECO_REPORT=$(ORFS_TOP_REPORTS)/5_route_drc.rpt ECO_DIR=$(TOP_BUILD_DIR)/eco ECO_OUTPUT=$(TOP_BUILD_DIR)/routed_eco.odb \
+	    ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
+	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/route_eco.tcl'
+
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
-top-final: top-route
-	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
-	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
+# The finish step reads the flow's 5_route.odb, which the ECO's database replaces.
+top-final: top-route-eco
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
+	  sh -c 'cp $(TOP_BUILD_DIR)/routed_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
+	    $(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
 	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
 
 # ROUTED PICTURE
