@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode holds scan_en low, so every scan flop and clock gate works on its functional inputs
 set_case_analysis 0 [get_ports scan_en]
+# Each lane gates its scan_out with its test_mode input, so in this mode the chain hops out of the lanes carry a
+# constant. The lanes' views give scan_out its arc for shift mode and cannot show the gate.
+set_case_analysis 0 [get_pins u_lane*/scan_out*]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
