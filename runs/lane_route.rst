@@ -441,3 +441,15 @@ buffers on the ring ports and the new routing moved that path; hold at fast +0.0
 ``u_taps/wr_data_q[1]``). Output hold in shift, R14's miss, is +0.404 ns at slow and +0.147 ns at fast on
 ``ring_out_data``. ``scripts/hold_buffers.tcl`` on the final database: 387 hold buffers, 6,292 of 505,231 um2,
 1.25% of cell area. ``runs/demod_lane_routed.png`` is R15's routed layout.
+
+Views with scan_out arcs
+------------------------
+
+The lane's Liberty views were written from the functional SDC, which holds test_mode low, so each chain's end gate
+made ``scan_out`` constant and the views gave it no arc: the top's lockup latches behind the lanes were
+unconstrained in both modes (TR11). ``views.tcl`` now holds only the test_mode pin of the end gates high in the view
+session (``set_case_analysis 1 [get_pins scan_out_gate_*/B]``), and the views of R15's final database were written
+again one corner a session: each ``scan_out`` bit gains a falling-edge arc from ``core_clk`` (2.1 to 4.1 ns at slow
+over the load range). Two trial sessions on the same database, with and without that case analysis, wrote views
+that differ only in those arcs. The lane's database and its sign-off are unchanged. The top's
+functional SDC holds the lanes' ``scan_out`` pins at 0, as the gate does there.

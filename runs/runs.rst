@@ -307,5 +307,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 2,253 (10 it., allowed)
      - 65 to 120 from iteration 13 to 18, stopped
      - \-
+   * - TR14
+     - 452599a
+     - top
+     - TR13's flow with wide TopMetal2 straps, split clock leaves, shift-mode tree balance and scan_out arcs in the lane views; routed, ECO, GDS, whole sign-off
+     - -1.094 placed; -2.125 after the tree; -1.829 at global route
+     - -4.96 placed; -43.5 after the tree; -51.7 at global route
+     - +0.080 at global route
+     - 2,129 (10 it., allowed)
+     - 22 after 60 iterations, 19 after the ECO
+     - 39,463 cells, 70.63% final
+   * - TR15
+     - e3e48f3
+     - top
+     - TR14 with the correlator's decision stage held in a box; detailed routing started, not signed off
+     - -0.055 placed; -1.619 after the tree; -1.721 at global route
+     - -0.50 placed; -36.0 after the tree; -47.7 at global route
+     - -0.009 at global route (one SRAM pin)
+     - 2,539 (10 it., allowed)
+     - \-
+     - 33,947 placed, 62.7%
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR15). Function runs are in ``function.rst``.
