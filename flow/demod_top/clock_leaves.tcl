@@ -3,8 +3,8 @@
 # clusters sinks by location, but a register far from the rest of its domain can share a leaf with sinks a
 # millimetre away: in TR11 the leaf clknet_5_3__leaf_adc_root_clk_regs, driven from x = 888 um, reached
 # adc_in_data registers from x = 1,142 to 2,004 um, and 30 adc_wclk clock pins read up to 364 ps of slew at typical
-# against the 150 ps limit at sign-off. On every leaf net of the tree (clknet_*leaf*), each register, latch, clock
-# gate or macro clock pin farther than 200 um from the leaf's driver goes to a group of such sinks within 60 um of
+# against the 150 ps limit at sign-off. On every leaf net of the tree (clknet_*leaf*), each register, latch or clock
+# gate pin farther than 200 um from the leaf's driver goes to a group of such sinks within 60 um of
 # each other (the tree's cluster diameter), at most eight, and a copy of the leaf's buffer at the group's centre,
 # driven from the leaf net, drives the group. Its sinks arrive one buffer later, which the hold repair after this
 # sees. In TR14 it split 47 leaves with 65 buffers, and the adc_wclk registers went from 2.961-3.433 ns to
@@ -36,8 +36,11 @@ proc split_clock_leaves { } {
       lassign [[$driver getInst] getLocation] dx dy
     }
     foreach iterm [$net getITerms] {
-      # Only register, latch, clock gate and macro clock pins; a buffer on the net is a branch of the tree.
-      if { [$iterm isOutputSignal] || [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] } {
+      # Only register, latch and clock gate pins. A buffer on the net is a branch of the tree, and a lane or SRAM
+      # clock pin is balanced by the tree builder with its own insertion delay: in TR14 the split put a buffer
+      # ahead of three lanes' core_clk pins, and those lanes' registers arrived about 0.3 ns later than lane 1's.
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isOutputSignal] || [$master isBlock] || [string match "sg13g2_buf_*" [$master getName]] } {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y

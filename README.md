@@ -35,7 +35,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | top global route | no overflow | 2,129 gcells after 10 iterations (TR14), highest above `u_sbuf1` (x 750 to 1,500 um) and `u_sbuf2` (x 2,500 to 3,000 um); 2,539 with the decision box (TR15) | TR14, TR15, `top_route.rst`, 452599a, e3e48f3 | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 chains of 1,589 to 1,591 clocks through all four lanes; shift passes on the routed netlists | `make own-scan` on TR14 and R15; CI `lane-chains` | met |
 | core_clk insertion delay, flat | 4.6 ns | 4.361 ns at `u_lane2/u_symbuf/u_ram.u_macro` B_CLK | `make own-flat` on the routed netlists of TR14 and R15 with sign-off SPEF | met |
-| unscheduled skew, flat | 0.7 ns | 0.836 ns (`u_lane1` registers to `u_lane2`'s SRAM B_CLK); 1.031 ns in TR11 | the same | open |
+| unscheduled skew, flat | 0.7 ns | 0.836 ns (`u_lane1` registers to `u_lane2`'s SRAM B_CLK; TR14's long-leaf split delayed three lanes' clock pins, fixed in the flow since); 1.031 ns in TR11 | the same | open |
 | clock schedule offsets | within 150 ps of plan | lane SRAM clocks -0.155 to +0.393 ns; top SRAM B_CLK +0.017 to +0.326 ns and A_CLK +0.111 to +0.301 ns against 0; loop boundary registers -0.381 to +0.386 ns against 0 | the same | open |
 | hold buffers | under 8% of cell area | lane 1.25% on the final database (R15); top 1.94% on the final database (TR14) | `scripts/hold_buffers.tcl` | met |
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.055 ns at slow, hold +0.064 ns at fast, output hold in shift +0.147 ns at fast; slew, capacitance and antennas met | R15, whole sign-off run (`runs/signoff.csv`), c2ddcaf | met |
