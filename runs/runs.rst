@@ -320,7 +320,7 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
    * - TR15
      - e3e48f3
      - top
-     - TR14 with the correlator's decision stage held in a box; detailed routing started, not signed off
+     - TR14 with the correlator's decision stage held in a box; detailed routing to 22 violations after two rounds of 30 iterations, not finished or signed off
      - -0.055 placed; -1.619 after the tree; -1.721 at global route
      - -0.50 placed; -36.0 after the tree; -47.7 at global route
      - -0.009 at global route (one SRAM pin)
