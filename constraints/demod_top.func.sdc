@@ -40,12 +40,15 @@ set_output_delay {*}$core_outside -max 3.6 $symbol_outputs
 set_output_delay {*}$core_outside -min 0.0 $symbol_outputs
 
 # TEST PORTS
-# The chains carry no data in this mode, but their ends are timed on core_clk with the symbol budget so that no
-# path is left unconstrained.
+# The chains carry no data in this mode, but their ends are timed so that no path is left unconstrained. Every
+# chain starts in the top's ring_clk registers (flow/demod_top/scan_stitch.tcl), so the scan inputs are timed as
+# the ring's inputs are; on core_clk their 3.6 ns budget crossed into ring_clk under the one-period bound of the
+# core and ring crossings and missed by 2.03 ns (TR14's sign-off), though no register samples SCD in this mode.
+# The scan outputs leave through the lanes and keep the symbol budget on core_clk.
 set test_inputs [get_ports {scan_in*}]
 set test_outputs [get_ports {scan_out*}]
-set_input_delay {*}$core_outside -max 3.6 $test_inputs
-set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -max 16.0 $test_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 3.6 $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
@@ -77,6 +80,14 @@ set_max_delay -ignore_clock_latency -from [get_clocks adc_wclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks adc_wclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_wclk] 7.2727
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_wclk]
+
+# RING AND ADC CROSSING
+# No data passes between ring_clk and adc_wclk. The only paths between them are the scan chains' hops from their
+# ring segment to their adc segment through lockup latches, which in this mode carry nothing, since no register
+# samples SCD. One fast period bounds them as it bounds the other crossings; timed as related clocks instead, they
+# met a 1.8 ns window between unrelated edges (TR14's sign-off: -0.97 ns).
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks adc_wclk] 7.2727
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks adc_wclk]
 
 # CORE AND RING CROSSINGS
 # The top node's toggle handshake passes through two-stage synchronisers, and its address and data are held stable

@@ -49,13 +49,18 @@ name = "shift"
 sdc = ["constraints/demod_top.shift.sdc"]
 
 # TEST PORT BUDGETS
-# In functional mode the chain ends carry no data, but constraints/demod_top.func.sdc times them on core_clk with
-# the symbol outputs' budget so that no path is left unconstrained; the budget is stated here to match (TR11's run
-# failed sdc/output_delay without it).
+# In functional mode the chain ends carry no data, but constraints/demod_top.func.sdc times them so that no path is
+# left unconstrained: the scan inputs, which feed each chain's ring_clk registers first, with the ring inputs'
+# budget on ring_clk, and the scan outputs with the symbol outputs' budget on core_clk. The budgets are stated here
+# to match (TR11's run failed sdc/output_delay without them).
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 3.6]
 
 # IR DROP FEED

@@ -37,20 +37,34 @@ module top_window (
   // SRAMs, because the read pipeline cannot stall. Three slots feed the shifter and three
   // cover the read latency: with fewer, reads are held back while data waits, and since the
   // reader can never go faster than the ADC the buffer then fills until it overflows.
-  logic [2:0] head;
-  logic [2:0] tail;
-  logic [2:0] reserved;
+  // The oldest staged word's slot is held one-hot: its bits select the shifter's words directly. A binary head
+  // had to be decoded ahead of the selects, and its decode and the buffer trees before and after it took 3.9 ns of
+  // the 6.7 ns path into the window registers (TR14's placed database with a 0.6 ns slew limit).
+  logic [SLOTS-1:0] head_hot;
+  logic [2:0]       tail;
+  logic [2:0]       reserved;
+
+  function automatic logic [SLOTS-1:0] rotate_hot(input logic [SLOTS-1:0] hot, input logic [1:0] count);
+    logic [SLOTS-1:0] turned;
+    turned = hot;
+    for (int k = 0; k < 3; k++) begin
+      if (count > 2'(k)) begin
+        turned = {turned[SLOTS-2:0], turned[SLOTS-1]};
+      end
+    end
+    return turned;
+  endfunction
 
   assign read_room = reserved < 3'(SLOTS);
 
   always_ff @(posedge core_clk or negedge window_rst_n) begin
     if (!window_rst_n) begin
-      head        <= '0;
+      head_hot    <= SLOTS'(1);
       tail        <= '0;
       stage_words <= '0;
       reserved    <= '0;
     end else begin
-      head        <= slot_after(head, drop_words);
+      head_hot    <= rotate_hot(head_hot, drop_words);
       tail        <= slot_after(tail, {1'b0, word_valid});
       stage_words <= stage_words + 3'(word_valid) - 3'(drop_words);
       reserved    <= reserved + 3'(read_issue) - 3'(drop_words);
@@ -88,9 +102,14 @@ module top_window (
   logic [383:0] stage_view;  // the three oldest words, oldest lowest
   logic [191:0] window_next;
 
+  // Word j of the view is the slot j places after the head: an AND-OR over the slots, each selected by the head's
+  // bit j places before it.
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      stage_view[128*j +: 128] = slot_word[slot_after(head, 2'(j))];
+      stage_view[128*j +: 128] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        stage_view[128*j +: 128] |= {128{head_hot[(i + SLOTS - j) % SLOTS]}} & slot_word[i];
+      end
     end
   end
 
@@ -166,6 +185,9 @@ module top_window (
 
   a_slot_free: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     !word_valid || stage_words < 3'(SLOTS));
+
+  a_head_one_hot: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
+    $onehot(head_hot));
 
   a_reserved: assert property (@(posedge core_clk) disable iff (!window_rst_n || !reset_seen)
     stage_words <= reserved && reserved <= 3'(SLOTS) && 3'(drop_words) <= stage_words);
