@@ -85,9 +85,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_wclk]
 # No data passes between ring_clk and adc_wclk. The only paths between them are the scan chains' hops from their
 # ring segment to their adc segment through lockup latches, which in this mode carry nothing, since no register
 # samples SCD. One fast period bounds them as it bounds the other crossings; timed as related clocks instead, they
-# met a 1.8 ns window between unrelated edges (TR14's sign-off: -0.97 ns).
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks adc_wclk] 7.2727
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks adc_wclk]
+# met a 1.8 ns window between unrelated edges (TR14's sign-off: -0.97 ns). The latches come with the chains, which
+# the flow stitches before the clock tree, so the netlist from synthesis has neither them nor these paths.
+if { [llength [get_cells -quiet scan_lockup_*]] > 0 } {
+  set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks adc_wclk] 7.2727
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks adc_wclk]
+}
 
 # CORE AND RING CROSSINGS
 # The top node's toggle handshake passes through two-stage synchronisers, and its address and data are held stable
