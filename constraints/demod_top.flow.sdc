@@ -29,8 +29,3 @@ set functional_clocks [get_clocks {adc_wclk core_clk ring_clk}]
 set_false_path -from $functional_clocks -through [get_pins */SCD]
 set_false_path -from $functional_clocks -through [get_pins scan_lockup_*/D]
 set_false_path -from $functional_clocks -to [get_ports scan_out*]
-
-# SLEW TARGET
-# The flow repairs every net to 0.6 ns of slew, as at placement (flow/demod_top/resize.tcl), against Liberty's 2.5 ns
-# that sign-off holds: the routed wires come out longer than their estimates.
-set_max_transition 0.6 [current_design]

@@ -14,12 +14,7 @@ proc place_diode { master net x y } {
   set diode [odb::dbInst_create [ord::get_db_block] $master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  # The ring nets along the lanes' north edge are held out of the repair (resize.tcl); the hold is lifted only while
-  # the diode joins.
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
-  $net setDoNotTouch $held
 }
 set ::lane_diode_count 0
 

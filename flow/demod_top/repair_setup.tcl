@@ -5,8 +5,6 @@
 # since with ideal clocks it pads the SRAM and lane paths with buffers that the
 # tree's real latencies do not need.
 estimate_parasitics -placement
-# The slew target of resize.tcl, set again in case the stage's constraints were read anew.
-set_max_transition 0.6 [current_design]
 repair_design
 repair_timing -setup -repair_tns 100
 # The chains that the repair leaves (unchain.tcl) are removed and setup repaired once more, and the chains that
