@@ -327,5 +327,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 2,539 (10 it., allowed)
      - \-
      - 33,947 placed, 62.7%
+   * - TR16
+     - 4c0ed0b
+     - top
+     - TR15 with the window's one-hot head, the new scan port budgets and a 0.6 ns slew target; stopped at global route
+     - -0.039 placed; -1.468 after the tree
+     - -0.14 placed; -14.6 after the tree
+     - \-
+     - 26,287 (first global route)
+     - \-
+     - 36,219 placed, 66.7%
+   * - TR17
+     - f050223
+     - top
+     - TR16 without the slew target; routed, ECO, GDS, whole sign-off
+     - -0.261 placed; -1.477 after the tree; -1.789 at global route (-0.787 on the functional SDC alone)
+     - -0.90 placed; -8.4 after the tree; -28.3 at global route (endpoints)
+     - +0.066 at global route
+     - 2,759 (10 it., allowed)
+     - 86 after 60 iterations, 26 after the ECO
+     - 38,618 cells, 70.02% final
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR15). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR17). Function runs are in ``function.rst``.

@@ -4,9 +4,9 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 ![routed top](runs/demod_top_routed.png)
 
-The routed top of run TR14 (commit 452599a, with the lane of R15): four lanes in a row along the north edge with 39.84 um channels, the buffer SRAMs along the south edge, and the band between them carrying the top's logic and wiring, Metal5 (red) most of it; supply straps hidden. The routed lane of R15 is in `runs/demod_lane_routed.png`, the placed top of TR5 in `runs/demod_top_placed.png`.
+The routed top of run TR17 (commit f050223, with the lane of R15): four lanes in a row along the north edge with 39.84 um channels, the buffer SRAMs along the south edge, and the band between them carrying the top's logic and wiring, Metal5 (red) most of it; supply straps hidden. The routed lane of R15 is in `runs/demod_lane_routed.png`, the placed top of TR17 in `runs/demod_top_placed.png`.
 
-**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top's latest routed run, TR14, took on TR11's sign-off faults in the flow: wider TopMetal2 straps (IR drop 1.93% to 1.17%), a hold margin of 0.08 ns (hold and shift-mode output hold now met), scan_out arcs in the lane views (no unconstrained endpoint), long clock leaves split (clock slew met) and the shift-mode trees balanced (scan_clk port skew met). Detailed routing and a routing ECO left 19 violations on two nets forced into lane 2, against 250 in TR11. The whole sign-off run of TR14 ends `SIGNOFF OPEN` (24 checks pass, every miss is on the pending list) and still misses setup (-2.415 ns, 395 endpoints, most of them the window's output copies to the lanes and the correlator's decision), recovery (-0.114 ns), slew and capacitance on the long lane nets, one adc_wclk port register's skew, routing, LVS and DRC at those two nets (`runs/top_route.rst`). TR15 holds the correlator's decision stage in a box and places at -0.055 ns, which meets the placement target; it is the flow's default now and is not signed off. The RTL is not frozen.
+**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top's latest routed run, TR17, holds the window's staging head one-hot, so that its bits select the shifter's words without a decode, and its functional SDC times the scan inputs on `ring_clk`, where every chain starts, and bounds the chains' ring-to-adc hops as a crossing. Its whole sign-off run ends `SIGNOFF FAIL` on `levels` alone, because the lane's sign-off record predated the window's RTL change, which the lane's bench also reads (the lane's whole sign-off was run again on R15's unchanged database, `SIGNOFF PASS` with 28 checks, and `signoff run --only levels` on the top then passes); every other miss is on the pending list: setup -1.241 ns at slow (427 endpoints; TR14 -2.415 ns), recovery now met, slew over at 84 pins and capacitance at 127 on the long nets into the lanes, clock slew over 150 ps at 8 clock pins (worst 540.6 ps at typical, an adc_wclk register), and routing, LVS and DRC at two nets that the router forced into lane 1 (26 router violations after the routing ECO). A flow-wide 0.6 ns slew target (TR16) added 54,000 um2 of cells and overflowed global routing tenfold, and was taken out again. The flat timing across both levels reads 1.103 ns of core_clk skew against 0.7 and shift-mode hold misses inside the lanes (-0.350 ns at fast) from the shift-mode balance of the ring tree (`runs/top_route.rst`). The RTL is not frozen.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| lane sign-off (`signoff run signoff/demod_lane.toml`, every check, both modes) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R15, whole run recorded in `runs/signoff.csv`, c2ddcaf | met |
-| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF OPEN (every miss stands in `signoff/pending`): slack, electrical, clocks, routing, LVS and DRC open; 24 checks pass, among them crossings, constrained, IR drop, bench, coverage, mutants, gatesim (24 of 24), equiv, macros and power | TR14, whole run recorded in `runs/signoff.csv`, b3d66ba (SDC) on the database of 452599a | open |
+| lane sign-off (`signoff run signoff/demod_lane.toml`, every check, both modes) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R15, whole run recorded in `runs/signoff.csv`, c2ddcaf; repeated at f050223 on the same database, same figures | met |
+| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF FAIL, on `levels` alone: the lane's sign-off record predated the window's RTL change, which the lane's bench reads (the lane's whole run repeated on R15 afterwards: `SIGNOFF PASS`, 28 checks; the top's `levels` then passes in a run of its own); every other miss stands in `signoff/pending`: slack, electrical, clocks, routing, LVS and DRC open; 23 checks pass, among them recovery, hold, crossings, constrained, exceptions, IR drop, bench, coverage, mutants, gatesim (24 of 24), equiv, macros and power | TR17, whole run recorded in `runs/signoff.csv`, f050223 | open |
 | throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s, every symbol after lock once and in order | bench `workload`, 4a6f9fb | met |
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | bench `peak`, 4a6f9fb | met |
 | carrier loop latency | at most 10 cycles | 9 (asserted, measured from the ports) | bench `latency`, 4a6f9fb | met |
@@ -30,19 +30,20 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | starting utilization, top | 56% | 55.98% (die 4,015.20 x 1,338.12 um, 3.0006:1) | TP, `scripts/utilization.tcl`, af320f3 | met |
 | channels between lanes | at most 40 um | 39.84 um | `make own-channels` on the top's placed database | met |
 | lane placed WNS | no worse than -0.36 ns | +0.241 ns | R11, `make lane-place`, afb5080 | met |
-| top placed WNS | no worse than -0.36 ns | -0.055 ns, TNS -0.50 ns, with the correlator's decision stage held in a box (TR15, now the default); -1.094 ns without it (TR11, TR14: `u_correlator.threshold` to `sync_align`, the decision logic spread over 2.3 mm) | TR15, `top_route.rst`, e3e48f3 | met |
+| top placed WNS | no worse than -0.36 ns | -0.261 ns, TNS -0.895 ns (TR17, with the correlator's decision stage in its box and the one-hot window head); TR15 -0.055 ns; -1.094 ns without the box (TR11, TR14) | TR17, `make top-timing`, f050223 | met |
 | lane after clock tree and global route | no negative slack | WNS -0.258 ns, TNS -2.127 ns (slicer logic depth, 15 endpoints), hold +0.080 ns, shift hold +0.070 ns after the shift-mode session repeated at global route, no overflow, on the wire model fitted to sign-off extraction | R15, `lane_route.rst`, 52d4ed9 | open on estimates, met extracted |
-| top global route | no overflow | 2,129 gcells after 10 iterations (TR14), highest above `u_sbuf1` (x 750 to 1,500 um) and `u_sbuf2` (x 2,500 to 3,000 um); 2,539 with the decision box (TR15) | TR14, TR15, `top_route.rst`, 452599a, e3e48f3 | open |
-| scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 chains of 1,589 to 1,591 clocks through all four lanes; shift passes on the routed netlists | `make own-scan` on TR14 and R15; CI `lane-chains` | met |
-| core_clk insertion delay, flat | 4.6 ns | 4.361 ns at `u_lane2/u_symbuf/u_ram.u_macro` B_CLK | `make own-flat` on the routed netlists of TR14 and R15 with sign-off SPEF | met |
-| unscheduled skew, flat | 0.7 ns | 0.836 ns (`u_lane1` registers to `u_lane2`'s SRAM B_CLK; TR14's long-leaf split delayed three lanes' clock pins, fixed in the flow since); 1.031 ns in TR11 | the same | open |
-| clock schedule offsets | within 150 ps of plan | lane SRAM clocks -0.155 to +0.393 ns; top SRAM B_CLK +0.017 to +0.326 ns and A_CLK +0.111 to +0.301 ns against 0; loop boundary registers -0.381 to +0.386 ns against 0 | the same | open |
-| hold buffers | under 8% of cell area | lane 1.25% on the final database (R15); top 1.94% on the final database (TR14) | `scripts/hold_buffers.tcl` | met |
+| top global route | no overflow | 2,759 gcells after 10 iterations (TR17; TR14 2,129, TR15 2,539), highest above `u_sbuf1` (x 750 to 1,500 um) and `u_sbuf2` (x 2,500 to 3,000 um); 26,287 with a 0.6 ns slew target in the flow (TR16) | TR17, TR16, `top_route.rst`, f050223, 4c0ed0b | open |
+| scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 chains of 1,589 to 1,591 clocks through all four lanes; shift passes on the routed netlists | `make own-scan` on TR17 and R15; CI `lane-chains` | met |
+| core_clk insertion delay, flat | 4.6 ns | 4.548 ns at `u_packer.pair_sum[24]` (TR14: 4.361 ns) | `make own-flat` on the routed netlists of TR17 and R15 with sign-off SPEF | met |
+| unscheduled skew, flat | 0.7 ns | 1.103 ns (`u_lane0` interpolator registers to `u_packer.pair_sum[24]`; the top's core_clk registers alone spread from 3.729 to 4.311 ns at slow); 0.836 ns in TR14 | the same | open |
+| hold, flat, both modes | no negative slack | functional +0.061 ns at fast (met); shift -0.350 ns at fast (46 endpoints) and -0.704 ns at slow (28), inside the lanes from core_clk registers into ring_clk synchronisers, where the top's shift-mode delay cells put the ring tree 0.22 ns past the core tree (TR14: +0.051 and +0.037 ns) | the same | open |
+| clock schedule offsets | within 150 ps of plan | lane SRAM clocks -0.284 to +0.233 ns; top SRAM B_CLK +0.094 to +0.425 ns against 0, A_CLK +0.033 to +0.138 ns (met); loop boundary registers -0.507 to +0.525 ns against 0 | the same | open |
+| hold buffers | under 8% of cell area | lane 1.25% on the final database (R15); top 1.87% on the final database (TR17) | `scripts/hold_buffers.tcl` | met |
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.055 ns at slow, hold +0.064 ns at fast, output hold in shift +0.147 ns at fast; slew, capacitance and antennas met | R15, whole sign-off run (`runs/signoff.csv`), c2ddcaf | met |
-| static IR drop | 1.5% a level | lane 0.40% (4.82 mV, R15); top 1.17% on VDD (14.1 mV) and 0.91% on VSS, fed at the ends of its TopMetal2 straps, now 14 um wide (TR14; 1.93% with 6 um straps in TR11) | whole sign-off runs | met |
-| top setup, hold and electrical, extracted | no negative slack | setup -2.415 ns at slow (395 endpoints, 225 of them the window's output copies), recovery -0.114 ns (8); hold and shift-mode output hold met; slew over at 135 pins, capacitance at 121; antennas met | TR14, whole sign-off run | open |
+| static IR drop | 1.5% a level | lane 0.40% (4.82 mV, R15); top 1.15% on VDD (13.8 mV) and 0.94% on VSS (TR17), fed at the ends of its 14 um TopMetal2 straps (TR14 1.17%; 1.93% with 6 um straps in TR11) | whole sign-off runs | met |
+| top setup, hold and electrical, extracted | no negative slack | setup -1.241 ns at slow (427 endpoints: the window copies from the offset select and the staging slots 313, the packer 37, the buffer 44, the correlator's decision 19); recovery, hold and shift-mode output hold met; slew over at 84 pins, capacitance at 127; antennas met (TR14: -2.415 ns, recovery -0.114 ns) | TR17, whole sign-off run | open |
 | lane detailed routing | no violations | 0 violations, 0 antenna nets; DRC and LVS pass (862 KLayout rules; 114,007 instances and 39,381 nets compared) | R15, whole sign-off run, c2ddcaf | met |
-| top detailed routing, DRC, LVS | no violations | 19 router violations (3 shorts) after 60 iterations and the routing ECO, all on two nets forced into lane 2; LVS: 3 shorts and 12 wires at the lane's inner Metal3; KLayout DRC: 4 markers (M5.b 3, M5.e 1) at the same place (TR11: 250, 11 shorts, 118 markers) | TR14, whole sign-off run | open |
+| top detailed routing, DRC, LVS | no violations | 26 router violations after 60 iterations and the routing ECO (86 before it), all on two nets forced into lane 1; LVS: 1 short and 101 wires at the lane's inner layers; KLayout DRC: 36 markers (M2.b 31, M5.b 4, M4.b 1) at the same place (TR14: 19, 3 shorts, 4 markers in lane 2) | TR17, whole sign-off run | open |
 
 ## Using it
 
