@@ -29,3 +29,9 @@ set functional_clocks [get_clocks {adc_wclk core_clk ring_clk}]
 set_false_path -from $functional_clocks -through [get_pins */SCD]
 set_false_path -from $functional_clocks -through [get_pins scan_lockup_*/D]
 set_false_path -from $functional_clocks -to [get_ports scan_out*]
+# A lockup latch that feeds a lane's scan input is a startpoint of its own on the functional clock, and the path
+# from it into the lane's first chain register (an SCD pin inside the lane, which the lane's view does not show)
+# is not covered by the exception through the latch's D. In TR17 the flow timed it with 2.68 ns of time borrowed
+# on core_clk and read -1.789 ns there at global route, its worst endpoint, while sign-off (functional mode,
+# scan_en held low) reads the same paths at +1.10 ns: the flow's repair spent its effort on them.
+set_false_path -from $functional_clocks -to [get_pins u_lane*/scan_in*]

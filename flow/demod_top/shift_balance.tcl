@@ -25,6 +25,9 @@ proc shift_arrival { pin clock } {
 proc shift_balance { } {
   set corner slow
   set delay_cell sg13g2_dlygate4sd3_1
+  set fine_cell sg13g2_buf_2
+  # First guesses of each cell's delay at slow, replaced by the measured mean once a cell is in.
+  set first_step [dict create $delay_cell 0.5e-9 $fine_cell 0.1e-9]
   create_clock -name shift_probe -period 40 [get_ports scan_clk]
   set_propagated_clock [get_clocks shift_probe]
   set registers [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -77,32 +80,41 @@ proc shift_balance { } {
     lassign [[$block findInst u_clocks.u_mux_${tree}.u_cell] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     set net [[[sta::sta_to_db_pin [get_pins $input]] getNet] getName]
+    # Delay cells go on while a whole cell still fits under the target, and then buffers, whose delay is a fifth of
+    # a cell's, while the tree stays more than half a buffer short. With delay cells alone the tree ended up to half
+    # a cell (0.3 ns at slow) off the target: in TR17 the ring tree took 4 cells and ended 0.22 ns past the core
+    # tree, which made shift-mode hold miss inside the lanes from core_clk registers into ring_clk synchronisers.
     set count 0
-    # A cell is added while the tree stays more than half a cell's delay short of the target.
-    while { 1 } {
-      set arrival [shift_arrival $input shift_probe]
-      set short [expr { $target - $latency - $arrival }]
-      if { $count > 0 } {
-        set step [expr { ($arrival - $first) / $count }]
-      } else {
-        set first $arrival
-        set step 0.5e-9
+    foreach {cell limit rule} [list $delay_cell 12 whole $fine_cell 8 half] {
+      set cells 0
+      set step {}
+      while { 1 } {
+        set arrival [shift_arrival $input shift_probe]
+        set short [expr { $target - $latency - $arrival }]
+        if { $cells > 0 } {
+          set step [expr { ($arrival - $first) / $cells }]
+        } else {
+          set first $arrival
+          set step [dict get $first_step $cell]
+        }
+        if { ($rule eq "whole" && $short < $step) || ($rule eq "half" && $short < $step / 2) } {
+          break
+        }
+        if { $cells >= $limit } {
+          utl::error FLW 152 "shift_balance: $tree still [format %.3f [expr { $short * 1e9 }]] ns short after $limit $cell"
+        }
+        incr cells
+        incr count
+        insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $input] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu - 4 * $count }]] \
+          -buffer_name shift_delay_${tree}_$count -net_name shift_delay_${tree}_${count}_net
+        set net shift_delay_${tree}_${count}_net
+        estimate_parasitics -placement
       }
-      if { $short < $step / 2 } {
-        break
-      }
-      if { $count >= 12 } {
-        utl::error FLW 152 "shift_balance: $tree still [format %.3f [expr { $short * 1e9 }]] ns short after 12 cells"
-      }
-      incr count
-      insert_buffer -buffer_cell $delay_cell -net [get_nets $net] -load_pins [get_pins $input] \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu - 4 * $count }]] \
-        -buffer_name shift_delay_${tree}_$count -net_name shift_delay_${tree}_${count}_net
-      set net shift_delay_${tree}_${count}_net
-      estimate_parasitics -placement
+      puts [format "shift_balance: %-4s %d of %s, %.3f ns short of the target" $tree $cells $cell [expr { $short * 1e9 }]]
     }
     incr added $count
-    puts [format "shift_balance: %-4s %d delay cells, shift arrival %.3f ns against %.3f ns" $tree $count \
+    puts [format "shift_balance: %-4s %d cells, shift arrival %.3f ns against %.3f ns" $tree $count \
       [expr { ($latency + $arrival) * 1e9 }] [expr { $target * 1e9 }]]
   }
   delete_clock [get_clocks shift_probe]

@@ -102,10 +102,16 @@ top-cts: top-place $(TOP_ROUTED_LANE_LEF)
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-cts && cp $(ORFS_TOP_RESULTS)/4_cts.odb $(TOP_BUILD_DIR)/cts.odb'
 
 # GLOBAL ROUTE WITH THE LANE-EDGE DIODES
+# The repair after global routing keeps margins below Liberty's capacitance and slew limits: in TR17 it found 134
+# capacitance and 68 slew misses on the global routes and mended them, but the sign-off extraction of the same
+# database read 127 and 84 (up to 425 fF against 300 and 4.19 ns against 2.51) on long nets into the lanes, whose
+# detailed routes are longer than their global routes. On TR17's database at placement estimates these margins
+# touch 293 nets with 366 buffers (8,100 um2, 1.3% of the top's cells).
+TOP_GRT_MARGINS ?= CAP_MARGIN=40 SLEW_MARGIN=50
 top-grt: top-cts
 	@$(STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_FLOW)/lane_diodes.tcl $(TOP_FLOW)/clock_ndr.tcl \
 	  $(TOP_FLOW)/allow_congestion.tcl $(TOP_BACK_END_FILES) -- \
-	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
+	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) $(TOP_GRT_MARGINS) do-grt && cp $(ORFS_TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD_DIR)/grt.odb'
 
 # DETAILED ROUTE, ANTENNA REPAIR AND FILLER CELLS
 # The antenna repair after detailed routing reroutes with the overflow allowed (allow_congestion.tcl as the
