@@ -39,7 +39,7 @@ ORFS_TOP_BACK = $(call ORFS_TOP_WITH,$(LANE_ROUTED_VIEWS),$(TOP_ROUTED_LANE_LEF)
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
-.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-final top-routed \
+.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-clock-eco top-final top-routed \
   top-power-sources lane-power-sources
 
 # SYNTHESIS
@@ -134,11 +134,26 @@ top-route-eco: top-route
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/route_eco.tcl'
 
+# LANE CLOCK BALANCE
+# Clock buffers ahead of the core_clk pins of the lanes that the routed tree reaches early, found on the sign-off
+# extraction and routed in (lane_clock_eco.tcl).
+TOP_CLOCK_ECO_ROUNDS ?= 3
+top-clock-eco: top-route-eco
+	@$(STAGE) $(TOP_BUILD)/clock_eco.odb $(TOP_BUILD)/routed_eco.odb $(TOP_FLOW)/lane_clock_eco.tcl $(TOP_FLOW)/lane_clock_eco.sh \
+	  $(TOP_FLOW)/report_clocks.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_SDC) $(LANE_ROUTED_FILES) -- \
+	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/clock_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/routed_eco.odb \
+	    ECO_DIR=$(TOP_BUILD_DIR)/clock_eco ECO_OUTPUT=$(TOP_BUILD_DIR)/clock_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
+	    ECO_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    ECO_ROUNDS=$(TOP_CLOCK_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
+	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    bash $(TOP_FLOW)/lane_clock_eco.sh'
+
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
 # The finish step reads the flow's 5_route.odb, which the ECO's database replaces.
-top-final: top-route-eco
-	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
-	  sh -c 'cp $(TOP_BUILD_DIR)/routed_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
+top-final: top-clock-eco
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/clock_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
+	  sh -c 'cp $(TOP_BUILD_DIR)/clock_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
 	    $(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
 	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
 
