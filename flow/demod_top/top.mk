@@ -24,6 +24,8 @@ LANE_ROUTED_FILES = $(LANE_ROUTED_VIEWS)/demod_lane.lef $(LANE_ROUTED_VIEWS)/dem
   $(LANE_ROUTED_VIEWS)/demod_lane_fast.lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_FAST_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+STDCELL_FAST_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 TOP_ENV = env NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u)
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
@@ -39,7 +41,7 @@ ORFS_TOP_BACK = $(call ORFS_TOP_WITH,$(LANE_ROUTED_VIEWS),$(TOP_ROUTED_LANE_LEF)
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
-.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-clock-eco top-final top-routed \
+.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-clock-eco top-timing-eco top-final top-routed \
   top-power-sources lane-power-sources
 
 # SYNTHESIS
@@ -148,6 +150,25 @@ top-clock-eco: top-route-eco
 	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    bash $(TOP_FLOW)/lane_clock_eco.sh'
+
+# SETUP ECO BY RESIZING, A TRIAL OUTSIDE THE FLOW
+# Setup repaired on the sign-off extraction of the routed database by resizing cells only, and their nets routed
+# again (extract.tcl, timing_eco.tcl). Its database does not feed the final stage: on TR17's database the resizing
+# took setup from -1.240 to -0.758 ns, but the resized cells that the legaliser moved left hundreds of router
+# violations after ten iterations (runs/top_route.rst).
+TOP_TIMING_ECO_MARGIN ?= 0.05
+top-timing-eco: top-clock-eco
+	@$(STAGE) $(TOP_BUILD)/timing_eco.odb $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/timing_eco.sh \
+	  $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/fastroute.tcl flow/rc.tcl $(TOP_SDC) $(LANE_ROUTED_FILES) -- \
+	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/timing_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/clock_eco.odb \
+	    ECO_DIR=$(TOP_BUILD_DIR)/timing_eco ECO_OUTPUT=$(TOP_BUILD_DIR)/timing_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
+	    EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) ECO_SETUP_MARGIN=$(TOP_TIMING_ECO_MARGIN) \
+	    TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
+	    ECO_SLOW_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
+	    ECO_FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_fast.lib" \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    bash $(TOP_FLOW)/timing_eco.sh'
 
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
 # The finish step reads the flow's 5_route.odb, which the ECO's database replaces.
