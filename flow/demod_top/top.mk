@@ -136,9 +136,10 @@ top-route-eco: top-route
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/route_eco.tcl'
 
-# LANE CLOCK BALANCE
+# LANE CLOCK BALANCE, A TRIAL OUTSIDE THE FLOW
 # Clock buffers ahead of the core_clk pins of the lanes that the routed tree reaches early, found on the sign-off
-# extraction and routed in (lane_clock_eco.tcl).
+# extraction and routed in (lane_clock_eco.tcl). Tried on the routed databases of TR17 and TR18 (runs/top_route.rst);
+# its database does not yet feed the final stage, which no run has yet been built and signed off with.
 TOP_CLOCK_ECO_ROUNDS ?= 3
 top-clock-eco: top-route-eco
 	@$(STAGE) $(TOP_BUILD)/clock_eco.odb $(TOP_BUILD)/routed_eco.odb $(TOP_FLOW)/lane_clock_eco.tcl $(TOP_FLOW)/lane_clock_eco.sh \
@@ -155,7 +156,7 @@ top-clock-eco: top-route-eco
 # Setup repaired on the sign-off extraction of the routed database by resizing cells only, and their nets routed
 # again (extract.tcl, timing_eco.tcl). Its database does not feed the final stage: on TR17's database the resizing
 # took setup from -1.240 to -0.758 ns, but the resized cells that the legaliser moved left hundreds of router
-# violations after ten iterations (runs/top_route.rst).
+# violations after ten iterations (runs/top_route.rst). It reads the lane clock balance's database.
 TOP_TIMING_ECO_MARGIN ?= 0.05
 top-timing-eco: top-clock-eco
 	@$(STAGE) $(TOP_BUILD)/timing_eco.odb $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/timing_eco.sh \
@@ -172,9 +173,9 @@ top-timing-eco: top-clock-eco
 
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
 # The finish step reads the flow's 5_route.odb, which the ECO's database replaces.
-top-final: top-clock-eco
-	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/clock_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
-	  sh -c 'cp $(TOP_BUILD_DIR)/clock_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
+top-final: top-route-eco
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
+	  sh -c 'cp $(TOP_BUILD_DIR)/routed_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
 	    $(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
 	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
 
