@@ -179,7 +179,6 @@ if { $::env(ECO_STEP) eq "measure" } {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  filler_placement $::env(FILL_CELLS)
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(ECO_DIR)/lane_clock_eco_$round.rpt -droute_end_iter $::env(ECO_ITERATIONS) \
     -verbose 1
@@ -187,6 +186,9 @@ if { $::env(ECO_STEP) eq "measure" } {
     detailed_route -output_drc $::env(ECO_DIR)/lane_clock_eco_${round}_antenna.rpt \
       -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
   }
+  # The fillers go back in last, as in the flow, since the antenna repair needs free sites for its diodes (with
+  # the fillers back before it, it failed to place them, DPL-0036).
+  filler_placement $::env(FILL_CELLS)
   puts "lane_clock_eco: round $round, $added buffers added"
   write_db $::env(ECO_OUTPUT)
 } else {

@@ -64,8 +64,12 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) && $best > 0 } { incr round }
   detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
 
   # ANTENNAS
-  # Rerouted nets can break the antenna rules again.
-  if { [repair_antennas -allow_congestion] } {
+  # Rerouted nets can break the antenna rules again. The repair's diodes need free sites, so the fillers come out
+  # around it and go back after it: with the fillers in, TR18's first round stopped there (DPL-0036).
+  remove_fillers
+  set diodes [repair_antennas -allow_congestion]
+  filler_placement $::env(FILL_CELLS)
+  if { $diodes } {
     set report $::env(ECO_DIR)/route_eco_${round}_antenna.rpt
     detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
   }

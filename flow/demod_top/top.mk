@@ -133,7 +133,7 @@ top-route-eco: top-route
 	    ECO_REPORT=$(ORFS_TOP_REPORTS)/5_route_drc.rpt ECO_DIR=$(TOP_BUILD_DIR)/eco ECO_OUTPUT=$(TOP_BUILD_DIR)/routed_eco.odb \
 	    ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
 	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/route_eco.tcl'
 
 # LANE CLOCK BALANCE, A TRIAL OUTSIDE THE FLOW
@@ -164,7 +164,7 @@ top-timing-eco: top-clock-eco
 	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/timing_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/clock_eco.odb \
 	    ECO_DIR=$(TOP_BUILD_DIR)/timing_eco ECO_OUTPUT=$(TOP_BUILD_DIR)/timing_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
 	    EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-	    ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) ECO_SETUP_MARGIN=$(TOP_TIMING_ECO_MARGIN) \
+	    ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) ECO_SETUP_MARGIN=$(TOP_TIMING_ECO_MARGIN) ECO_PASSES=3 \
 	    TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
 	    ECO_SLOW_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
 	    ECO_FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_fast.lib" \
