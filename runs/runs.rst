@@ -347,5 +347,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 2,759 (10 it., allowed)
      - 86 after 60 iterations, 26 after the ECO
      - 38,618 cells, 70.02% final
+   * - TR18
+     - 8a1da1a
+     - top
+     - TR17's placement; flow SDC without the lanes' scan inputs on the functional clocks, repair at global route with capacitance and slew margins, shift balance with buffers; routed, ECO, GDS; timed on an extraction like sign-off's, no whole sign-off run
+     - -0.394 after the tree; -0.697 at global route; -0.928 extracted
+     - -1.4 after the tree; -5.9 at global route (endpoints); -95.3 extracted
+     - +0.075 after the tree, +0.080 at global route, +0.033 extracted
+     - 2,764 (10 it., allowed)
+     - 55 after 29 iterations and three antenna rounds, 32 after the ECO
+     - 38,757 cells, 70.26% final
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR17). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR18). Function runs are in ``function.rst``.
