@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The routed top of run TR18 (commit 8a1da1a, the routing ECO of da89a64, with the lane of R15): four lanes in a row along the north edge with 39.84 um channels, the buffer SRAMs along the south edge, and the band between them carrying the top's logic and wiring, Metal5 (red) most of it; supply straps hidden. The routed lane of R15 is in `runs/demod_lane_routed.png`, the placed top of TR17, whose placement TR18 reuses, in `runs/demod_top_placed.png`.
 
-**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top's latest whole sign-off run is TR17's, whose RTL holds the window's staging head one-hot, so that its bits select the shifter's words without a decode, and its functional SDC times the scan inputs on `ring_clk`, where every chain starts, and bounds the chains' ring-to-adc hops as a crossing. Its whole sign-off run ends `SIGNOFF FAIL` on `levels` alone, because the lane's sign-off record predated the window's RTL change, which the lane's bench also reads (the lane's whole sign-off was run again on R15's unchanged database, `SIGNOFF PASS` with 28 checks, and `signoff run --only levels` on the top then passes); every other miss is on the pending list: setup -1.241 ns at slow (427 endpoints; TR14 -2.415 ns), recovery now met, slew over at 84 pins and capacitance at 127 on the long nets into the lanes, clock slew over 150 ps at 8 clock pins (worst 540.6 ps at typical, an adc_wclk register), and routing, LVS and DRC at two nets that the router forced into lane 1 (26 router violations after the routing ECO). A flow-wide 0.6 ns slew target (TR16) added 54,000 um2 of cells and overflowed global routing tenfold, and was taken out again. The flat timing across both levels of TR17 reads 1.103 ns of core_clk skew against 0.7 and shift-mode hold misses inside the lanes (-0.350 ns at fast) from the shift-mode balance of the ring tree (`runs/top_route.rst`). TR18 (commits 8a1da1a to da89a64, TR17's placement) aims the flow's repairs at what sign-off reads: the shift-mode balance ends with buffers a fifth of a delay cell, the flow no longer times the lanes' scan inputs on the functional clocks (the flow's worst endpoints in TR17, met at sign-off), and the repair after global routing keeps capacitance and slew margins. Its final database was not taken through a whole sign-off run in this session (its detailed route took 3.5 hours); timed on an extraction made as sign-off makes it (which reads TR17's sign-off figures exactly), it gives setup -0.928 ns at slow (401 endpoints, TNS -95.3 ns, against TR17's -1.241 ns, 427, -108.3 ns), hold +0.033 ns at fast, slew over at 17 pins and capacitance at 1 (TR17: 84 and 127), and 32 router violations after the routing ECO on three nets in lane 1's south-west corner. Its flat timing reads shift-mode hold -0.126 ns at fast (TR17 -0.350 ns), now from lane 0's clock pin arriving 0.59 ns before lane 2's, skew 1.084 ns, and an insertion delay of 4.696 ns, over the 4.6 ns limit. Two ECOs on the extracted routed top were tried on TR17's database and are not yet part of the final stage: a lane clock balance (the lanes' core_clk pins from 0.609 to 0.114 ns apart with two buffers, timing unchanged) and a resizing repair (setup -1.240 to -1.136 ns and TNS -109.7 to -47.3 ns, but 146 router violations against 26). The RTL is not frozen: at global route in TR18 the flow's worst endpoint is the correlator's popcount into `count_first`, and whether it calls for a pipeline stage has not been read from a sign-off report yet.
+**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top's latest whole sign-off run is TR17's, whose RTL holds the window's staging head one-hot, so that its bits select the shifter's words without a decode, and its functional SDC times the scan inputs on `ring_clk`, where every chain starts, and bounds the chains' ring-to-adc hops as a crossing. Its whole sign-off run ends `SIGNOFF FAIL` on `levels` alone, because the lane's sign-off record predated the window's RTL change, which the lane's bench also reads (the lane's whole sign-off was run again on R15's unchanged database, `SIGNOFF PASS` with 28 checks, and `signoff run --only levels` on the top then passes); every other miss is on the pending list: setup -1.241 ns at slow (427 endpoints; TR14 -2.415 ns), recovery now met, slew over at 84 pins and capacitance at 127 on the long nets into the lanes, clock slew over 150 ps at 8 clock pins (worst 540.6 ps at typical, an adc_wclk register), and routing, LVS and DRC at two nets that the router forced into lane 1 (26 router violations after the routing ECO). A flow-wide 0.6 ns slew target (TR16) added 54,000 um2 of cells and overflowed global routing tenfold, and was taken out again. The flat timing across both levels of TR17 reads 1.103 ns of core_clk skew against 0.7 and shift-mode hold misses inside the lanes (-0.350 ns at fast) from the shift-mode balance of the ring tree (`runs/top_route.rst`). TR18 (commits 8a1da1a to da89a64, TR17's placement) aims the flow's repairs at what sign-off reads: the shift-mode balance ends with buffers a fifth of a delay cell, the flow no longer times the lanes' scan inputs on the functional clocks (the flow's worst endpoints in TR17, met at sign-off), and the repair after global routing keeps capacitance and slew margins. Its final database was not taken through a whole sign-off run in this session (its detailed route took 3.5 hours); timed on an extraction made as sign-off makes it (which reads TR17's sign-off figures exactly), it gives setup -0.928 ns at slow (401 endpoints, TNS -95.3 ns, against TR17's -1.241 ns, 427, -108.3 ns), hold +0.033 ns at fast, slew over at 17 pins and capacitance at 1 (TR17: 84 and 127), and 32 router violations after the routing ECO on three nets in lane 1's south-west corner. Its flat timing reads shift-mode hold -0.126 ns at fast (TR17 -0.350 ns), now from lane 0's clock pin arriving 0.59 ns before lane 2's, skew 1.084 ns, and an insertion delay of 4.696 ns, over the 4.6 ns limit. Two ECOs on the extracted routed top were tried and are not yet part of the final stage, since no run has been signed off through them: a lane clock balance, which on TR18's routed database put one buffer ahead of lane 0 and one ahead of lane 1 and took the lanes' core_clk pins from 0.585 to 0.121 ns apart, and with them the flat skew to 0.679 ns (met), shift-mode hold to +0.001 ns at fast (met) and the lane SRAM offsets into their 150 ps (met), with setup unchanged and the router's count down from 32 to 8; and a resizing repair (on TR17's database setup -1.240 to -1.136 ns and TNS -109.7 to -47.3 ns, but 146 router violations against 26). The RTL is not frozen: at global route in TR18 the flow's worst endpoint is the correlator's popcount into `count_first`, and whether it calls for a pipeline stage has not been read from a sign-off report yet.
 
 ## Targets and results
 
@@ -35,9 +35,9 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | top global route | no overflow | 2,764 gcells after 10 iterations (TR18; TR17 2,759, TR14 2,129), highest above `u_sbuf1` (x 750 to 1,500 um) and `u_sbuf2` (x 2,500 to 3,000 um); 26,287 with a 0.6 ns slew target in the flow (TR16) | TR18, TR17, TR16, `top_route.rst`, 8a1da1a, f050223, 4c0ed0b | open |
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane 8 of 282 to 283 flops; top 8 chains of 1,589 to 1,591 clocks through all four lanes; shift passes on the routed netlists | `make own-scan` on TR17 and R15; CI `lane-chains` | met |
 | core_clk insertion delay, flat | 4.6 ns | 4.696 ns at `u_window.g_slot[3].word[88]` on TR18 (top registers 3.991 to 4.473 ns at slow); 4.548 ns on TR17 with the sign-off SPEF | `make own-flat` on the routed netlists of TR18 (top SPEF from an extraction like sign-off's) and R15; TR17 with sign-off SPEF | open (TR18) |
-| unscheduled skew, flat | 0.7 ns | 1.084 ns on TR18 (`u_lane0` interpolator registers to `u_window.g_slot[3].word[88]`; the lanes' core_clk pins 2.054 to 2.639 ns at slow), 1.103 ns on TR17 | the same | open |
-| hold, flat, both modes | no negative slack | functional +0.033 ns at fast (met); shift -0.126 ns at fast (10 endpoints) and -0.201 ns at slow (4), inside lane 0 and lane 1 from core_clk registers into ring_clk synchronisers, from their early core_clk pins (TR17: -0.350 and -0.704 ns, from the shift-mode balance, now within 0.05 ns) | the same, TR18 | open |
-| clock schedule offsets | within 150 ps of plan | TR18: lane SRAM clocks -0.246 to +0.237 ns; top SRAM B_CLK +0.246 to +0.441 ns against 0, A_CLK -0.007 to +0.086 ns (met); loop boundary registers -0.469 to +0.533 ns against 0 (TR17 in `doc/clock_schedule.rst`) | the same | open |
+| unscheduled skew, flat | 0.7 ns | 1.084 ns on TR18 (`u_lane0` interpolator registers to `u_window.g_slot[3].word[88]`; the lanes' core_clk pins 2.054 to 2.639 ns at slow), 1.103 ns on TR17; 0.679 ns (within 0.7) on TR18 with the lane clock balance trial (`make top-clock-eco`, not yet in the final stage) | the same | open |
+| hold, flat, both modes | no negative slack | functional +0.033 ns at fast (met); shift -0.126 ns at fast (10 endpoints) and -0.201 ns at slow (4), inside lane 0 and lane 1 from core_clk registers into ring_clk synchronisers, from their early core_clk pins (TR17: -0.350 and -0.704 ns, from the shift-mode balance, now within 0.05 ns); with the lane clock balance trial shift hold +0.001 ns at fast and +0.171 ns at slow | the same, TR18 | open |
+| clock schedule offsets | within 150 ps of plan | TR18: lane SRAM clocks -0.246 to +0.237 ns; top SRAM B_CLK +0.246 to +0.441 ns against 0, A_CLK -0.007 to +0.086 ns (met); loop boundary registers -0.469 to +0.533 ns against 0 (TR17 in `doc/clock_schedule.rst`); with the lane clock balance trial the lane SRAM clocks +0.022 to +0.111 ns (met), top B_CLK +0.095 to +0.302 ns, loop boundary -0.203 to +0.393 ns | the same | open |
 | hold buffers | under 8% of cell area | lane 1.25% on the final database (R15); top 1.88% on the final database (TR18; TR17 1.87%) | `scripts/hold_buffers.tcl` | met |
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.055 ns at slow, hold +0.064 ns at fast, output hold in shift +0.147 ns at fast; slew, capacitance and antennas met | R15, whole sign-off run (`runs/signoff.csv`), c2ddcaf | met |
 | static IR drop | 1.5% a level | lane 0.40% (4.82 mV, R15); top 1.15% on VDD (13.8 mV) and 0.94% on VSS (TR17), fed at the ends of its 14 um TopMetal2 straps (TR14 1.17%; 1.93% with 6 um straps in TR11) | whole sign-off runs | met |
