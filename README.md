@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The routed top of run TR18 (commit 8a1da1a, the routing ECO of da89a64, with the lane of R15): four lanes in a row along the north edge with 39.84 um channels, the buffer SRAMs along the south edge, and the band between them carrying the top's logic and wiring, Metal5 (red) most of it; supply straps hidden. The routed lane of R15 is in `runs/demod_lane_routed.png`, the placed top of TR17, whose placement TR18 reuses, in `runs/demod_top_placed.png`.
 
-**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top's latest whole sign-off run is TR17's, whose RTL holds the window's staging head one-hot, so that its bits select the shifter's words without a decode, and its functional SDC times the scan inputs on `ring_clk`, where every chain starts, and bounds the chains' ring-to-adc hops as a crossing. Its whole sign-off run ends `SIGNOFF FAIL` on `levels` alone, because the lane's sign-off record predated the window's RTL change, which the lane's bench also reads (the lane's whole sign-off was run again on R15's unchanged database, `SIGNOFF PASS` with 28 checks, and `signoff run --only levels` on the top then passes); every other miss is on the pending list: setup -1.241 ns at slow (427 endpoints; TR14 -2.415 ns), recovery now met, slew over at 84 pins and capacitance at 127 on the long nets into the lanes, clock slew over 150 ps at 8 clock pins (worst 540.6 ps at typical, an adc_wclk register), and routing, LVS and DRC at two nets that the router forced into lane 1 (26 router violations after the routing ECO). A flow-wide 0.6 ns slew target (TR16) added 54,000 um2 of cells and overflowed global routing tenfold, and was taken out again. The flat timing across both levels of TR17 reads 1.103 ns of core_clk skew against 0.7 and shift-mode hold misses inside the lanes (-0.350 ns at fast) from the shift-mode balance of the ring tree (`runs/top_route.rst`). TR18 (commits 8a1da1a to da89a64, TR17's placement) aims the flow's repairs at what sign-off reads: the shift-mode balance ends with buffers a fifth of a delay cell, the flow no longer times the lanes' scan inputs on the functional clocks (the flow's worst endpoints in TR17, met at sign-off), and the repair after global routing keeps capacitance and slew margins. Its final database was not taken through a whole sign-off run in this session (its detailed route took 3.5 hours); timed on an extraction made as sign-off makes it (which reads TR17's sign-off figures exactly), it gives setup -0.928 ns at slow (401 endpoints, TNS -95.3 ns, against TR17's -1.241 ns, 427, -108.3 ns), hold +0.033 ns at fast, slew over at 17 pins and capacitance at 1 (TR17: 84 and 127), and 32 router violations after the routing ECO on three nets in lane 1's south-west corner. Its flat timing reads shift-mode hold -0.126 ns at fast (TR17 -0.350 ns), now from lane 0's clock pin arriving 0.59 ns before lane 2's, skew 1.084 ns, and an insertion delay of 4.696 ns, over the 4.6 ns limit. Two ECOs on the extracted routed top were tried and are not yet part of the final stage, since no run has been signed off through them: a lane clock balance, which on TR18's routed database put one buffer ahead of lane 0 and one ahead of lane 1 and took the lanes' core_clk pins from 0.585 to 0.121 ns apart, and with them the flat skew to 0.679 ns (met), shift-mode hold to +0.001 ns at fast (met) and the lane SRAM offsets into their 150 ps (met), with setup unchanged and the router's count down from 32 to 8; and a resizing repair (on TR17's database setup -1.240 to -1.136 ns and TNS -109.7 to -47.3 ns, but 146 router violations against 26). The RTL is not frozen: at global route in TR18 the flow's worst endpoint is the correlator's popcount into `count_first`, and whether it calls for a pipeline stage has not been read from a sign-off report yet.
+**Status: the lane is signed off; the top is not.** The full-size RTL of both levels passes its testbench, coverage and mutant bars. The lane R15, built from a clean build folder, passes its whole sign-off run, `SIGNOFF PASS` with 28 checks (setup +0.055 ns at slow, hold +0.064 ns at fast, shift output hold +0.147 ns, DRC, LVS, IR drop 0.40%), recorded in `runs/signoff.csv`. The top's previous whole sign-off run, TR17's, whose RTL (also TR18's) holds the window's staging head one-hot, so that its bits select the shifter's words without a decode, and its functional SDC times the scan inputs on `ring_clk`, where every chain starts, and bounds the chains' ring-to-adc hops as a crossing. Its whole sign-off run ends `SIGNOFF FAIL` on `levels` alone, because the lane's sign-off record predated the window's RTL change, which the lane's bench also reads (the lane's whole sign-off was run again on R15's unchanged database, `SIGNOFF PASS` with 28 checks, and `signoff run --only levels` on the top then passes); every other miss is on the pending list: setup -1.241 ns at slow (427 endpoints; TR14 -2.415 ns), recovery now met, slew over at 84 pins and capacitance at 127 on the long nets into the lanes, clock slew over 150 ps at 8 clock pins (worst 540.6 ps at typical, an adc_wclk register), and routing, LVS and DRC at two nets that the router forced into lane 1 (26 router violations after the routing ECO). A flow-wide 0.6 ns slew target (TR16) added 54,000 um2 of cells and overflowed global routing tenfold, and was taken out again. The flat timing across both levels of TR17 reads 1.103 ns of core_clk skew against 0.7 and shift-mode hold misses inside the lanes (-0.350 ns at fast) from the shift-mode balance of the ring tree (`runs/top_route.rst`). TR18 (commits 8a1da1a to da89a64, TR17's placement) aims the flow's repairs at what sign-off reads: the shift-mode balance ends with buffers a fifth of a delay cell, the flow no longer times the lanes' scan inputs on the functional clocks (the flow's worst endpoints in TR17, met at sign-off), and the repair after global routing keeps capacitance and slew margins. Its whole sign-off run ends `SIGNOFF FAIL` (24 checks pass, among them hold, recovery, crossings, constrained, exceptions, IR drop at 1.19%, gatesim, equiv and antennas), every miss on the pending list: setup -0.928 ns at slow (401 of 9,048 endpoints, TNS -95.3 ns, against TR17's -1.241 ns, 427, -108.3 ns; the window copies 282 of them), slew over at 17 pins and capacitance at 1 (TR17: 84 and 127) and a fanout of 23 on one repair buffer, clock slew 223 ps at typical at 10 clock pins (TR17 540.6 ps), and routing and LVS at one net that the router forced into lane 1's south-west corner (32 router violations after the routing ECO). KLayout DRC finds no marker (TR17: 36); the run's one failed check is drc's pending row, which no longer matched a miss ("nothing fails under the pending row demod_top:drc: remove the row") and is now removed, with drc not run again. Its flat timing reads shift-mode hold -0.126 ns at fast (TR17 -0.350 ns), now from lane 0's clock pin arriving 0.59 ns before lane 2's, skew 1.084 ns, and an insertion delay of 4.696 ns, over the 4.6 ns limit. Two ECOs on the extracted routed top were tried and are not yet part of the final stage, since no run has been signed off through them: a lane clock balance, which on TR18's routed database put one buffer ahead of lane 0 and one ahead of lane 1 and took the lanes' core_clk pins from 0.585 to 0.121 ns apart, and with them the flat skew to 0.679 ns (met), shift-mode hold to +0.001 ns at fast (met) and the lane SRAM offsets into their 150 ps (met), with setup unchanged and the router's count down from 32 to 8; and a resizing repair (on TR17's database setup -1.240 to -1.136 ns and TNS -109.7 to -47.3 ns, but 146 router violations against 26). The RTL is not frozen: at global route in TR18 the flow's worst endpoint is the correlator's popcount into `count_first`, and whether it calls for a pipeline stage has not been read from a sign-off report yet.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | lane sign-off (`signoff run signoff/demod_lane.toml`, every check, both modes) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R15, whole run recorded in `runs/signoff.csv`, c2ddcaf; repeated at f050223 on the same database, same figures | met |
-| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF FAIL, on `levels` alone: the lane's sign-off record predated the window's RTL change, which the lane's bench reads (the lane's whole run repeated on R15 afterwards: `SIGNOFF PASS`, 28 checks; the top's `levels` then passes in a run of its own); every other miss stands in `signoff/pending`: slack, electrical, clocks, routing, LVS and DRC open; 23 checks pass, among them recovery, hold, crossings, constrained, exceptions, IR drop, bench, coverage, mutants, gatesim (24 of 24), equiv, macros and power | TR17, whole run recorded in `runs/signoff.csv`, f050223 | open |
+| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; failed: drc, only on its stale pending row (KLayout DRC found no marker; the row is removed, drc not run again); open, each in `signoff/pending`: slack (setup), electrical (slew, capacitance, one fanout), clocks (clock slew), routing and LVS; hold, recovery, crossings, constrained, exceptions, IR drop, bench, coverage, gatesim (24 of 24), equiv, macros and power pass. TR17: SIGNOFF FAIL on `levels` alone | TR18, whole run recorded in `runs/signoff.csv`, da89a64 (flow of 8a1da1a) | open |
 | throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s, every symbol after lock once and in order | bench `workload`, 4a6f9fb | met |
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | bench `peak`, 4a6f9fb | met |
 | carrier loop latency | at most 10 cycles | 9 (asserted, measured from the ports) | bench `latency`, 4a6f9fb | met |
@@ -40,10 +40,10 @@ Figures name their run (`runs/runs.rst`) and commit. Slack is at the slow corner
 | clock schedule offsets | within 150 ps of plan | TR18: lane SRAM clocks -0.246 to +0.237 ns; top SRAM B_CLK +0.246 to +0.441 ns against 0, A_CLK -0.007 to +0.086 ns (met); loop boundary registers -0.469 to +0.533 ns against 0 (TR17 in `doc/clock_schedule.rst`); with the lane clock balance trial the lane SRAM clocks +0.022 to +0.111 ns (met), top B_CLK +0.095 to +0.302 ns, loop boundary -0.203 to +0.393 ns | the same | open |
 | hold buffers | under 8% of cell area | lane 1.25% on the final database (R15); top 1.88% on the final database (TR18; TR17 1.87%) | `scripts/hold_buffers.tcl` | met |
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.055 ns at slow, hold +0.064 ns at fast, output hold in shift +0.147 ns at fast; slew, capacitance and antennas met | R15, whole sign-off run (`runs/signoff.csv`), c2ddcaf | met |
-| static IR drop | 1.5% a level | lane 0.40% (4.82 mV, R15); top 1.15% on VDD (13.8 mV) and 0.94% on VSS (TR17), fed at the ends of its 14 um TopMetal2 straps (TR14 1.17%; 1.93% with 6 um straps in TR11) | whole sign-off runs | met |
-| top setup, hold and electrical, extracted | no negative slack | sign-off of TR17: setup -1.241 ns at slow (427 endpoints: the window copies 313, the packer 37, the buffer 44, the correlator's decision 19); recovery, hold and shift-mode output hold met; slew over at 84 pins, capacitance at 127; antennas met. TR18 on an extraction like sign-off's (not a sign-off run): setup -0.928 ns (401 endpoints, TNS -95.3 ns; window copies 282), hold +0.033 ns at fast, slew over at 17 pins, capacitance at 1 | TR17 whole sign-off run; TR18 scratch timing, `top_route.rst` | open |
+| static IR drop | 1.5% a level | lane 0.40% (4.82 mV, R15); top 1.19% on VDD (14.3 mV) and 0.91% on VSS (TR18; TR17 1.15% and 0.94%), fed at the ends of its 14 um TopMetal2 straps (TR14 1.17%; 1.93% with 6 um straps in TR11) | whole sign-off runs | met |
+| top setup, hold and electrical, extracted | no negative slack | TR18 at sign-off: setup -0.928 ns at slow (401 of 9,048 endpoints, TNS -95.3 ns; the window copies 282, the buffer 45, the timing loop 19, the packer 13, the correlator 11, the LMS 10); hold, recovery and shift-mode output hold met; slew over at 17 pins (worst 3.608 ns at a lane diode), capacitance at 1 (784.8 fF against 600), fanout 23 against 8 at `load_slew8604`; antennas met. TR17: -1.241 ns, 84 slew and 127 capacitance pins | TR18 whole sign-off run | open |
 | lane detailed routing | no violations | 0 violations, 0 antenna nets; DRC and LVS pass (862 KLayout rules; 114,007 instances and 39,381 nets compared) | R15, whole sign-off run, c2ddcaf | met |
-| top detailed routing, DRC, LVS | no violations | TR18: 55 router violations after 29 iterations and three antenna rounds, 32 after the routing ECO, on three nets in lane 1's south-west corner (DRC and LVS not run on TR18). TR17 at sign-off: 26 router violations, LVS 1 short and 101 wires at the lane's inner layers, KLayout DRC 36 markers (M2.b 31, M5.b 4, M4.b 1), all on two nets forced into lane 1 | TR18 `top-route-eco`; TR17 whole sign-off run | open |
+| top detailed routing, DRC, LVS | no violations | TR18: 55 router violations after 29 iterations and three antenna rounds, 32 after the routing ECO; at sign-off 10 shorts with lane 1's obstruction and VSS on Metal4 to TopMetal1, LVS 1 short (VSS with `net6970`) and 8 wires at the lane's inner Metal5, all on `net6970` at x = 1,065 to 1,286 um in lane 1's south-west corner; KLayout DRC no marker (TR17: 26 router violations, 1 short and 101 wires, 36 DRC markers, two nets at the same corner) | TR18 whole sign-off run | open (DRC met) |
 
 ## Using it
 
