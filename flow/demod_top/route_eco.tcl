@@ -1,16 +1,19 @@
 # ROUTING ECO ON THE ROUTED TOP
 # Detailed routing ends on a plateau of violations where global routing left overflow, among them wires forced
 # over a lane's edge (TR11: 250 after 20 iterations, TR13: 65 to 120 from the thirteenth iteration on). Each round
-# destroys the wires of every signal net that the last violation report names, routes those nets again globally
-# with the overflow allowed, so that they take new guides around the wiring now in place, and then in detail. On
-# TR11's routed database the first round of ten iterations took 250 violations to 106, and a second round from
-# there ended at 244. The rounds therefore stop at the first one that does not lower the count, and the database of
-# the best round is written.
+# takes every signal net that the last violation report names and routes it again in detail inside one guide box
+# around its pins (box_reroute.tcl). Until TR18 the rounds destroyed only the wires, expecting the incremental
+# global router to give those nets new guides; it does not, since their pins did not change, so the router took
+# the same guides again, and a net that global routing had led across lane 1 kept its shorts there through every
+# round (TR17, TR18). On TR11's routed database the first round of ten iterations took 250 violations to 106, and a
+# second round from there ended at 244. The rounds therefore stop at the first one that does not lower the count,
+# and the database of the best round is written.
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ECO_INPUT)
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
+source $::env(TOP_FLOW_DIR)/box_reroute.tcl
 set block [ord::get_db_block]
 
 proc violation_nets { report } {
@@ -37,29 +40,23 @@ set report $::env(ECO_REPORT)
 lassign [violation_nets $report] best names
 puts "route_eco: $best violations on [llength $names] nets after detailed routing"
 write_db $::env(ECO_OUTPUT)
+set boxed [dict create]
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) && $best > 0 } { incr round } {
   lassign [violation_nets $report] count names
 
-  # RIP UP
-  # The report writes bus bits plainly, the database with escaped brackets.
-  global_route -start_incremental -allow_congestion
-  set destroyed 0
+  # RIP UP, NEW GUIDES
+  set destroyed [box_reroute $names]
   foreach name $names {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if { $net eq "NULL" } {
-      utl::error FLW 160 "route_eco: the report names net $name, which the database does not hold"
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+    dict set boxed $name 1
   }
 
   # REROUTE
-  global_route -end_incremental -allow_congestion
+  # First in the boxes, then, with guides drawn around the new wires, as long as the flow's ECO iterations allow.
+  # On TR18's database the boxes took the 55 violations to 5 in three iterations, and the same five went in the
+  # fourth iteration once the guides were tight.
+  set report $::env(ECO_DIR)/route_eco_${round}_box.rpt
+  detailed_route -output_drc $report -droute_end_iter $box_iterations -verbose 1
+  box_tighten [dict keys $boxed]
   set report $::env(ECO_DIR)/route_eco_$round.rpt
   detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
 

@@ -18,6 +18,7 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_INPUT)
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
+source $::env(TOP_FLOW_DIR)/box_reroute.tcl
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -161,7 +162,18 @@ dict for {name net} $nets {
 }
 puts "timing_eco: [dict size $nets] nets routed again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(ECO_DIR)/timing_eco.rpt -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
+set report $::env(ECO_DIR)/timing_eco.rpt
+detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
+# The nets that the router left with violations are routed again in boxes (box_reroute.tcl): on TR17's database
+# the resized cells' nets had kept 146 violations after ten iterations in their old guides.
+# First in the boxes, then, with guides drawn around the new wires, for the stage's iterations again.
+set names [box_reroute_nets $report]
+if { [llength $names] > 0 } {
+  box_reroute $names
+  detailed_route -output_drc $::env(ECO_DIR)/timing_eco_box.rpt -droute_end_iter $box_iterations -verbose 1
+  box_tighten $names
+  detailed_route -output_drc $::env(ECO_DIR)/timing_eco_tight.rpt -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
+}
 if { [repair_antennas -allow_congestion] } {
   detailed_route -output_drc $::env(ECO_DIR)/timing_eco_antenna.rpt -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
 }

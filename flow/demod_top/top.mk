@@ -41,7 +41,7 @@ ORFS_TOP_BACK = $(call ORFS_TOP_WITH,$(LANE_ROUTED_VIEWS),$(TOP_ROUTED_LANE_LEF)
 ORFS_TOP_RESULTS = $(TOP_BUILD_DIR)/orfs/results/ihp-sg13g2/demod_top/base
 ORFS_TOP_REPORTS = $(TOP_BUILD_DIR)/orfs/reports/ihp-sg13g2/demod_top/base
 
-.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-clock-eco top-timing-eco top-final top-routed \
+.PHONY: top-synth top-place top-timing top-tracks top-early top-cts top-grt top-route top-route-eco top-clock-eco top-electrical-eco top-timing-eco top-final top-routed \
   top-power-sources lane-power-sources
 
 # SYNTHESIS
@@ -123,15 +123,20 @@ top-route: top-grt
 	  sh -c '$(ORFS_TOP_BACK) $(TOP_CORNERS) PRE_DETAIL_ROUTE_TCL=$(abspath $(TOP_FLOW)/allow_congestion.tcl) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && cp $(ORFS_TOP_RESULTS)/5_route.odb $(TOP_BUILD_DIR)/routed.odb'
 
 # ROUTING ECO
-# Rounds of rip-up and reroute on the nets that the router's last report names (route_eco.tcl), ahead of fill.
+# Rounds of rip-up and reroute in boxes (box_reroute.tcl) of the nets that the router's last report names
+# (route_eco.tcl), ahead of fill.
 TOP_ECO_ROUNDS ?= 3
 TOP_ECO_ITERATIONS ?= 10
+# The last detailed-route iteration after nets are rerouted in boxes (box_reroute.tcl): the router's guide-tile
+# iterations, numbered 3 on, take a box as one region and ran for over 25 minutes in TR18's first try.
+TOP_ECO_BOX_ITERATIONS ?= 2
 top-route-eco: top-route
 	@$(STAGE) $(TOP_BUILD)/routed_eco.odb $(TOP_BUILD)/routed.odb $(ORFS_TOP_REPORTS)/5_route_drc.rpt \
-	  $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/fastroute.tcl $(LANE_ROUTED_FILES) -- \
+	  $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/box_reroute.tcl $(TOP_FLOW)/fastroute.tcl $(LANE_ROUTED_FILES) -- \
 	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/routed.odb \
 	    ECO_REPORT=$(ORFS_TOP_REPORTS)/5_route_drc.rpt ECO_DIR=$(TOP_BUILD_DIR)/eco ECO_OUTPUT=$(TOP_BUILD_DIR)/routed_eco.odb \
-	    ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
+	    ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_BOX_ITERATIONS=$(TOP_ECO_BOX_ITERATIONS) \
+	    TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
 	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/route_eco.tcl'
@@ -152,19 +157,44 @@ top-clock-eco: top-route-eco
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    bash $(TOP_FLOW)/lane_clock_eco.sh'
 
+# ELECTRICAL ECO
+# Buffers on the nets that the sign-off extraction finds over Liberty's slew or capacitance limit or over the
+# fanout limit, and the register clock leaves over the clock slew limit mended by moving their buffer
+# (electrical_eco.tcl); nets the router leaves with violations are routed again in boxes (box_reroute.tcl).
+# ECO_CLOCK_SLEW is at slow: sign-off's 150 ps holds at typical, where TR18's worst leaf read 223 ps against 277 at
+# slow, so 170 ps at slow stands for it with a little margin.
+TOP_ELECTRICAL_ECO_ROUNDS ?= 3
+# Six iterations: the router's seventh, its first "stubborn tiles" iteration, took 7 minutes in TR18 and the
+# later ones longer, where the boxes that follow took the route ECO's 55 violations to 5 in three iterations.
+TOP_ELECTRICAL_ECO_ITERATIONS ?= 6
+top-electrical-eco: top-clock-eco
+	@$(STAGE) $(TOP_BUILD)/electrical_eco.odb $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/electrical_eco.tcl \
+	  $(TOP_FLOW)/electrical_eco.sh $(TOP_FLOW)/box_reroute.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_SDC) $(LANE_ROUTED_FILES) -- \
+	  sh -c 'rm -rf $(TOP_BUILD_DIR)/electrical_eco && mkdir -p $(TOP_BUILD_DIR)/electrical_eco && $(TOP_ENV) \
+	    ECO_INPUT=$(TOP_BUILD_DIR)/clock_eco.odb ECO_DIR=$(TOP_BUILD_DIR)/electrical_eco \
+	    ECO_OUTPUT=$(TOP_BUILD_DIR)/electrical_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
+	    ECO_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    ECO_ROUNDS=$(TOP_ELECTRICAL_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ELECTRICAL_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) \
+	    ECO_BOX_ITERATIONS=$(TOP_ECO_BOX_ITERATIONS) \
+	    ECO_FANOUT_GROUP=7 ECO_CLOCK_SLEW=0.17 TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
+	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    bash $(TOP_FLOW)/electrical_eco.sh'
+
 # SETUP ECO BY RESIZING, A TRIAL OUTSIDE THE FLOW
 # Setup repaired on the sign-off extraction of the routed database by resizing cells only, and their nets routed
 # again (extract.tcl, timing_eco.tcl). Its database does not feed the final stage: on TR17's database the resizing
 # took setup from -1.240 to -0.758 ns, but the resized cells that the legaliser moved left hundreds of router
-# violations after ten iterations (runs/top_route.rst). It reads the lane clock balance's database.
+# violations after ten iterations (runs/top_route.rst). It reads the electrical ECO's database.
 TOP_TIMING_ECO_MARGIN ?= 0.05
-top-timing-eco: top-clock-eco
-	@$(STAGE) $(TOP_BUILD)/timing_eco.odb $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/timing_eco.sh \
-	  $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/fastroute.tcl flow/rc.tcl $(TOP_SDC) $(LANE_ROUTED_FILES) -- \
-	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/timing_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/clock_eco.odb \
+top-timing-eco: top-electrical-eco
+	@$(STAGE) $(TOP_BUILD)/timing_eco.odb $(TOP_BUILD)/electrical_eco.odb $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/timing_eco.sh \
+	  $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/box_reroute.tcl $(TOP_FLOW)/fastroute.tcl flow/rc.tcl $(TOP_SDC) $(LANE_ROUTED_FILES) -- \
+	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/timing_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/electrical_eco.odb \
 	    ECO_DIR=$(TOP_BUILD_DIR)/timing_eco ECO_OUTPUT=$(TOP_BUILD_DIR)/timing_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
 	    EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	    ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) ECO_SETUP_MARGIN=$(TOP_TIMING_ECO_MARGIN) ECO_PASSES=3 \
+	    ECO_BOX_ITERATIONS=$(TOP_ECO_BOX_ITERATIONS) \
 	    TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
 	    ECO_SLOW_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
 	    ECO_FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_fast.lib" \
@@ -172,10 +202,10 @@ top-timing-eco: top-clock-eco
 	    bash $(TOP_FLOW)/timing_eco.sh'
 
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
-# The finish step reads the flow's 5_route.odb, which the lane clock balance's database replaces.
-top-final: top-clock-eco
-	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/clock_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
-	  sh -c 'cp $(TOP_BUILD_DIR)/clock_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
+# The finish step reads the flow's 5_route.odb, which the electrical ECO's database replaces.
+top-final: top-electrical-eco
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/electrical_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
+	  sh -c 'cp $(TOP_BUILD_DIR)/electrical_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
 	    $(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
 	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
 
