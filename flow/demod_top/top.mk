@@ -157,10 +157,13 @@ top-clock-eco: top-route-eco
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    bash $(TOP_FLOW)/lane_clock_eco.sh'
 
-# ELECTRICAL ECO
+# ELECTRICAL ECO, A TRIAL OUTSIDE THE FLOW
 # Buffers on the nets that the sign-off extraction finds over Liberty's slew or capacitance limit or over the
 # fanout limit, and the register clock leaves over the clock slew limit mended by moving their buffer
-# (electrical_eco.tcl); nets the router leaves with violations are routed again in boxes (box_reroute.tcl).
+# (electrical_eco.tcl); nets the router leaves with violations are routed again in boxes (box_reroute.tcl). Its
+# database does not feed the final stage: on TR18's database after the lane clock balance (0 router violations)
+# its 21 buffers and two moved clock buffers left 54 violations after six iterations and 117 after the boxes
+# (runs/top_route.rst).
 # ECO_CLOCK_SLEW is at slow: sign-off's 150 ps holds at typical, where TR18's worst leaf read 223 ps against 277 at
 # slow, so 170 ps at slow stands for it with a little margin.
 TOP_ELECTRICAL_ECO_ROUNDS ?= 3
@@ -202,10 +205,10 @@ top-timing-eco: top-electrical-eco
 	    bash $(TOP_FLOW)/timing_eco.sh'
 
 # METAL FILL, FINAL DATABASE AND GDS WITH THE LANE AND SRAM LAYOUTS
-# The finish step reads the flow's 5_route.odb, which the electrical ECO's database replaces.
-top-final: top-electrical-eco
-	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/electrical_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
-	  sh -c 'cp $(TOP_BUILD_DIR)/electrical_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
+# The finish step reads the flow's 5_route.odb, which the lane clock balance's database replaces.
+top-final: top-clock-eco
+	@$(STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/clock_eco.odb $(TOP_BACK_END_FILES) $(LANE_BUILD)/demod_lane.gds -- \
+	  sh -c 'cp $(TOP_BUILD_DIR)/clock_eco.odb $(ORFS_TOP_RESULTS)/5_route.odb && \
 	    $(ORFS_TOP_BACK) $(TOP_CORNERS) do-finish do-gds && cp $(ORFS_TOP_RESULTS)/6_final.odb $(TOP_BUILD_DIR)/final.odb && \
 	    cp $(ORFS_TOP_RESULTS)/6_final.gds $(TOP_BUILD_DIR)/final.gds'
 
