@@ -357,5 +357,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 2,764 (10 it., allowed)
      - 55 after 29 iterations and three antenna rounds, 32 after the ECO
      - 38,757 cells, 70.26% final
+   * - TR18b
+     - 345c487
+     - top
+     - TR18's routing ECO database through the lane clock balance into the final stage; whole sign-off (SIGNOFF OPEN, 25 checks pass)
+     - -0.928 at sign-off
+     - -95.9 at sign-off
+     - +0.039 at sign-off
+     - as TR18
+     - 8 after the lane clock balance; sign-off routing and LVS shorts on one net in lane 1
+     - TR18's 38,757 cells and two clock buffers
+   * - TR18c
+     - eb61ba2
+     - top
+     - TR18's detailed route through the routing ECO in boxes (1b836a4), the lane clock balance and the final stage; whole sign-off (SIGNOFF OPEN, 27 checks pass)
+     - -0.928 at sign-off
+     - -96.2 at sign-off
+     - +0.039 at sign-off
+     - as TR18
+     - 5 after the routing ECO, 0 after the lane clock balance; sign-off routing, LVS and DRC pass
+     - 38,758 cells, 70.26% final
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR18). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR18c). Function runs are in ``function.rst``.

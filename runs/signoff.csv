@@ -36,16 +36,16 @@ demod_top,bench_tim_integ_lowest,-9830
 demod_top,bench_window_cycles,18334
 demod_top,bench_window_end_ns,144952
 demod_top,bench_window_start_ns,11615
-demod_top,cell_area_um2,618244
+demod_top,cell_area_um2,618239
 demod_top,core_area_um2,4.93049e+06
 demod_top,die_area_um2,5.36511e+06
 demod_top,excepted_endpoints,184
 demod_top,exceptions,19
-demod_top,hold_slack_ns,0.038795
+demod_top,hold_slack_ns,0.03885
 demod_top,max_delays_ns,47.2727
 demod_top,period_ns,7.2727
-demod_top,power_mw,317.063
-demod_top,setup_slack_ns,-0.928042
+demod_top,power_mw,317.064
+demod_top,setup_slack_ns,-0.928044
 demod_top,synth_cells,34404
 demod_top,timed_endpoints,20373
-demod_top,wire_length_um,4.30978e+06
+demod_top,wire_length_um,4.30947e+06
