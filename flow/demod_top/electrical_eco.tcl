@@ -235,6 +235,29 @@ proc find_site { point width } {
   return [list $cand $row_y $orient]
 }
 
+# The nets of the violations that the report pairs with a cell or block ("inst:" among its sources), the shorts of
+# a net forced over a lane's obstruction; only these go into boxes here. On TR18c's database the resizing trial's
+# router came down to 3 violations between nets in ten iterations, and boxing those six nets took the count to 49
+# and then 95.
+proc blocked_nets { report } {
+  set names {}
+  set file [open $report]
+  set sources {}
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      if { [regexp {inst:} $sources] } {
+        foreach source $sources {
+          if { [regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} } {
+            dict set names $name 1
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
 set round $::env(ECO_ROUND)
 if { $::env(ECO_STEP) eq "measure" } {
   extract_slow round_$round
@@ -507,9 +530,9 @@ if { $::env(ECO_STEP) eq "measure" } {
   global_route -end_incremental -allow_congestion
   set report $::env(ECO_DIR)/electrical_eco_$round.rpt
   detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
-  # The nets that the router left with violations are routed again in boxes (box_reroute.tcl).
-  # First in the boxes, then, with guides drawn around the new wires, for the stage's iterations again.
-  set names [box_reroute_nets $report]
+  # The nets that the router left shorted with a block are routed again in boxes (box_reroute.tcl), then, with
+  # guides drawn around their new wires, for the stage's iterations again (blocked_nets).
+  set names [blocked_nets $report]
   if { [llength $names] > 0 } {
     box_reroute $names
     detailed_route -output_drc $::env(ECO_DIR)/electrical_eco_${round}_box.rpt -droute_end_iter $box_iterations \

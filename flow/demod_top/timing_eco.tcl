@@ -32,6 +32,29 @@ source [file normalize $::env(TOP_FLOW_DIR)/../rc.tcl]
 # The platform's cells kept out of repair (DONT_USE_CELLS), and the delay cells, which sizing must not pick.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
 
+# The nets of the violations that the report pairs with a cell or block ("inst:" among its sources), the shorts of
+# a net forced over a lane's obstruction; only these go into boxes here. On TR18c's database the resizing trial's
+# router came down to 3 violations between nets in ten iterations, and boxing those six nets took the count to 49
+# and then 95.
+proc blocked_nets { report } {
+  set names {}
+  set file [open $report]
+  set sources {}
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      if { [regexp {inst:} $sources] } {
+        foreach source $sources {
+          if { [regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} } {
+            dict set names $name 1
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
 puts "timing_eco: before"
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -164,10 +187,10 @@ puts "timing_eco: [dict size $nets] nets routed again"
 global_route -end_incremental -allow_congestion
 set report $::env(ECO_DIR)/timing_eco.rpt
 detailed_route -output_drc $report -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1
-# The nets that the router left with violations are routed again in boxes (box_reroute.tcl): on TR17's database
-# the resized cells' nets had kept 146 violations after ten iterations in their old guides.
-# First in the boxes, then, with guides drawn around the new wires, for the stage's iterations again.
-set names [box_reroute_nets $report]
+# The nets that the router left shorted with a block are routed again in boxes (box_reroute.tcl), then, with
+# guides drawn around their new wires, for the stage's iterations again; other violations are left to the
+# router's own iterations (blocked_nets).
+set names [blocked_nets $report]
 if { [llength $names] > 0 } {
   box_reroute $names
   detailed_route -output_drc $::env(ECO_DIR)/timing_eco_box.rpt -droute_end_iter $box_iterations -verbose 1

@@ -188,12 +188,12 @@ top-electrical-eco: top-clock-eco
 # Setup repaired on the sign-off extraction of the routed database by resizing cells only, and their nets routed
 # again (extract.tcl, timing_eco.tcl). Its database does not feed the final stage: on TR17's database the resizing
 # took setup from -1.240 to -0.758 ns, but the resized cells that the legaliser moved left hundreds of router
-# violations after ten iterations (runs/top_route.rst). It reads the electrical ECO's database.
+# violations after ten iterations (runs/top_route.rst). It reads the lane clock balance's database.
 TOP_TIMING_ECO_MARGIN ?= 0.05
-top-timing-eco: top-electrical-eco
-	@$(STAGE) $(TOP_BUILD)/timing_eco.odb $(TOP_BUILD)/electrical_eco.odb $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/timing_eco.sh \
+top-timing-eco: top-clock-eco
+	@$(STAGE) $(TOP_BUILD)/timing_eco.odb $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/timing_eco.sh \
 	  $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/box_reroute.tcl $(TOP_FLOW)/fastroute.tcl flow/rc.tcl $(TOP_SDC) $(LANE_ROUTED_FILES) -- \
-	  sh -c 'mkdir -p $(TOP_BUILD_DIR)/timing_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/electrical_eco.odb \
+	  sh -c 'rm -rf $(TOP_BUILD_DIR)/timing_eco && mkdir -p $(TOP_BUILD_DIR)/timing_eco && $(TOP_ENV) ECO_INPUT=$(TOP_BUILD_DIR)/clock_eco.odb \
 	    ECO_DIR=$(TOP_BUILD_DIR)/timing_eco ECO_OUTPUT=$(TOP_BUILD_DIR)/timing_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
 	    EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	    ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) ECO_SETUP_MARGIN=$(TOP_TIMING_ECO_MARGIN) ECO_PASSES=3 \
