@@ -244,16 +244,16 @@ on. Placement is that of R11.
 - Setup at global route is repaired with a margin of 0.3 ns, for the 0.3 ns that R11 lost to extraction.
 - After detailed routing, antenna repair and rerouting repeat up to three rounds.
 
-==========================  =================  =================
-placement estimates (R12)   R11                R12
-==========================  =================  =================
-tree, setup / hold          +0.060 / +0.080    +0.060 / +0.080
-shift hold after the tree   not repaired       +0.073 (-0.448 before)
-global route, overflow      0                  0
-global route, setup         -0.215, TNS -1.556 -0.161, TNS -1.118
-global route, hold          +0.081             +0.082
-cell area                   591,601 um2        595,450 um2
-==========================  =================  =================
+===========================  ====================  ========================
+placement estimates (R12)    R11                   R12
+===========================  ====================  ========================
+tree, setup / hold           +0.060 / +0.080       +0.060 / +0.080
+shift hold after the tree    not repaired          +0.073 (-0.448 before)
+global route, overflow       0                     0
+global route, setup          -0.215, TNS -1.556    -0.161, TNS -1.118
+global route, hold           +0.081                +0.082
+cell area                    591,601 um2           595,450 um2
+===========================  ====================  ========================
 
 The worst path at global route is now logic depth in the slicer (``u_equalizer/z_re[1]`` to ``u_slicer``, 24
 cells), 12 endpoints.
@@ -335,17 +335,17 @@ Global routing had 0 overflow; the 15 endpoints are slicer logic depth (``u_equa
           fail pending/*: nothing fails under the pending row demod_lane:slack: remove the row
     figures: period_ns=7.2727 setup_slack_ns=0.12565 hold_slack_ns=0.069315
 
-==========================  =================  ========================
-extracted, sign-off         R12                R13
-==========================  =================  ========================
-setup, func, slow           -0.612 (40)        +0.126
-output setup                -0.417 (6)         met
-hold, worst                 +0.067             +0.069
-slew                        2.52 ns over 2.507 met
-capacitance                 met                300.1 fF over 300 (one pin)
-antenna                     met                met
-cell area, final            596,179 um2        600,938 um2
-==========================  =================  ========================
+=====================  ====================  =============================
+extracted, sign-off    R12                   R13
+=====================  ====================  =============================
+setup, func, slow      -0.612 (40)           +0.126
+output setup           -0.417 (6)            met
+hold, worst            +0.067                +0.069
+slew                   2.52 ns over 2.507    met
+capacitance            met                   300.1 fF over 300 (one pin)
+antenna                met                   met
+cell area, final       596,179 um2           600,938 um2
+=====================  ====================  =============================
 
 The slicer paths that were 0.26 ns short on the fitted estimates meet at sign-off, since the estimates are
 pessimistic on short nets. The one capacitance miss is a neighbour register whose net was repaired to 240 fF at
@@ -453,3 +453,14 @@ again one corner a session: each ``scan_out`` bit gains a falling-edge arc from 
 over the load range). Two trial sessions on the same database, with and without that case analysis, wrote views
 that differ only in those arcs. The lane's database and its sign-off are unchanged. The top's
 functional SDC holds the lanes' ``scan_out`` pins at 0, as the gate does there.
+
+R15 again from a clean clone
+----------------------------
+
+``make lane`` on a fresh clone of commit 1eb15c8 with an empty build folder (eight threads on seven cores that
+it shared with the top's trials, ``taskset -c 8-14``) took 2,786 s from synthesis to the views. Its final
+database, the three Liberty views, the LEF abstract, the netlist and the SDC files of both modes are byte for byte
+those of R15's build folder; the three SPEF views differ only in their ``*DATE`` line, and the GDS in 1,896
+bytes, which a record-by-record comparison of the two streams (4,647,422 records each) finds only in the dates of
+the library header and of 236 structure headers (BGNLIB and BGNSTR). The top was not rebuilt from a clean clone
+(its detailed route alone takes over three hours).

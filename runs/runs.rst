@@ -417,5 +417,45 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 1,718 (10 it., allowed)
      - \-
      - TR19c's cells and 143 clock buffers
+   * - TR20p
+     - 1eb15c8 + a scratch RTL change
+     - top
+     - a register stage after the packer's 45-degree turn (not committed); bench 18 of 18; placed, then stopped in global route
+     - -1.606 at the end of the placement stage (``u_correlator.sync_align[1]``)
+     - -13.8 there (endpoints)
+     - \-
+     - \-
+     - \-
+     - 81 registers more
+   * - TR20a
+     - 1eb15c8 + scratch flow
+     - top
+     - rows out under the placement blockages, regions kept to the end (window box 1,650 to 2,360 um), no second global placement; placed
+     - -1.588 placed
+     - -81.1 placed
+     - \-
+     - \-
+     - \-
+     - \-
+   * - TR20b
+     - 1eb15c8 + scratch flow
+     - top
+     - as TR20a with only the window (1,690 to 2,320 um) and decision boxes, PLACE_DENSITY 0.66; placed, stopped after the tree
+     - -0.620 placed; -1.207 after the tree
+     - -37.0 placed
+     - \-
+     - \-
+     - \-
+     - \-
+   * - TR20t
+     - 1eb15c8, ``GPL_TIMING_DRIVEN=1``
+     - top
+     - timing-driven global placement; to global route
+     - -0.178 placed; -0.546 after the tree; -0.553 at global route
+     - -0.40 placed; -20.0 at global route (endpoints)
+     - +0.080 after the tree, +0.081 at global route
+     - 5,376 (10 it., allowed)
+     - \-
+     - 35,109 top cells placed, 524,982 um2
 
 Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR19e). Function runs are in ``function.rst``.

@@ -1,7 +1,9 @@
 # TOP FLOW SETTINGS
-# The top runs on four threads. Synthesis and placement read the lane through the abstract of its placed
-# database, and the stages from the clock tree on through the routed lane's views.
-TOP_THREADS ?= 4
+# The top runs on eight threads, as the routed runs TR18 and TR20 did: the placer, the tree builder and the router
+# give the same result again at the same thread count, and a different count gives a different layout. Synthesis
+# and placement read the lane through the abstract of its placed database, and the stages from the clock tree on
+# through the routed lane's views.
+TOP_THREADS ?= 8
 # central (the default) holds the units that serve every lane in one region for global placement, 1 holds every
 # unit in a region, 0 places free (config.mk).
 TOP_REGIONS ?= central
