@@ -25,26 +25,26 @@ edge-triggered registers of the same clock, over the top and all lanes, at the s
      - 0
      - The lane's read path met by 1.14 ns on ideal clocks (run R8), so it needs no early clock. Both clock pins
        are on one net of the lane's netlist.
-     - 0.01 to 0.16
+     - -0.13 to 0.11
    * - top ``u_sbuf*`` B_CLK
      - 0
      - After the clock tree both sides of each SRAM missed: the read path by up to 1.46 ns and ``B_MEN`` and
        ``B_ADDR`` by up to 2.0 ns (runs TR1 and TR2). An early clock only moves the miss from one side to the
        other. The read misses are wire, from read registers placed far from their SRAM, and are for placement.
-     - 0.08 to 0.29
+     - -0.46 to 0.39
    * - top ``u_sbuf*`` A_CLK
      - 0
      - Port A is on ``adc_wclk`` and only writes, so it has no read data to rescue. Its offset is taken against
        the ``adc_wclk`` registers.
-     - -0.01 to 0.09
+     - 0.09 to 0.27
    * - loop boundary registers
      - 0
      - Each lane crossing of the carrier and timing loops has a whole cycle, so no offset is spent on it. These
        are the first registers on either side of every lane's ``win_*``, ``tim_*``, ``car_*`` and ``err_*``
        ports, found by tracing the linked netlist.
-     - -0.21 to 0.38
+     - -0.35 to 0.47
 
-Achieved offsets: flat timing at commit eb61ba2, on build/signoff/demod_top/layout/final.v and build/signoff/demod_lane/layout/final.v with their slow-corner parasitics.
+Achieved offsets: flat timing at commit e0cc427, on build/signoff/demod_top/layout/final.v and build/signoff/demod_lane/layout/final.v with their slow-corner parasitics.
 
 Targets on the whole tree
 -------------------------

@@ -464,3 +464,8 @@ those of R15's build folder; the three SPEF views differ only in their ``*DATE``
 bytes, which a record-by-record comparison of the two streams (4,647,422 records each) finds only in the dates of
 the library header and of 236 structure headers (BGNLIB and BGNSTR). The top was not rebuilt from a clean clone
 (its detailed route alone takes over three hours).
+
+The lane's whole sign-off on R15's database was run again this session: without ``--record`` it ended ``SIGNOFF
+FAIL`` on record alone (the bench's ``bench_timing_loop_edges_least`` and ``_max``, added with the timing-loop
+measurement of eae3c72, were not in ``runs/signoff.csv``), and with ``--record`` ``SIGNOFF PASS`` with 28 checks
+(setup +0.055 ns, hold +0.064 ns, DRC 993 s), the same figures as R15's first record.

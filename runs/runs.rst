@@ -417,6 +417,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 1,718 (10 it., allowed)
      - \-
      - TR19c's cells and 143 clock buffers
+   * - TR20
+     - 1eb15c8 (flow), RTL e9134b7
+     - top
+     - the frozen RTL from synthesis to GDS (make top-routed, eight threads, TR19e's placement and tree); whole sign-off run, recorded
+     - -0.544 at global route; -1.627 extracted (sign-off), 414 endpoints
+     - -2.6 at global route (endpoints); -188.5 extracted
+     - +0.080 at global route; +0.012 extracted at fast
+     - 1,718 (10 it., allowed)
+     - 1 router short after the ECO, not found by sign-off; routing, DRC and LVS pass at sign-off
+     - 40,500 top cells, 642,544 um2 final, 70.52%
    * - TR20p
      - 1eb15c8 + a scratch RTL change
      - top
@@ -458,4 +468,4 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 35,109 top cells placed, 524,982 um2
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR19e). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR20t). Function runs are in ``function.rst``.

@@ -4,10 +4,12 @@ demod_lane,bench_cycles,21815
 demod_lane,bench_msym_per_s,500.05
 demod_lane,bench_peak_full_run_cycles,10
 demod_lane,bench_peak_symbols_per_cycle,4
-demod_lane,bench_step_port_to_port_cycles,50
+demod_lane,bench_step_port_to_port_cycles,49
 demod_lane,bench_symbols_per_cycle,3.6372
 demod_lane,bench_tim_integ_highest,9822
 demod_lane,bench_tim_integ_lowest,-9830
+demod_lane,bench_timing_loop_edges_least,10
+demod_lane,bench_timing_loop_edges_max,10
 demod_lane,bench_window_cycles,18334
 demod_lane,bench_window_end_ns,144952
 demod_lane,bench_window_start_ns,11615
@@ -29,23 +31,25 @@ demod_top,bench_cycles,21815
 demod_top,bench_msym_per_s,500.05
 demod_top,bench_peak_full_run_cycles,10
 demod_top,bench_peak_symbols_per_cycle,4
-demod_top,bench_step_port_to_port_cycles,50
+demod_top,bench_step_port_to_port_cycles,49
 demod_top,bench_symbols_per_cycle,3.6372
 demod_top,bench_tim_integ_highest,9822
 demod_top,bench_tim_integ_lowest,-9830
+demod_top,bench_timing_loop_edges_least,10
+demod_top,bench_timing_loop_edges_max,10
 demod_top,bench_window_cycles,18334
 demod_top,bench_window_end_ns,144952
 demod_top,bench_window_start_ns,11615
-demod_top,cell_area_um2,618239
-demod_top,core_area_um2,4.93049e+06
-demod_top,die_area_um2,5.36511e+06
+demod_top,cell_area_um2,642544
+demod_top,core_area_um2,4.95984e+06
+demod_top,die_area_um2,5.39573e+06
 demod_top,excepted_endpoints,184
 demod_top,exceptions,19
-demod_top,hold_slack_ns,0.03885
+demod_top,hold_slack_ns,0.011953
 demod_top,max_delays_ns,47.2727
 demod_top,period_ns,7.2727
-demod_top,power_mw,317.064
-demod_top,setup_slack_ns,-0.928044
-demod_top,synth_cells,34404
-demod_top,timed_endpoints,20373
-demod_top,wire_length_um,4.30947e+06
+demod_top,power_mw,319.263
+demod_top,setup_slack_ns,-1.62715
+demod_top,synth_cells,35771
+demod_top,timed_endpoints,20733
+demod_top,wire_length_um,4.49436e+06

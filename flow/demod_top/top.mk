@@ -130,6 +130,9 @@ top-route: top-grt
 # Rounds of rip-up and reroute in boxes (box_reroute.tcl) of the nets that the router's last report names
 # (route_eco.tcl), ahead of fill.
 TOP_ECO_ROUNDS ?= 3
+# TR20's detailed route ended on one short (net7430 with adc_data[117] on Metal5 over u_sbuf1), which sign-off's
+# routing, LVS and DRC checks do not find; a round of ten iterations took it to 6 (11 after the antenna repair), a
+# round of thirty to 1, and each round was dropped, so the database stayed the detailed route's.
 TOP_ECO_ITERATIONS ?= 10
 # The last detailed-route iteration after nets are rerouted in boxes (box_reroute.tcl): the router's guide-tile
 # iterations, numbered 3 on, take a box as one region and ran for over 25 minutes in TR18's first try.
