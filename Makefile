@@ -30,13 +30,17 @@ cases:
 
 # FULL BUILD AND SIGN-OFF
 # Each level from its sources to GDS and its views, the sign-off command on each, then the project's own checks.
-# It takes hours, so start it in the background. Every part runs even after one has failed, and the time goes to
-# build/signoff.time.
+# It takes hours, so start it in the background. The lane's sign-off runs beside the top's flow, which reads only
+# the lane's views, and its output goes to build/signoff/demod_lane.log. Every part runs even after one has failed,
+# and the time goes to build/signoff.time.
 signoff:
-	@mkdir -p build; start=$$(date +%s); status=0; \
+	@mkdir -p build/signoff; start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory lane || status=1; \
-	$(SIGNOFF) run signoff/demod_lane.toml || status=1; \
+	$(SIGNOFF) run signoff/demod_lane.toml > build/signoff/demod_lane.log 2>&1 & lane_signoff=$$!; \
 	$(MAKE) --no-print-directory top-routed || status=1; \
+	wait $$lane_signoff || status=1; \
+	cat build/signoff/demod_lane.log; \
+	echo "make signoff: lane signed off at $$(( $$(stat -c %Y build/signoff/demod_lane.log) - start )) s"; \
 	$(SIGNOFF) run signoff/demod_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
