@@ -17,8 +17,15 @@ proc split_clock_leaves { } {
   set diameter [expr { 60 * $dbu }]
   set split 0
   set groups 0
+  # TOP_CLOCK_SPLIT = all takes every net of the tree: in TR20 an inner node of the adc_wclk tree,
+  # clknet_5_13_0_adc_root_clk_regs, drove register clock pins from x = 1,329 to 2,901 um directly, and sign-off read
+  # 551 ps of clock slew at typical at 33 of its registers.
+  set pattern "clknet_*leaf*"
+  if { [info exists ::env(TOP_CLOCK_SPLIT)] && $::env(TOP_CLOCK_SPLIT) eq "all" } {
+    set pattern "clknet_*"
+  }
   foreach net [$block getNets] {
-    if { ![string match "clknet_*leaf*" [$net getName]] } {
+    if { ![string match $pattern [$net getName]] } {
       continue
     }
     set driver ""
@@ -86,6 +93,6 @@ proc split_clock_leaves { } {
     puts [format "clock_leaves: %s drives %d sinks over %.0f um, %d groups split off" [$net getName] \
       [llength $far] [expr { $reach / $dbu }] [llength $clusters]]
   }
-  puts "clock_leaves: $split leaf nets split, $groups buffers added"
+  puts "clock_leaves: $split nets ($pattern) split, $groups buffers added"
   return $groups
 }

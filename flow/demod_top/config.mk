@@ -124,6 +124,13 @@ export TNS_END_PERCENT = 100
 
 # WIRE MODEL
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+# TOP_RC names another wire model for the stages from the clock tree on (layer_rc.tcl); empty keeps flow/rc.tcl.
+# TOP_CLOCK_SPLIT = all lets clock_leaves.tcl split every net of the tree, leaf (the default) only the leaf nets.
+# TOP_GRT_MAX_WIRE, in um, bounds the wire length of the repair after global routing (lane_diodes.tcl); empty sets
+# no bound. The defaults are the flow of TR20; TR21w and TR21x tried the others to global route (runs/top_route.rst).
+export TOP_RC ?=
+export TOP_CLOCK_SPLIT ?= leaf
+export TOP_GRT_MAX_WIRE ?=
 
 # GLOBAL ROUTE
 # No earlier run's global route converged: the band above the west buffer SRAMs carries more horizontal nets than

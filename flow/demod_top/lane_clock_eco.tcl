@@ -38,6 +38,13 @@ set dbu [$block getDbUnitsPerMicron]
 # first buffer's spread.
 set buffer_cell sg13g2_buf_4
 set first_threshold 0.30e-9
+# ECO_FIRST_THRESHOLD (ns) sets the first buffer's threshold instead (TOP_LANE_CLOCK_FIRST in top.mk). In TR20 lane 3
+# was 0.292 ns early and got none; with 0.25 (a trial on TR20's database) its buffer added 0.288 ns, the pins read
+# 2.177, 2.313, 2.390 and 2.386 ns, and flat shift-mode hold inside lane 3 went from -0.162 to +0.024 ns at slow and
+# from -0.144 to -0.068 ns at fast.
+if { [info exists ::env(ECO_FIRST_THRESHOLD)] && $::env(ECO_FIRST_THRESHOLD) ne "" } {
+  set first_threshold [expr { $::env(ECO_FIRST_THRESHOLD) * 1e-9 }]
+}
 set next_fraction 0.6
 define_process_corner -ext_model_index 0 X
 

@@ -58,3 +58,18 @@ check_placement -verbose
 source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 # And it lets the step's incremental routes end with the overflow allowed (allow_congestion.tcl).
 source $::env(TOP_FLOW_DIR)/allow_congestion.tcl
+
+# With TOP_GRT_MAX_WIRE set, the repair after global routing also splits every net longer than that many um. In
+# TR20 the slew misses at sign-off were mostly at the diodes beside the lanes' input pins, at the ends of nets of
+# over 2 mm; a repair with a 2,000 um bound on TR20's global-route database put 108 buffers on the 97 nets over it.
+# The proc replaces the platform's own (util.tcl), with the same margins.
+if { [env_var_exists_and_non_empty TOP_GRT_MAX_WIRE] } {
+  proc repair_design_helper { } {
+    puts "Perform buffer insertion and gate resizing, wire length bound $::env(TOP_GRT_MAX_WIRE) um..."
+    set additional_args "-verbose -max_wire_length $::env(TOP_GRT_MAX_WIRE)"
+    append_env_var additional_args CAP_MARGIN -cap_margin 1
+    append_env_var additional_args SLEW_MARGIN -slew_margin 1
+    append_env_var additional_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+    log_cmd repair_design {*}$additional_args
+  }
+}

@@ -7,6 +7,11 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [env_var_exists_and_non_empty CORNERS] } {
   set corners $::env(CORNERS)
-  source [file normalize $::env(TOP_FLOW_DIR)/../rc.tcl]
-  puts "layer_rc: wire model of flow/rc.tcl for corners $corners"
+  if { [env_var_exists_and_non_empty TOP_RC] } {
+    set rc_file [file normalize $::env(TOP_RC)]
+  } else {
+    set rc_file [file normalize $::env(TOP_FLOW_DIR)/../rc.tcl]
+  }
+  source $rc_file
+  puts "layer_rc: wire model of $rc_file for corners $corners"
 }

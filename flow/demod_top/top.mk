@@ -12,6 +12,13 @@ TOP_EAST_UNITS ?=
 TOP_DECISION_BOX ?= 361 190 661 348
 TOP_WINDOW_BOX ?= 1730 10 2280 350
 TOP_PACKER_BOX ?=
+# Trial knobs (config.mk): another wire model from the clock tree on, the clock split on every tree net, a wire
+# length bound in the repair after global routing. The defaults are the flow of TR20.
+TOP_RC ?=
+TOP_CLOCK_SPLIT ?= leaf
+TOP_GRT_MAX_WIRE ?=
+# The lane clock balance's threshold for a lane's first buffer, in ns (lane_clock_eco.tcl); empty keeps 0.30.
+TOP_LANE_CLOCK_FIRST ?=
 TOP_BUILD ?= build/flow_top
 TOP_BUILD_DIR = $(abspath $(TOP_BUILD))
 TOP_FLOW = flow/demod_top
@@ -37,7 +44,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_LANE_LEF = $(TOP_BUILD)/lane/demod_lane.lef
 TOP_ROUTED_LANE_LEF = $(TOP_BUILD)/lane_routed/demod_lane.lef
 ORFS_TOP_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) TOP_WEST_UNITS="$(TOP_WEST_UNITS)" TOP_EAST_UNITS="$(TOP_EAST_UNITS)" TOP_DECISION_BOX="$(TOP_DECISION_BOX)" TOP_WINDOW_BOX="$(TOP_WINDOW_BOX)" TOP_PACKER_BOX="$(TOP_PACKER_BOX)" LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
+  WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) TOP_WEST_UNITS="$(TOP_WEST_UNITS)" TOP_EAST_UNITS="$(TOP_EAST_UNITS)" TOP_DECISION_BOX="$(TOP_DECISION_BOX)" TOP_WINDOW_BOX="$(TOP_WINDOW_BOX)" TOP_PACKER_BOX="$(TOP_PACKER_BOX)" TOP_RC="$(if $(TOP_RC),$(abspath $(TOP_RC)))" TOP_CLOCK_SPLIT=$(TOP_CLOCK_SPLIT) TOP_GRT_MAX_WIRE="$(TOP_GRT_MAX_WIRE)" LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
   LANE_GDS=$(abspath $(LANE_BUILD))/demod_lane.gds SDC_FILE=$(abspath $(TOP_SDC)) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 ORFS_TOP = $(call ORFS_TOP_WITH,$(LANE_VIEWS),$(TOP_LANE_LEF))
@@ -97,7 +104,7 @@ top-early: top-place
 # the lane views are newer. Each stage's database is kept.
 LANE_CLOCKS ?= propagated
 TOP_CORNERS = CORNERS="slow fast" LANE_CLOCKS=$(LANE_CLOCKS)
-TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/rc.tcl $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
+TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/rc.tcl $(TOP_FLOW)/top_rc.tcl $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
 
 # SCAN CHAINS, CLOCK TREE AND REPAIR
 top-cts: top-place $(TOP_ROUTED_LANE_LEF)
@@ -160,6 +167,7 @@ top-clock-eco: top-route-eco
 	    ECO_DIR=$(TOP_BUILD_DIR)/clock_eco ECO_OUTPUT=$(TOP_BUILD_DIR)/clock_eco.odb ECO_SDC=$(abspath $(TOP_SDC)) \
 	    ECO_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	    ECO_ROUNDS=$(TOP_CLOCK_ECO_ROUNDS) ECO_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_THREADS=$(TOP_THREADS) TOP_FLOW_DIR=$(abspath $(TOP_FLOW)) \
+	    ECO_FIRST_THRESHOLD="$(TOP_LANE_CLOCK_FIRST)" \
 	    ECO_LIBS="$(STDCELL_LIB) $(SRAM_LIB) $(LANE_ROUTED_VIEWS)/demod_lane_slow.lib" \
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    bash $(TOP_FLOW)/lane_clock_eco.sh'
