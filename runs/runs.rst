@@ -467,5 +467,65 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 5,376 (10 it., allowed)
      - \-
      - 35,109 top cells placed, 524,982 um2
+   * - TR20l
+     - a9b60c1, ``TOP_LANE_CLOCK_FIRST=0.25``
+     - top
+     - the lane clock balance again on TR20's routed database with a 0.25 ns first threshold (two threads), final stage, the sign-off command's timing groups and flat timing
+     - -1.627 extracted (sign-off), as TR20; flat -1.637
+     - -188.5 extracted
+     - +0.012 at fast; flat shift-mode +0.024 at slow, -0.068 at fast (5 endpoints)
+     - \-
+     - 0 router violations on the new buffer's nets
+     - one ``sg13g2_buf_4`` ahead of lane 3 (+0.288 ns)
+   * - TR20e
+     - a9b60c1 (``make top-timing-eco``)
+     - top
+     - the resizing ECO on a copy of TR20's lane clock balance database (two threads), final stage and the sign-off command's timing groups; outside the final stage
+     - -1.383 on the extraction before routing; -1.389 extracted after routing, 265 endpoints
+     - -86.7 before routing; -83.7 extracted
+     - +0.006 at fast
+     - \-
+     - 24 router violations left on the ECO's 293 nets
+     - 125 cells resized in place
+   * - TR21w
+     - a9b60c1's ``top_rc.tcl``, set through the environment
+     - top
+     - TR20's placement; the tree and global route on the top's own wire model (five threads)
+     - -0.890 after the tree; -0.465 at global route
+     - -24.8 after the tree; -6.6 at global route (endpoints)
+     - +0.076 after the tree, +0.039 at global route
+     - 1,762 (10 it., allowed)
+     - \-
+     - 924 buffers in the repair after global routing (TR20 765)
+   * - TR21x
+     - as TR21w, with a scratch copy of the flow doing what ``TOP_CLOCK_SPLIT=all`` and ``TOP_GRT_MAX_WIRE=2000`` do
+     - top
+     - TR20's placement; the tree and global route (five threads)
+     - -0.890 after the tree; -0.992 at global route
+     - -25.2 after the tree; -15.0 at global route (endpoints)
+     - +0.076 after the tree, +0.080 at global route
+     - 1,787 (10 it., allowed)
+     - \-
+     - 94 clock buffers split off (TR20 40); 1,027 repair buffers
+   * - TR21y
+     - a9b60c1, ``TOP_RC=flow/demod_top/top_rc.tcl TOP_CLOCK_SPLIT=all``
+     - top
+     - TR20's placement; the tree and global route (three threads)
+     - -0.890 after the tree; -0.771 at global route
+     - -25.2 after the tree; -10.3 at global route (endpoints)
+     - +0.076 after the tree, +0.012 at global route
+     - 1,787 (10 it., allowed)
+     - \-
+     - 94 clock buffers split off
+   * - TR21z
+     - a9b60c1, ``TOP_RC=flow/demod_top/top_rc.tcl TOP_GRT_MAX_WIRE=2000``
+     - top
+     - TR21w's tree; global route (two threads)
+     - -0.720 at global route
+     - -8.0 at global route (endpoints)
+     - +0.081 at global route
+     - 1,762 (10 it., allowed)
+     - \-
+     - 1,038 repair buffers
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR20t). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z). Function runs are in ``function.rst``.
