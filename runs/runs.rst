@@ -527,5 +527,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - 1,762 (10 it., allowed)
      - \-
      - 1,038 repair buffers
+   * - MS1
+     - bc15799
+     - both
+     - ``make signoff`` on a fresh clone, empty build folder: the lane to views and its sign-off, the top to detailed route, stopped in its sixteenth iteration
+     - lane +0.055 (sign-off); top -0.650 after the tree, -0.544 at global route, as TR20
+     - \-
+     - lane +0.064 (sign-off)
+     - top 1,718 (10 it., allowed)
+     - top route: 97 violations after 15 iterations (TR20: 88, then 1 after its first pass)
+     - lane byte for byte R15; top placement byte for byte TR20's, tree numbered differently
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1). Function runs are in ``function.rst``.
