@@ -144,10 +144,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
-# TR11, bounded at ten iterations on a global route with 2,274 gcells of overflow, went from 28,659 violations to
-# 154 by the tenth; TR13, unbounded, reached 66 at the thirteenth and then stayed between 65 and 120 up to the
-# eighteenth, when it was stopped. Thirty iterations leave the plateau room and keep the stage within an hour.
-export DETAILED_ROUTE_END_ITERATION = 30
+# TR11, bounded at ten iterations on a global route with 2,274 gcells of overflow, went from 28,659 violations to 154
+# by the tenth; TR13, unbounded, reached 66 at the thirteenth and then stayed between 65 and 120 up to the eighteenth,
+# when it was stopped. TR20, bounded at 30, ran iterations 0 to 30 (the bound is the last one run; 99 minutes) from
+# 34,424 violations to 1, with 88 left after iteration 15. In MS1 (the same flow from a clean clone, with the tree's
+# objects numbered in another order) iteration 15, a guide-tile iteration, ran 1 h 50 min on one thread to take 98
+# violations to 97, and the run was stopped in iteration 16. The route therefore ends after iteration 14; the antenna
+# repair's reroutes that follow in the same stage and the routing ECO (top-route-eco) take up what is left.
+export DETAILED_ROUTE_END_ITERATION = 14
 
 # FILL AND GDS
 # Filler cells only: decap cells placed after routing can break spacing to the

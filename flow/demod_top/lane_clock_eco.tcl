@@ -32,16 +32,16 @@ set dbu [$block getDbUnitsPerMicron]
 # A small buffer, since the band under the lanes' pins has no room for a row of sg13g2_buf_16 (12 um) without
 # moving its cells, and the lane pin is its only load. One buffer a lane a round: on TR17's database the first
 # sg13g2_buf_4 ahead of a lane pin added 0.24 to 0.27 ns at slow, and 0.61 ns where it took the slow edge of lane 0's
-# 1.2 mm wire, and each further one 0.12 to 0.14 ns. A lane gets its first buffer while it is at least 0.30 ns early,
+# 1.2 mm wire, and each further one 0.12 to 0.14 ns. A lane gets its first buffer while it is at least 0.25 ns early,
 # and another while it is early by more than 0.6 of what its last buffer gave. Only buffers are added, so a lane
 # pushed past the latest would move the target and the insertion delay with it; these thresholds keep that to the
-# first buffer's spread.
+# first buffer's spread. The first threshold was 0.30 ns up to TR20, where lane 3 was 0.292 ns early and got none;
+# with 0.25 (TR20l, a trial on TR20's database) its buffer added 0.288 ns, the pins read 2.177, 2.313, 2.390 and
+# 2.386 ns, and flat shift-mode hold inside lane 3 went from -0.162 to +0.024 ns at slow and from -0.144 to -0.068 ns
+# at fast, so 0.25 is the default since.
 set buffer_cell sg13g2_buf_4
-set first_threshold 0.30e-9
-# ECO_FIRST_THRESHOLD (ns) sets the first buffer's threshold instead (TOP_LANE_CLOCK_FIRST in top.mk). In TR20 lane 3
-# was 0.292 ns early and got none; with 0.25 (a trial on TR20's database) its buffer added 0.288 ns, the pins read
-# 2.177, 2.313, 2.390 and 2.386 ns, and flat shift-mode hold inside lane 3 went from -0.162 to +0.024 ns at slow and
-# from -0.144 to -0.068 ns at fast.
+set first_threshold 0.25e-9
+# ECO_FIRST_THRESHOLD (ns) sets the first buffer's threshold instead (TOP_LANE_CLOCK_FIRST in top.mk).
 if { [info exists ::env(ECO_FIRST_THRESHOLD)] && $::env(ECO_FIRST_THRESHOLD) ne "" } {
   set first_threshold [expr { $::env(ECO_FIRST_THRESHOLD) * 1e-9 }]
 }

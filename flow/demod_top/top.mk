@@ -17,7 +17,7 @@ TOP_PACKER_BOX ?=
 TOP_RC ?=
 TOP_CLOCK_SPLIT ?= leaf
 TOP_GRT_MAX_WIRE ?=
-# The lane clock balance's threshold for a lane's first buffer, in ns (lane_clock_eco.tcl); empty keeps 0.30.
+# The lane clock balance's threshold for a lane's first buffer, in ns (lane_clock_eco.tcl); empty keeps 0.25.
 TOP_LANE_CLOCK_FIRST ?=
 TOP_BUILD ?= build/flow_top
 TOP_BUILD_DIR = $(abspath $(TOP_BUILD))
