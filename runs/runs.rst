@@ -537,5 +537,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - top 1,718 (10 it., allowed)
      - top route: 97 violations after 15 iterations (TR20: 88, then 1 after its first pass)
      - lane byte for byte R15; top placement byte for byte TR20's, tree numbered differently
+   * - CT1
+     - fc0eb69
+     - top
+     - TR20's placement; the tree stage again under ``taskset -c 0-7`` (eight threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tree byte for byte TR20's
+   * - CT2
+     - fc0eb69
+     - top
+     - TR20's placement; the tree stage again on fifteen CPUs with ``OMP_NUM_THREADS=8`` (eight threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - tree byte for byte MS1's
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2). Function runs are in ``function.rst``.

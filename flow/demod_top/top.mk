@@ -38,12 +38,19 @@ STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 SRAM_FAST_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 STDCELL_FAST_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-TOP_ENV = env NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u)
+# The top's tools run on TOP_THREADS CPUs, since the tree's database depends on how many the process may use, not
+# only on the thread count: the tree stage on TR20's placement at eight threads gave TR20's tree (byte for byte)
+# under `taskset -c 0-7` (build/cts_aff8, as TR19e and TR20 were run), and MS1's tree on ten CPUs (MS1) and on all
+# fifteen with OMP_NUM_THREADS=8 (build/cts_omp8). The cause inside the tools was not found. TOP_CPUS takes another
+# list of as many CPUs for a run beside another.
+TOP_CPUS ?= 0-$(shell expr $(TOP_THREADS) - 1)
+TOP_PIN = taskset -c $(TOP_CPUS)
+TOP_ENV = $(TOP_PIN) env NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(shell id -u)
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 
 TOP_LANE_LEF = $(TOP_BUILD)/lane/demod_lane.lef
 TOP_ROUTED_LANE_LEF = $(TOP_BUILD)/lane_routed/demod_lane.lef
-ORFS_TOP_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+ORFS_TOP_WITH = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(TOP_BUILD_DIR)/orfs NUM_CORES=$(TOP_THREADS) TOP_REGIONS=$(TOP_REGIONS) TOP_WEST_UNITS="$(TOP_WEST_UNITS)" TOP_EAST_UNITS="$(TOP_EAST_UNITS)" TOP_DECISION_BOX="$(TOP_DECISION_BOX)" TOP_WINDOW_BOX="$(TOP_WINDOW_BOX)" TOP_PACKER_BOX="$(TOP_PACKER_BOX)" TOP_RC="$(if $(TOP_RC),$(abspath $(TOP_RC)))" TOP_CLOCK_SPLIT=$(TOP_CLOCK_SPLIT) TOP_GRT_MAX_WIRE="$(TOP_GRT_MAX_WIRE)" LANE_VIEWS=$(1) LANE_LEF=$(abspath $(2)) \
   LANE_GDS=$(abspath $(LANE_BUILD))/demod_lane.gds SDC_FILE=$(abspath $(TOP_SDC)) \
   OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
