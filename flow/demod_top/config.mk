@@ -144,14 +144,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
-# TR11, bounded at ten iterations on a global route with 2,274 gcells of overflow, went from 28,659 violations to 154
-# by the tenth; TR13, unbounded, reached 66 at the thirteenth and then stayed between 65 and 120 up to the eighteenth,
-# when it was stopped. TR20, bounded at 30, ran iterations 0 to 30 (the bound is the last one run; 99 minutes) from
-# 34,424 violations to 1, with 88 left after iteration 15. In MS1 (the same flow from a clean clone, with the tree's
-# objects numbered in another order) iteration 15, a guide-tile iteration, ran 1 h 50 min on one thread to take 98
-# violations to 97, and the run was stopped in iteration 16. The route therefore ends after iteration 14; the antenna
-# repair's reroutes that follow in the same stage and the routing ECO (top-route-eco) take up what is left.
-export DETAILED_ROUTE_END_ITERATION = 14
+# The bound is the last iteration run. TR20 ran iterations 0 to 30 (99 minutes) from 34,424 violations to 1. In
+# every run so far the router turned to guide-tile iterations once fewer than about a hundred violations were left;
+# they did most of that cleanup, and the antenna repair's reroutes after it reached them from their fourth iteration
+# on (1,897 violations to 4). MS1's tree
+# was built on another number of CPUs than TR20's, and one of its guide-tile iterations ran 1 h 50 min on one thread.
+# MS2, bounded at 14 on TR20's tree, stopped at 108 violations as TR20's fourteenth had, and the reroutes then stayed
+# in optimization iterations at 150 to 185 violations. The bound is 30 again, and the tree is TR20's since the top
+# runs on the first TOP_THREADS CPUs (top.mk).
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # FILL AND GDS
 # Filler cells only: decap cells placed after routing can break spacing to the

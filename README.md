@@ -57,7 +57,7 @@ The test command, which CI runs:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. It has not yet run in one piece. Its first run on a fresh clone (MS1, bc15799, `runs/top_route.rst`) rebuilt the lane byte for byte in 37 minutes, signed it off beside the top's flow (`SIGNOFF PASS`, 29 checks) and took the top through global route with TR20's figures, but its tree stage numbered its objects in another order than TR20's (the tree depends on how many CPUs the tools may use: the stage again on TR20's placement gives TR20's tree under `taskset -c 0-7`, as TR20 ran, and MS1's on all fifteen CPUs even with `OMP_NUM_THREADS=8`, CT1 and CT2; the top's tools now run on the first `TOP_THREADS` CPUs, `TOP_CPUS`), its detailed route took another course, and one worker of its fifteenth iteration ran for 1 h 50 min on one thread; the run was stopped in the sixteenth iteration, 4 h 35 min after it started. TR20's top stages took 12,987 s on eight threads and its sign-off runs about 49 and 17 minutes, so a run that routes as TR20 did takes about 5 hours on this machine. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place` (`TOP_REGIONS=central`, the default, holds the window and the loops in one region over the middle of the band, `TOP_DECISION_BOX` the correlator's decision stage in a box over the correlator, `TOP_WINDOW_BOX` the window in a box over the middle of the band and `TOP_PACKER_BOX`, empty by default, the packer in a box; `1` holds every unit in a region, `0` places free), `make top-timing`, `make top-route-eco` (the nets that detailed routing left in violation routed again inside a box over their pins, then with guides around their new wires), `make top-clock-eco` (buffers ahead of the lanes' core_clk pins that the routed tree reaches early, timed on an extraction like sign-off's; the final stage reads its database), and two trials on the routed top that do not feed the final database: `make top-electrical-eco` (buffers on the nets over the slew, capacitance and fanout limits, far clock-leaf buffers moved) and `make top-timing-eco` (setup repaired by resizing cells in place). `scripts/fit_rc.py ROUTED.def EXTRACTED.spef` refits the wire model of `flow/rc.tcl` to a sign-off extraction; `flow/demod_top/top_rc.tcl` is its fit to TR20's extraction. Trial knobs of the top flow, whose defaults are TR20's flow except where said: `TOP_RC=flow/demod_top/top_rc.tcl` (the top's own wire model from the clock tree on), `TOP_CLOCK_SPLIT=all` (the far-sink clock split on every net of the tree, not only the leaves), `TOP_GRT_MAX_WIRE=2000` (a wire-length bound in the repair after global routing) and `TOP_LANE_CLOCK_FIRST` (the lane clock balance's threshold for a lane's first buffer, 0.25 ns by default since TR20l, 0.30 ns up to TR20); their trials are TR20l and TR21w to TR21z in `runs/top_route.rst`. Since MS1 the top's detailed route ends after iteration 14 (`flow/demod_top/config.mk`), and `make signoff` places the top beside the lane's back end.
+`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. It has not yet run in one piece. Its first run on a fresh clone (MS1, bc15799, `runs/top_route.rst`) rebuilt the lane byte for byte in 37 minutes, signed it off beside the top's flow (`SIGNOFF PASS`, 29 checks) and took the top through global route with TR20's figures, but its tree stage numbered its objects in another order than TR20's (the tree depends on how many CPUs the tools may use: the stage again on TR20's placement gives TR20's tree under `taskset -c 0-7`, as TR20 ran, and MS1's on all fifteen CPUs even with `OMP_NUM_THREADS=8`, CT1 and CT2; the top's tools now run on the first `TOP_THREADS` CPUs, `TOP_CPUS`), its detailed route took another course, and one worker of its fifteenth iteration ran for 1 h 50 min on one thread; the run was stopped in the sixteenth iteration, 4 h 35 min after it started. TR20's top stages took 12,987 s on eight threads and its sign-off runs about 49 and 17 minutes, so a run that routes as TR20 did takes about 5 hours on this machine. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place` (`TOP_REGIONS=central`, the default, holds the window and the loops in one region over the middle of the band, `TOP_DECISION_BOX` the correlator's decision stage in a box over the correlator, `TOP_WINDOW_BOX` the window in a box over the middle of the band and `TOP_PACKER_BOX`, empty by default, the packer in a box; `1` holds every unit in a region, `0` places free), `make top-timing`, `make top-route-eco` (the nets that detailed routing left in violation routed again inside a box over their pins, then with guides around their new wires), `make top-clock-eco` (buffers ahead of the lanes' core_clk pins that the routed tree reaches early, timed on an extraction like sign-off's; the final stage reads its database), and two trials on the routed top that do not feed the final database: `make top-electrical-eco` (buffers on the nets over the slew, capacitance and fanout limits, far clock-leaf buffers moved) and `make top-timing-eco` (setup repaired by resizing cells in place). `scripts/fit_rc.py ROUTED.def EXTRACTED.spef` refits the wire model of `flow/rc.tcl` to a sign-off extraction; `flow/demod_top/top_rc.tcl` is its fit to TR20's extraction. Trial knobs of the top flow, whose defaults are TR20's flow except where said: `TOP_RC=flow/demod_top/top_rc.tcl` (the top's own wire model from the clock tree on), `TOP_CLOCK_SPLIT=all` (the far-sink clock split on every net of the tree, not only the leaves), `TOP_GRT_MAX_WIRE=2000` (a wire-length bound in the repair after global routing) and `TOP_LANE_CLOCK_FIRST` (the lane clock balance's threshold for a lane's first buffer, 0.25 ns by default since TR20l, 0.30 ns up to TR20); their trials are TR20l and TR21w to TR21z in `runs/top_route.rst`. `make signoff` places the top beside the lane's back end.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and Python 3 with NumPy. Only `SIGNOFF PASS` is signed off.
 
