@@ -557,5 +557,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - tree byte for byte MS1's
+   * - MS2
+     - fc0eb69 (top pinned by hand to CPUs 0 to 7 from its tree on)
+     - both
+     - ``make signoff`` on a fresh clone, in one piece: 14,876 s, exit status 1; the top's detailed route bounded at iteration 14
+     - lane +0.055 (sign-off); top -1.634 (sign-off), -1.644 flat
+     - top -188.2 (416 endpoints)
+     - lane +0.064; top +0.010 flat at fast; shift -0.085 flat at fast
+     - top 1,718 (10 it., allowed)
+     - top 178 router violations; sign-off routing (7 shorts) and LVS (5 shorts) fail
+     - lane byte for byte R15; top tree byte for byte TR20's; top ``SIGNOFF FAIL``, 25 checks pass
+   * - TR21
+     - fc0eb69, ``TOP_RC=flow/demod_top/top_rc.tcl``
+     - top
+     - TR21w's tree and global route; detailed route bounded at 14 (CPUs 8 to 14), stopped in the antenna repair
+     - \-
+     - \-
+     - \-
+     - 1,762 (10 it., allowed)
+     - 342 after iteration 14, 545 after two reroutes
+     - \-
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2). Function runs are in ``function.rst``.
