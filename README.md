@@ -57,7 +57,7 @@ The test command, which CI runs:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. The top's synthesis and placement run beside the lane's back end, and the lane's sign-off beside the top's back end. It ran in one piece as MS2 (a fresh clone of fc0eb69, `runs/top_route.rst`): 14,876 s (4 h 8 min, `build/signoff.time`, exit status 1). The lane came out byte for byte R15's and passed (`SIGNOFF PASS`, 28 checks), and the top's tree and global route were TR20's. The top's sign-off ended `SIGNOFF FAIL` with 25 checks passing, because routing and LVS found shorts among the 178 router violations that a detailed route bounded at iteration 14 left (setup -1.634 ns). The own checks passed except flat timing, and `make reset-x` passed. Two changes came after MS2. First, the detailed route's bound is TR20's 30 again (7813b46), since the antenna repair's reroutes under the lower bound never reached the router's guide-tile iterations. Second, the top's tools run on the first `TOP_THREADS` CPUs (`TOP_CPUS`, dfc9eaa), because the tree depends on how many CPUs the tools may use: the tree stage on TR20's placement gives TR20's tree under `taskset -c 0-7`, as TR20 ran, and MS1's on fifteen CPUs even with `OMP_NUM_THREADS=8` (CT1, CT2). MS2 had that pin by hand, and MS1's tree, built on ten CPUs, was what took its detailed route into a guide-tile iteration of 1 h 50 min. With both changes the flow is TR20's from the tree on. It has not yet run whole as one `make signoff`, which should take about 5 h 10 min here. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place` (`TOP_REGIONS=central`, the default, holds the window and the loops in one region over the middle of the band, `TOP_DECISION_BOX` the correlator's decision stage in a box over the correlator, `TOP_WINDOW_BOX` the window in a box over the middle of the band and `TOP_PACKER_BOX`, empty by default, the packer in a box; `1` holds every unit in a region, `0` places free), `make top-timing`, `make top-route-eco` (the nets that detailed routing left in violation routed again inside a box over their pins, then with guides around their new wires), `make top-clock-eco` (buffers ahead of the lanes' core_clk pins that the routed tree reaches early, timed on an extraction like sign-off's; the final stage reads its database), and two trials on the routed top that do not feed the final database: `make top-electrical-eco` (buffers on the nets over the slew, capacitance and fanout limits, far clock-leaf buffers moved) and `make top-timing-eco` (setup repaired by resizing cells in place). `scripts/fit_rc.py ROUTED.def EXTRACTED.spef` refits the wire model of `flow/rc.tcl` to a sign-off extraction; `flow/demod_top/top_rc.tcl` is its fit to TR20's extraction. Trial knobs of the top flow, whose defaults are TR20's flow except where said: `TOP_RC=flow/demod_top/top_rc.tcl` (the top's own wire model from the clock tree on), `TOP_CLOCK_SPLIT=all` (the far-sink clock split on every net of the tree, not only the leaves), `TOP_GRT_MAX_WIRE=2000` (a wire-length bound in the repair after global routing) and `TOP_LANE_CLOCK_FIRST` (the lane clock balance's threshold for a lane's first buffer, 0.25 ns by default since TR20l, 0.30 ns up to TR20); their trials are TR20l and TR21w to TR21z in `runs/top_route.rst`. `make signoff` places the top beside the lane's back end.
+`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain). It takes hours; start it in the background. The top's synthesis and placement run beside the lane's back end, and the lane's sign-off beside the top's back end. It ran in one piece as MS2 (a fresh clone of fc0eb69, `runs/top_route.rst`): 14,876 s (4 h 8 min, `build/signoff.time`, exit status 1). The lane came out byte for byte R15's and passed (`SIGNOFF PASS`, 28 checks), and the top's tree and global route were TR20's. The top's sign-off ended `SIGNOFF FAIL` with 25 checks passing, because routing and LVS found shorts among the 178 router violations that a detailed route bounded at iteration 14 left (setup -1.634 ns). The own checks passed except flat timing, and `make reset-x` passed. Two changes came after MS2. First, the detailed route's bound is TR20's 30 again (7813b46), since the antenna repair's reroutes under the lower bound never reached the router's guide-tile iterations. Second, the top's tools run on the first `TOP_THREADS` CPUs (`TOP_CPUS`, dfc9eaa), because the tree depends on how many CPUs the tools may use: the tree stage on TR20's placement gives TR20's tree under `taskset -c 0-7`, as TR20 ran, and MS1's on fifteen CPUs even with `OMP_NUM_THREADS=8` (CT1, CT2). MS2 had that pin by hand; MS1's tree, built on ten CPUs, had sent its detailed route another way, into a guide-tile iteration of 1 h 50 min. With both changes the flow is TR20's from the tree on. It has not yet run whole as one `make signoff`, which should take about 5 h 10 min here. Other targets: `make bench`, `make model-test`, `make cases` (rewrites `tests/cases/` from the model), `make lane-place`, `make lane-trial` (synthesis at 3, 4 and 5 taps), `make top-place` (`TOP_REGIONS=central`, the default, holds the window and the loops in one region over the middle of the band, `TOP_DECISION_BOX` the correlator's decision stage in a box over the correlator, `TOP_WINDOW_BOX` the window in a box over the middle of the band and `TOP_PACKER_BOX`, empty by default, the packer in a box; `1` holds every unit in a region, `0` places free), `make top-timing`, `make top-route-eco` (the nets that detailed routing left in violation routed again inside a box over their pins, then with guides around their new wires), `make top-clock-eco` (buffers ahead of the lanes' core_clk pins that the routed tree reaches early, timed on an extraction like sign-off's; the final stage reads its database), and two trials on the routed top that do not feed the final database: `make top-electrical-eco` (buffers on the nets over the slew, capacitance and fanout limits, far clock-leaf buffers moved) and `make top-timing-eco` (setup repaired by resizing cells in place). `scripts/fit_rc.py ROUTED.def EXTRACTED.spef` refits the wire model of `flow/rc.tcl` to a sign-off extraction; `flow/demod_top/top_rc.tcl` is its fit to TR20's extraction. Trial knobs of the top flow, whose defaults are TR20's flow except where said: `TOP_RC=flow/demod_top/top_rc.tcl` (the top's own wire model from the clock tree on), `TOP_CLOCK_SPLIT=all` (the far-sink clock split on every net of the tree, not only the leaves), `TOP_GRT_MAX_WIRE=2000` (a wire-length bound in the repair after global routing) and `TOP_LANE_CLOCK_FIRST` (the lane clock balance's threshold for a lane's first buffer, 0.25 ns by default since TR20l, 0.30 ns up to TR20); their trials are TR20l and TR21w to TR21z in `runs/top_route.rst`. `make signoff` places the top beside the lane's back end.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog and Python 3 with NumPy. Only `SIGNOFF PASS` is signed off.
 
