@@ -728,7 +728,7 @@ reason = "read data is held in the core domain from the acknowledge toggle, and 
 scheme = "reset"
 from = ["core_rst_q", "ring_rst_q"]
 modes = ["func"]
-reason = "each domain's lane-edge reset clears the other domain's up flag at once and releases it through a two-stage synchroniser"
+reason = "each domain's lane-edge reset clears the other domain's up-flag synchroniser at once and releases it through its two stages; the flag is registered once more before it holds the handshake"
 
 [[crossing]]
 scheme = "static"

@@ -159,15 +159,21 @@ reason = "the ring reset is asserted at once and released through its own synchr
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_resets.u_sync_buffer_read.held", "u_resets.u_sync_buffer_read.meta", "u_resets.u_sync_buffer_write.held", "u_resets.u_sync_buffer_write.meta", "u_resets.u_sync_core.held", "u_resets.u_sync_core.meta"]
-reason = "the core reset clears the core domain and both sides of the sample buffer, each released through its own synchroniser"
+to = ["u_resets.u_sync_buffer_read.meta", "u_resets.u_sync_buffer_read.q", "u_resets.u_sync_buffer_write.held", "u_resets.u_sync_buffer_write.meta", "u_resets.u_sync_core.held", "u_resets.u_sync_core.meta"]
+reason = "the core reset clears the core domain and both sides of the sample buffer at once, each released through its own synchroniser"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["adc_rst_n"]
-to = ["u_resets.u_sync_buffer_read.held", "u_resets.u_sync_buffer_read.meta", "u_resets.u_sync_buffer_write.held", "u_resets.u_sync_buffer_write.meta"]
-reason = "the ADC reset clears both sides of the sample buffer, each released through its own synchroniser"
+to = ["u_resets.u_sync_buffer_write.held", "u_resets.u_sync_buffer_write.meta"]
+reason = "the ADC reset clears the buffer's write side at once and releases it through its adc_wclk synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["adc_rst_n"]
+to = ["u_resets.u_sync_buffer_read.meta"]
+reason = "the ADC reset enters core_clk through a two-stage synchroniser for both edges, which clears the read side, the staging register and the window at a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
@@ -194,4 +200,4 @@ reason = "the LMS overrun cannot occur at 3 to 5 taps: a gradient block takes at
 [[coverage.exclude]]
 module = "top_regs"
 text = ["end else if (lms_overrun) begin"]
-reason = "the top flags an LMS overrun only in a cycle in which the four lanes' sends differ in valid or index; the lanes share one window, valid and reset and run in step, so their sends always coincide"
+reason = "the top flags an LMS overrun only in a cycle in which the four lanes' sends differ in valid or index; the lanes share one window, whose valid the ADC reset clears only at a core_clk edge, and one core reset, so they take the same groups and their sends always coincide"

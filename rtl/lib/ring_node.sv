@@ -25,25 +25,46 @@ module ring_node (
   localparam logic [5:0] BIT_PAST_END   = 6'd40;
 
   // OTHER DOMAIN'S RESET
-  // Each flag falls with the other domain's reset at once and rises two edges after its release.
-  // It holds this domain's half of the handshake in reset synchronously, so that the
-  // flops keep their own domain's asynchronous reset and stay scan-controllable.
-  logic core_up;    // ring_clk
-  logic ring_up;    // core_clk
+  // Each synchroniser falls with the other domain's reset at once and rises two edges after its release. Its
+  // output is registered once more in this domain, and only that register holds this domain's half of the
+  // handshake in reset, synchronously: no register here samples a signal that the other domain's reset clears
+  // at an arbitrary moment. The other domain's toggle passes two stages before it is seen, so the flag has
+  // fallen by then and a toggle cleared by that reset is never taken for a request or an answer. The flops
+  // keep their own domain's asynchronous reset and stay scan-controllable.
+  logic core_up_sync;  // ring_clk, falls with the core reset at once
+  logic ring_up_sync;  // core_clk, falls with the ring reset at once
+  logic core_up;       // ring_clk
+  logic ring_up;       // core_clk
 
   sync_2ff u_core_up_sync (
     .clk   (ring_clk),
     .rst_n (core_rst_n),
     .d     (1'b1),
-    .q     (core_up)
+    .q     (core_up_sync)
   );
 
   sync_2ff u_ring_up_sync (
     .clk   (core_clk),
     .rst_n (ring_rst_n),
     .d     (1'b1),
-    .q     (ring_up)
+    .q     (ring_up_sync)
   );
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= core_up_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_up <= 1'b0;
+    end else begin
+      ring_up <= ring_up_sync;
+    end
+  end
 
   // RING SIDE
   logic [5:0]  bit_count;      // index of the incoming bit
@@ -231,6 +252,14 @@ module ring_node (
 
   assign req_event = (req_sync ^ req_seen) && ring_up;
 
+  // Read data has no reset: the ring side may load it in the cycle in which the core reset falls, and then takes
+  // the whole answer.
+  always_ff @(posedge core_clk) begin
+    if (reg_ack && !reg_write) begin
+      rdata_hold <= reg_rdata;
+    end
+  end
+
   // The issued header and data are copied only on a synchronised request edge, when the ring side holds them still.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -240,7 +269,6 @@ module ring_node (
       reg_write  <= 1'b0;
       reg_addr   <= '0;
       reg_wdata  <= '0;
-      rdata_hold <= '0;
       ack_toggle <= 1'b0;
     end else begin
       req_seen <= req_sync;
@@ -251,10 +279,6 @@ module ring_node (
         reg_write <= req_header[3];
         reg_addr  <= req_header[11:4];
         reg_wdata <= req_data;
-      end
-
-      if (reg_ack && !reg_write) begin
-        rdata_hold <= reg_rdata;
       end
 
       if (!ring_up) begin
