@@ -90,14 +90,14 @@ Two windows are formed::
     on window:   xB[i] = x[2n + 1 - i]     (tap 1 on on(n))
     mid window:  xM[i] = x[2n - i]         (tap 1 on mid(n-1))
 
-In 8PSK both parts of the output use the on window (``xA = xB``). In OQPSK the real part uses the mid window (``xA = xM``), since I is carried half a symbol after Q. The multipliers are the same in both modes::
+In 8PSK both parts of the output use the on window (``xA = xB``). In OQPSK the real part uses the mid window (``xA = xM``), since Q is carried half a symbol after I. The multipliers are the same in both modes::
 
     E_re = sum over i of ( xA_re[i]*wr[i] - xA_im[i]*wi[i] )
     E_im = sum over i of ( xB_re[i]*wi[i] + xB_im[i]*wr[i] )
     z_re = sat((E_re + 512) >>> 10, 11)
     z_im = sat((E_im + 512) >>> 10, 11)
 
-L8 holds the products and L9 the equalized symbol ``z``. In OQPSK ``z_re`` is the I symbol of ``n-1`` and ``z_im`` the Q symbol of ``n``. The packer pairs them.
+L8 holds the products and L9 the equalized symbol ``z``. In OQPSK ``z_re`` (from ``mid(n-1)``) and ``z_im`` (from ``on(n)``) are the I and Q of one sent symbol at a residual rotation of 0 or 180 degrees. In the other two lock states the packer pairs the rails (see Packer).
 
 Slicer and error detectors (L10)
 --------------------------------
@@ -139,7 +139,7 @@ A positive error means that the interpolants are late. ``err_valid[0]`` marks ``
 Symbol delay
 ------------
 
-At L11 the soft symbol of every valid group is written to ``u_symbuf`` at address ``wr_addr``, which then increments. In the same cycle port B reads address ``wr_addr - D``, with ``D = max(cfg_delay, 1)``, so the two ports never meet on one address. The read data is registered beside the SRAM, and ``soft_sym`` with ``soft_valid`` follows at L13. A fill count holds the number of groups written since core reset and stops at 255. A group gets ``soft_valid`` when the count has reached ``D`` as it is written, so the first ``D`` groups after reset give none. At the edge at which the lane loads a new ``cfg_delay`` into its register the count restarts from zero, and a group written at that edge is not counted. The SRAM word is ``{16'b0, soft}``.
+At L11 the soft symbol of every valid group is written to ``u_symbuf`` at address ``wr_addr``, which then increments. In the same cycle port B reads address ``wr_addr - D``, with ``D = max(cfg_delay, 1)``, so the two ports never meet on one address. The read data is registered beside the SRAM, and ``soft_sym`` with ``soft_valid`` follows at L13. A fill count holds the number of groups written since core reset and stops at 255. A group gets ``soft_valid`` when the count has reached ``D`` as it is written, so the first ``D`` groups after reset give none. At the edge at which the lane loads a changed ``cfg_delay`` into its register the count restarts from zero, and a group written at that edge is not counted. A write of the value already held changes nothing, and a change between 0 and 1 restarts the count too. The SRAM word is ``{16'b0, soft}``.
 
 LMS gradient sums
 -----------------
@@ -187,6 +187,8 @@ The midpoint follows the on-time point by half a symbol, so its phase is half a 
 
 The phase register holds ``PHI`` with the proportional step of the same edge already added, so the step is summed in the filter cycle and the look-ahead sums have at most four operands (``PHI + prop``, ``omega``, ``2*omega`` and ``omega >>> 1``). The step enters that sum as a carry-save pair with three fraction bits, which keeps its floor exact.
 
+An error's proportional and integrator steps take effect together. The first group whose phases include the proportional step also uses the new ``omega`` in ``k*omega`` and ``omega >>> 1`` and in its own ``4*omega`` advance of ``PHI``.
+
 LMS tap update (top)
 --------------------
 
@@ -194,7 +196,7 @@ The four lanes send their sums in the same cycles. The top registers them, adds 
 
     w = sat(w - ((G_total + 2^(s-1)) >>> s), 12)        s = LMS_STEP, 1 to 15
 
-The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the step, and includes a ring write that lands at that edge. An LMS update of the same component cannot land there, because a send moves to the next component every cycle. The update cycle holds only the subtraction and the saturation, and the subtractor is 14 bits wide, because a step of 4096 or more in magnitude saturates the result whatever the tap. Every updated component is written to all lanes through the tap write port at the next edge, and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
+The centre tap's imaginary part is never updated. The master copy of the component is read at the step edge, together with the step, and includes a ring write that lands at that edge. An LMS update of the same component cannot land there, because a send moves to the next component every cycle. The update cycle holds only the subtraction and the saturation, and the subtractor is 14 bits wide, because a step of 4096 or more in magnitude saturates the result whatever the tap. Every updated component is written to all lanes through the tap write port at the next edge, unless a ring tap write delays it (see Requests that meet on one resource in the interface specification), and the lane registers the port before it loads its tap. Counted from the L0 of a block's last group:
 
 ====  ===================================================
 edge  stage
@@ -356,4 +358,4 @@ A short word has its lowest ``sym_valid`` bits set, one per symbol. ``sym_data``
 
 Before the first event after core reset ``sym_valid`` stays 0 and soft symbols are dropped, because their rotation is unknown. The first word sent is the first frame's start. From then on every soft symbol leaves exactly once and in order, through bubbles and realignment.
 
-With the correlator off (CTRL[4] = 0) the packer works with alignment 0, rotation 0 and no skew, so the word sent at soft group ``j`` holds group ``j - 1``, and it never sets ``sym_frame_start``. Turning the correlator on or off takes effect at the next soft group.
+With the correlator off (CTRL[4] = 0) the packer works with alignment 0, rotation 0 and no skew, so the word sent at soft group ``j`` holds group ``j - 1``, and it never sets ``sym_frame_start``. While it is off the correlator makes no events and sets no STATUS bit, and its history still moves. A pending event is dropped in every cycle with the correlator off. The first soft group that the packer takes with the correlator off realigns the words to alignment 0 like an event with ``A' = 0``, without a frame start, and ends the current frame, so after the correlator is turned on again the packer drops soft symbols until the next event, as after core reset. If the correlator is turned off and on again with no soft group in between, only the pending event is lost.

@@ -446,7 +446,9 @@ Resets
 
 Each reset is active low, asserted asynchronously and released through a two-stage synchroniser at the top. The
 synchronised core and ring resets are registered again at each lane's edge, so the top and the lanes leave reset
-in the same cycle. ``test_mode`` high holds every reset off. In functional mode the SDC bounds each reset port to
+in the same cycle. The ADC reset clears the read side of the sample buffer, the staging register and the window
+only at a ``core_clk`` edge, through a two-stage synchroniser for both edges, because the lanes and loops sample
+those registers and keep their state through it. ``test_mode`` high holds every reset off. In functional mode the SDC bounds each reset port to
 its synchronisers by one fast period (7.2727 ns for ``adc_rst_n`` and ``core_rst_n``) or one ring period (40 ns
 for ``ring_rst_n``), with no hold check.
 
@@ -462,8 +464,9 @@ throughout every reset. A ring or ADC reset with ``core_clk`` stopped is outside
      - what it does alone
    * - ``adc_rst_n``
      - 160 ns
-     - Clears the sample buffer on both sides, the staging register and the window. The timing NCO restarts on the
-       first word after release. Loops, taps, registers and lanes keep their state and see bubbles meanwhile.
+     - Clears the write side at once and, two or three ``core_clk`` edges later, the read side, the staging
+       register and the window. The timing NCO restarts on the first word after release. Loops, taps, registers
+       and lanes keep their state and see bubbles meanwhile.
    * - ``core_rst_n``
      - 160 ns
      - Clears every ``core_clk`` register of the top and the lanes, registers and taps included, and empties the

@@ -83,7 +83,7 @@ port                     dir   meaning
 ``scan_out[7:0]``         out   chain outputs
 =======================  ====  ======================================================================
 
-The static settings change only through register writes, and take effect in the next group.
+The static settings change only through register writes. Each stage registers a setting for itself, so a group that is in the lane pipeline when a setting changes can see both values, and every group that reaches L0 after the new value has reached the lane port uses it throughout.
 
 Register ring
 -------------
@@ -103,7 +103,7 @@ bits     field
 38-39    sent as 0
 =======  =============================================================
 
-Every node delays the packet by a fixed number of ``ring_clk`` cycles and changes only the packet addressed to it. A node that matches a read starts the register read when bit 11 has passed, and puts the data into bits 20 to 35 with done set. A node that matches a write collects the data and starts the register write when bit 35 has passed, and sets done, which means that the write was accepted. The write lands two core cycles after the synchronised request, and is lost if the core is reset first. The node sets not ready, leaves data and done as sent, and does nothing to the registers when the core behind it is in reset (until two ring edges after its synchronised core reset rises), when its previous access is still open, or when read data has not returned by bit 20. A packet that addresses no node, or a read of an unused address (which returns zero with done set), changes no register.
+Every node delays the packet by a fixed number of ``ring_clk`` cycles and changes only the packet addressed to it. A node that matches a read starts the register read when bit 11 has passed, and puts the data into bits 20 to 35 with done set. A node that matches a write collects the data and starts the register write when bit 35 has passed, and sets done, which means that the write was accepted. The write lands two core cycles after the synchronised request, and is lost if the core is reset first. The node sets not ready, leaves data and done as sent, and does nothing to the registers when the core behind it is in reset (until three ring edges after its synchronised core reset rises), when its previous access is still open, or when read data has not returned by bit 20. A packet that addresses no node, or a read of an unused address (which returns zero with done set), changes no register.
 
 A register write lands within four ``core_clk`` cycles after the handshake reaches the core. Where it meets an update by the datapath in the same cycle (a tap written by the ring while the LMS updates it, CAR_FREQ while the carrier loop moves ``omega``, a sticky flag cleared while it is set again), the ring write wins and the datapath update of that register in that cycle is lost.
 
@@ -127,7 +127,7 @@ address    name          rw    reset     fields
 0x10-0x11  SYNC_I        rw    14ECC070  I bit of sync symbol ``j`` at bit ``j`` (low register bits 0-15)
 0x12-0x13  SYNC_Q        rw    B4CCBEC7  Q bit of sync symbol ``j``
 0x14-0x15  SYNC_X        rw    AEB5C680  third bit of sync symbol ``j`` in 8PSK, whose point is ``{X, Q, I}``
-0x20       STATUS        w1c   0         [0] buffer overflow, [1] sync found, [2] LMS overrun, [6:4] rotation, [7] skew
+0x20       STATUS        w1c   0         [0] buffer overflow, [1] sync found, [2] LMS overrun, each cleared by writing 1; [6:4] rotation and [7] skew, loaded by each sync event and unchanged by writes
 0x21       TIM_INTEG     r               ``tim_integ``
 0x22       GROUPS        r               issued groups, wrapping
 0x30-0x39  TAP           rw    1024/0    tap ``i`` component ``c`` at ``0x30 + 2i + c``, 12 bits sign-extended
@@ -153,13 +153,13 @@ Requests that meet on one resource
 
 - Sample buffer SRAMs. Port A writes the word at the write pointer, port B reads below the synchronised write pointer, so they never meet on one address. A write that would overtake the reader is dropped and sets the overflow flag.
 - Symbol SRAM. The read address is always ``D`` (at least 1) below the write address.
-- Taps. A ring write and an LMS update of one component in one cycle: the ring write wins.
+- Taps. A ring write and an LMS update of one component in one cycle: the ring write wins. A ring write and an LMS update of different components in one cycle both land in the master copy. The ring-written component is sent to the lanes first, and the LMS component and the rest of its send reach the lanes one cycle later than without the ring write.
 - Registers. A ring access and a datapath update of one register in one cycle: the ring write wins. Reads return the value before the cycle's update.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchroniser in its own domain. Every reset must be held low for at least 160 ns (four ``ring_clk`` cycles), which covers three cycles of every other clock and the synchronisers it must pass. All four clocks must run throughout every reset. A ring or ADC reset with ``core_clk`` stopped is outside this specification: in a probe the ring nodes then answered not ready until the next reset, and the timing NCO's assertions fired (runs/function.rst). No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through a two-stage synchroniser in its own domain. Where another domain samples the registers that a reset clears, it sees that reset synchronised into its own clock for both edges: the ADC reset clears the read side of the sample buffer, the staging register and the window at a ``core_clk`` edge, and each ring node registers the other domain's up flag once more before that flag holds its half of the handshake. Every reset must be held low for at least 160 ns (four ``ring_clk`` cycles), which covers three cycles of every other clock and the synchronisers it must pass. All four clocks must run throughout every reset. A ring or ADC reset with ``core_clk`` stopped is outside this specification: in a probe the ring nodes then answered not ready until the next reset, and the timing NCO's assertions fired (runs/function.rst). No port accepts a transfer while the logic behind it is in reset.
 
 =================  ==============================================================================================
 reset              what it does

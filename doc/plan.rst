@@ -80,7 +80,7 @@ The carrier loop takes 9 of its 10 edges and the timing loop 10 of 11. The carri
 Top units
 ---------
 
-Sample buffer. Writes stop while the core is in reset. Either reset clears the whole buffer: each is synchronised into the other domain. On release the reader starts from the synchronised write pointer and the timing NCO restarts at ``P = 1.0``. A Gray read pointer returns to ``adc_wclk`` for a sticky overflow flag, which is set when a write would overtake the reader.
+Sample buffer. Writes stop while the core is in reset. Either reset clears the whole buffer: each is synchronised into the other domain, and the ADC reset reaches the read side only at a ``core_clk`` edge. On release the reader starts from the synchronised write pointer and the timing NCO restarts at ``P = 1.0``. A Gray read pointer returns to ``adc_wclk`` for a sticky overflow flag, which is set when a write would overtake the reader.
 
 Window. The staging register holds six words: three feed the barrel shifter and three cover the reads in flight, because the read pipeline cannot stall. With three, reads were held back and the buffer overflowed in a cycle-level simulation of the issue rule. The oldest word is dropped when the window start is two samples past it, and a new word is read whenever staging has room for it, counting reads in flight. The margin of two samples is needed because the proportional term can move the position back by up to 0.15 sample for each group still in the loop (1.8 samples for 12), and without it the window deadlocks.
 
@@ -94,7 +94,7 @@ Neighbour wrap. Lane 3's ``nbr_out`` reaches lane 0's ``nbr_in`` through one top
 
 Register ring. It runs ring input, top node, lanes 0 to 3, ring output, on ``ring_clk``. Settings live in ``core_clk`` registers, reached through a toggle handshake with two-stage synchronisers in both directions.
 
-Resets and test clocks. Each reset is asserted asynchronously and released through a two-stage synchroniser at the top. The synchronised core and ring resets are registered again at the lane edge. A clock mux at the root of each functional clock selects ``scan_clk`` when ``test_mode`` is high, and ``test_mode`` holds off the asynchronous resets.
+Resets and test clocks. Each reset is asserted asynchronously and released through a two-stage synchroniser at the top. The synchronised core and ring resets are registered again at the lane edge. Where one reset domain samples registers that another reset clears, the other reset arrives synchronised into the sampling clock: the ADC reset reaches the window through a two-stage synchroniser for both edges, and each ring node registers the other domain's up flag once more before it gates the handshake. A clock mux at the root of each functional clock selects ``scan_clk`` when ``test_mode`` is high, and ``test_mode`` holds off the asynchronous resets.
 
 Size
 ----
