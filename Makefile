@@ -55,6 +55,7 @@ signoff:
 	$(SIGNOFF) run signoff/demod_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory reset-step || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit status $$status" | tee build/signoff.time; \
 	exit $$status

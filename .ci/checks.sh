@@ -42,6 +42,8 @@ step top-function signoff_ok build/ci/top_function.log run signoff/demod_top.tom
   --only lock,design,bench,mutants,coverage --out build/signoff/demod_top.ci
 
 step reset-x make reset-x
+step reset-step make reset-step
+step reset-domains make own-reset-domains
 
 # LANE THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN TARGETS
 step lane-place make lane-place

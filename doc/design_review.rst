@@ -132,3 +132,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The tree builder buffered the long wire from the ``ring_clk`` pin in the north-west corner to its root mux on a straight line, inside lane 1, and detailed placement failed there (TR5).
      - ``ring_clk`` enters at the south edge beside ``core_clk``.
      - the clock tree of TR5
+   * - A7
+     - serious
+     - An ADC reset that falls within about 1 ns of a ``core_clk`` edge cleared ``win_valid`` at once, so the lanes, whose inputs it reaches at different times, could disagree on taking a group. Their LMS block counters then stayed a group apart and every LMS update was skipped as an overrun until a core reset. In every ring node the other domain's up flag, cleared at once by that domain's reset, gated the access registers, so a reset near an edge could land a write with mixed address and data.
+     - The ADC reset clears the read side, the staging register and the window at a ``core_clk`` edge through a two-stage synchroniser for both edges. Each ring node registers the other domain's up flag once more before it holds the handshake, and its read data register has no reset.
+     - ``make reset-step`` (the bench on a netlist in which lane 0 takes ``win_valid`` 1.0 ns late, ADC reset 0.5 and 2.0 ns before an edge) and ``make own-reset-domains`` (no register of one reset domain samples a signal that another reset clears at once in more than one register), both in CI; flat timing of the window reset through the clear arcs

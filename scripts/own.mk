@@ -17,12 +17,13 @@ OWN_SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_25
 OWN_ENV = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 OWN_OPENROAD = openroad -no_init -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks own-utilization own-channels own-hold own-flat own-scan own-schedule own-power-sources own-cut-nets
+.PHONY: own-checks own-utilization own-channels own-hold own-flat own-scan own-schedule own-power-sources own-cut-nets \
+  own-reset-domains
 
 # Every check runs, even after another has failed, and the target fails if any did.
 own-checks:
 	@status=0; \
-	for check in own-utilization own-channels own-hold own-flat own-scan own-power-sources; do \
+	for check in own-utilization own-channels own-hold own-flat own-scan own-power-sources own-reset-domains; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -57,6 +58,15 @@ own-power-sources:
 	$(OWN_ENV) TOP_ODB=$(OWN_TOP_FINAL) $(OWN_OPENROAD) flow/demod_lane/power_sources.tcl > $(OWN_BUILD)/power_lane.txt || status=1; \
 	python3 scripts/check_power_sources.py --printed $(OWN_BUILD)/power_lane.txt --config signoff/demod_lane.toml || status=1; \
 	exit $$status
+
+# Reset-domain crossings of the flattened RTL. This check reads no build, and OWN_RESET_RTL selects another copy
+# of the RTL.
+OWN_RESET_RTL ?= rtl
+OWN_RESET_DIR ?= $(OWN_BUILD)/reset_domains
+
+own-reset-domains:
+	python3 scripts/check_reset_domains.py --rtl $(OWN_RESET_RTL) --out $(OWN_RESET_DIR) \
+	  --liberty $(OWN_CELL_LIB) --sram-liberty $(OWN_SRAM_LIB)
 
 OWN_FLAT_ENV = $(OWN_ENV) TOP_NETLIST=$(abspath $(OWN_TOP_NETLIST)) LANE_NETLIST=$(abspath $(OWN_LANE_NETLIST)) \
   TOP_PARASITICS=$(abspath $(OWN_TOP_SIGNOFF))/parasitics LANE_PARASITICS=$(abspath $(OWN_LANE_SIGNOFF))/parasitics \

@@ -1938,6 +1938,184 @@ module demod_tb;
     note($sformatf("reset sweeps: %0d points", points));
   endtask
 
+  // ADC RESET NEAR A CORE EDGE
+  // make reset-step builds the bench on a netlist in which lane 0 takes win_valid lane_delay_ns behind the other
+  // lanes, all on one core_clk, and defines RESET_STEP_PROBES to read the registers below. An ADC reset that falls
+  // just before the edge at which a group is handed over must still give every lane the same groups, or their LMS
+  // blocks fall out of step and every update is skipped. Other builds never look inside the design.
+  localparam int  RESET_STEP_CYCLES = 3000;
+  localparam real RESET_STEP_LOW_NS = 200.0;
+  // 3,000 cycles of the workload give about 1,000 LMS steps, eight for each block of 16 groups. Fewer than 500
+  // before the reset means that the LMS never ran, and then nothing is judged.
+  localparam int  RESET_STEP_LEAST  = 500;
+
+  logic       probe_window_valid;
+  logic [3:0] probe_lane_valid;    // each lane's win_valid port
+  logic [3:0] probe_valid_l0;
+  logic [3:0] probe_group_count [4];
+  logic       probe_lms_step;
+  logic       probe_lms_overrun;
+
+`ifdef RESET_STEP_PROBES
+  localparam bit RESET_STEP_PROBES_ON = 1'b1;
+
+  assign probe_window_valid   = dut.u_window.win_valid;
+  assign probe_lane_valid     = {dut.u_lane3.win_valid, dut.u_lane2.win_valid, dut.u_lane1.win_valid,
+                                 dut.u_lane0.win_valid};
+  assign probe_valid_l0       = {dut.u_lane3.u_interp.valid_l0, dut.u_lane2.u_interp.valid_l0,
+                                 dut.u_lane1.u_interp.valid_l0, dut.u_lane0.u_interp.valid_l0};
+  assign probe_group_count[0] = dut.u_lane0.u_lms.group_count;
+  assign probe_group_count[1] = dut.u_lane1.u_lms.group_count;
+  assign probe_group_count[2] = dut.u_lane2.u_lms.group_count;
+  assign probe_group_count[3] = dut.u_lane3.u_lms.group_count;
+  assign probe_lms_step       = dut.u_lms.step_valid;
+  assign probe_lms_overrun    = dut.u_lms.lms_overrun;
+`else
+  localparam bit RESET_STEP_PROBES_ON = 1'b0;
+`endif
+
+  bit  reset_step_on = 1'b0;
+  real lane_delay_ns;
+  int  lms_steps = 0;
+  int  lms_overrun_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (reset_step_on) begin
+      if (probe_lms_step === 1'b1) lms_steps++;
+      if (probe_lms_overrun !== 1'b0) lms_overrun_cycles++;
+    end
+  end
+
+  // LANE COPIES OF WIN_VALID
+  // At every edge that changes the top's win_valid, lane 0's copy must still hold the old value 10 ps before
+  // lane_delay_ns and the new one 10 ps after it, and the other lanes' copies must have the new one already.
+  // The check pauses around the ADC reset, whose assertion can clear win_valid between edges.
+  bit   copy_check_on = 1'b0;
+  logic window_valid_mid;
+  int   copy_changes = 0;
+  int   copy_late = 0;
+  int   copy_apart = 0;
+
+  always @(negedge core_clk) window_valid_mid = probe_window_valid;
+
+  always @(posedge core_clk) begin
+    if (copy_check_on) begin
+      logic valid_before;
+      logic valid_after;
+      valid_before = window_valid_mid;
+      #(lane_delay_ns - 0.01);
+      valid_after = probe_window_valid;
+      if (probe_lane_valid[3:1] !== {3{valid_after}}) copy_apart++;
+      if (valid_before !== valid_after) begin
+        bit held;
+        held = probe_lane_valid[0] === valid_before;
+        #(0.02);
+        copy_changes++;
+        if (!held || probe_lane_valid[0] !== valid_after) copy_late++;
+      end
+    end
+  end
+
+  task automatic run_adc_reset_step();
+    real         lead_ns;
+    real         edge_lead;
+    realtime     fall_time;
+    int          steps_start;
+    int          steps_before;
+    int          steps_after;
+    logic [3:0]  valid_at_edge;
+    logic [3:0]  counts [4];
+    logic [15:0] status;
+    bit          in_step;
+    bit          passed;
+    if (!$value$plusargs("adc_reset_lead_ns=%f", lead_ns)) lead_ns = 0.5;
+    if (!$value$plusargs("lane_delay_ns=%f", lane_delay_ns)) lane_delay_ns = 1.0;
+    if (!RESET_STEP_PROBES_ON) begin
+      fail("adc_reset_step reads registers of the design, which only the reset-step build (RESET_STEP_PROBES) gives");
+      return;
+    end
+    if (lead_ns <= 0.0 || lead_ns >= period_ns / 2.0) begin
+      fail($sformatf("adc_reset_lead_ns %.3f is not within the half period before an edge", lead_ns));
+      return;
+    end
+    if (lane_delay_ns < 0.1 || lane_delay_ns > period_ns / 2.0) begin
+      fail($sformatf("lane_delay_ns %.3f is not between 0.1 ns and half a period", lane_delay_ns));
+      return;
+    end
+    if (!load_case("workload_8psk")) return;
+    case_name = "ADC reset near a core edge";
+
+    // POWER-UP AND THE WORKLOAD
+    reset_all(1'b1);
+    load_registers();
+    ring_check(0, REG_CTRL, 16'h000E, 16'h000F, "CTRL 8PSK with every loop and the LMS on");
+    reset_step_on = 1'b1;
+    copy_check_on = 1'b1;
+    start_stream(0, adc_words.size(), 0);
+    steps_start = lms_steps;
+    repeat (RESET_STEP_CYCLES) @(negedge core_clk);
+    steps_before = lms_steps - steps_start;
+
+    // ADC RESET IN A GROUP CYCLE
+    // win_valid high at a falling edge means that the lanes take a group at the next rising edge.
+    while (probe_window_valid !== 1'b1) @(negedge core_clk);
+    copy_check_on = 1'b0;
+    #(period_ns / 2.0 - lead_ns);
+    fall_time = $realtime;
+    assert_resets(1'b1, 1'b0, 1'b0);
+    @(posedge core_clk);
+    edge_lead = $realtime - fall_time;
+    #(0.1);
+    valid_at_edge = probe_valid_l0;
+    #(fall_time + RESET_STEP_LOW_NS - $realtime);
+    release_resets(1'b1, 1'b0, 1'b0);
+
+    // WORKLOAD AFTER THE RELEASE
+    steps_start = lms_steps;
+    repeat (4) @(negedge core_clk);
+    copy_check_on = 1'b1;
+    repeat (RESET_STEP_CYCLES - 4) @(negedge core_clk);
+    steps_after = lms_steps - steps_start;
+    counts = probe_group_count;
+    ring_read(0, REG_STATUS, "STATUS after the ADC reset", status);
+    reset_step_on = 1'b0;
+    copy_check_on = 1'b0;
+    adc_source = ADC_IDLE;
+
+    // VERDICT
+    in_step = counts[1] === counts[0] && counts[2] === counts[0] && counts[3] === counts[0];
+    passed = steps_before >= RESET_STEP_LEAST && 2 * steps_after >= steps_before && lms_overrun_cycles == 0 &&
+             status[2] === 1'b0 && in_step && copy_changes > 0 && copy_late == 0 && copy_apart == 0 &&
+             edge_lead > lead_ns - 0.002 && edge_lead < lead_ns + 0.002;
+    $display("RESET-STEP %s lead %.1f ns: valid_l0 %b %b %b %b, LMS steps %0d before and %0d after, overrun cycles %0d, STATUS[2] %b, group counts %0d %0d %0d %0d, lane 0 %.1f ns late at %0d edges",
+             passed ? "PASS" : "FAIL", lead_ns, valid_at_edge[0], valid_at_edge[1], valid_at_edge[2], valid_at_edge[3],
+             steps_before, steps_after, lms_overrun_cycles, status[2], counts[0], counts[1], counts[2], counts[3],
+             lane_delay_ns, copy_changes - copy_late);
+    $display("FIGURE lms_steps_before %0d", steps_before);
+    $display("FIGURE lms_steps_after %0d", steps_after);
+    $display("FIGURE lms_overrun_cycles %0d", lms_overrun_cycles);
+
+    if (edge_lead < lead_ns - 0.002 || edge_lead > lead_ns + 0.002)
+      fail($sformatf("adc_rst_n fell %.3f ns before the edge, not %.3f", edge_lead, lead_ns));
+    if (copy_changes == 0 || copy_late > 0)
+      fail($sformatf("lane 0's win_valid missed its delay of %.3f ns at %0d of the %0d edges that changed the top's",
+                     lane_delay_ns, copy_late, copy_changes));
+    if (copy_apart > 0)
+      fail($sformatf("lanes 1 to 3 differed from the top's win_valid in %0d cycles", copy_apart));
+    if (steps_before < RESET_STEP_LEAST)
+      fail($sformatf("only %0d LMS steps in %0d cycles before the reset, so the LMS did not run", steps_before,
+                     RESET_STEP_CYCLES));
+    if (2 * steps_after < steps_before)
+      fail($sformatf("%0d LMS steps in %0d cycles after the release, %0d before the reset", steps_after,
+                     RESET_STEP_CYCLES, steps_before));
+    if (lms_overrun_cycles > 0)
+      fail($sformatf("the top's LMS overrun was set in %0d cycles", lms_overrun_cycles));
+    if (status[2] !== 1'b0)
+      fail($sformatf("STATUS %04h reports an LMS overrun", status));
+    if (!in_step)
+      fail($sformatf("the lanes' LMS block counters read %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3]));
+  endtask
+
   // SYNTHETIC INPUT
   // Every sample is the same complex value. With the taps at reset only the centre tap acts, so
   // every symbol is the same, and with the correlator off every soft group leaves as one word.
@@ -2254,6 +2432,7 @@ module demod_tb;
       "open":     run_cases(case_arg, CHECK_OPEN);
       "registers": run_registers();
       "resets":   run_resets(case_arg);
+      "adc_reset_step": run_adc_reset_step();
       "peak":     run_peak();
       "latency": begin
         run_latency();
