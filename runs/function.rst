@@ -86,7 +86,7 @@ After the third RTL round (RTL of e9134b7, bench of 5dc10b2, ``--only lock,desig
 Without exclusions, on commit e5d6e3b's bench, the figures were 98.85% and 97.93% (lane) and 98.70% and 97.84% (top). Two branches are excluded, because they cannot be reached in operation:
 
 - the lane's LMS overrun flag, since a send of at most 10 cycles always ends before the next block of 16 groups copies its sums,
-- the top's LMS overrun flag, which needs the four lanes' sends to differ in a cycle, while the lanes share one window, valid and reset and run in step.
+- the top's LMS overrun flag, which needs the four lanes' sends to differ in a cycle, while the lanes share one window, whose valid the ADC reset clears only at a ``core_clk`` edge, and one core reset, so they take the same groups.
 
 Still uncovered and reachable only with extreme inputs: the saturation of the derotator output, of the Gardner error and of the OQPSK phase error, the LMS tap saturation, a ring packet longer than 40 bits, and LMS_STEP 0 (which acts as 1) in the top's step register.
 
@@ -94,6 +94,30 @@ Four-state reset simulation
 ---------------------------
 
 ``make reset-x`` (``tb/tb.mk``, ``tb/reset_x.sv``) writes the RTL as plain Verilog through Yosys with only ``proc``, because Icarus cannot elaborate the RTL's variable selects of packed arrays in loops, and simulates it in Icarus with the kit's cell and SRAM models. Every register starts unknown, the three resets are held together for the minimum 160 ns, then one ring read and 240 words of ``workload_8psk`` run. From the release on ``sym_valid``, ``sym_frame_start``, ``ring_out_*`` and ``scan_out`` must be known, ``sym_data`` fields with their valid bit clear must be zero and valid ones known. On commit c63c552 it passed in about 50 s (125 words with ``sym_valid`` set, one frame start), and again on commit cf15276 (RTL of 4be37bf) in 67 s. On a copy of the RTL in ``build/bench`` with the correlator history's reset removed it failed with ``sym_valid`` unknown from 700 ns on.
+
+Reset-domain crossings
+----------------------
+
+Zero-delay simulation gives every register the same value, so the bench could not show a reset that one domain asserts at an arbitrary moment and several registers of another domain sample. Up to 5b93f06 the ADC reset cleared ``win_valid`` at once, and the lanes, whose inputs it reaches at different times, could split on one group; every ring node's up flags did the same to the access registers. a75aa2c mends both (``doc/design_review.rst``, A7). Two project checks cover them, each run on both RTLs on 27 December at commit cb91bd7:
+
+- ``make reset-step`` builds a hierarchical netlist of the RTL through Yosys (``read_slang``, ``proc``), gives lane 0 its ``win_valid`` 1.0 ns behind the others (``tb/delay_lane_valid.py``; the bench checks the delay at every one of 1,134 edges), and runs the bench's ``adc_reset_step`` test in Verilator: ``workload_8psk`` with every loop and the LMS on for 3,000 cycles, an ADC reset 0.5 or 2.0 ns before a ``core_clk`` edge in a cycle with ``win_valid`` high, held 200 ns, then 3,000 more cycles. 66 s.
+- ``make own-reset-domains`` (``scripts/check_reset_domains.py``) flattens the RTL, finds for every register the resets that clear it at once (through logic or another register's clear, never through a D input), and allows a signal that a reset clears at once to be sampled outside that reset by one register only. 13 s.
+
+=========================  ==================================================  ==================================================
+check                      5b93f06                                             a75aa2c
+=========================  ==================================================  ==================================================
+reset-step, 0.5 ns         FAIL: ``valid_l0`` 1 0 0 0, LMS steps 1,008 before  PASS: ``valid_l0`` 1 1 1 1, 1,008 and 1,014 steps,
+                           and 0 after, 1,302 overrun cycles, STATUS[2] 1,     no overrun, STATUS[2] 0, counts equal
+                           block counts 15 14 14 14
+reset-step, 2.0 ns         PASS: 1,008 and 1,014 steps                         PASS: 1,008 and 1,014 steps
+reset domains              FAIL, 72 faults: ``win_valid`` into 21 registers,   PASS: 253 crossings, 21 synchronised, 113 read
+                           the ring nodes' up flags into 27 and 21 registers   only inside their reset, 119 under four reasoned
+                           in each node, ``rdata_hold`` into the ring side     exceptions in the script
+=========================  ==================================================  ==================================================
+
+On 5b93f06 a sweep of the lead failed at 0.1 and 0.9 ns and passed at 1.1, 1.5 and 3.0 ns, so the window of the fault is the lane's extra delay. a75aa2c passed at both leads from five random register starts (seeds 2 to 6). The reset-domain check also failed on three mutants of the mend (the handshake fed from either unregistered up flag, and 5b93f06's ``top_resets.sv`` on the new RTL).
+
+Neither check sees crossings inside the SRAMs or clock-gate cells, glitches, pulse widths, reconvergence of separately synchronised signals, or releases; the netlist of ``reset-step`` has no gate delays and only lane 0's valid is delayed. The mend's own timing, the window reset's clear passing the window registers into the lanes within a cycle, is not in the sign-off command's timing (OpenSTA leaves clear-to-Q arcs out), so the flat timing script times it with those arcs on.
 
 Probes outside the specification
 --------------------------------
