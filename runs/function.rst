@@ -48,6 +48,8 @@ top    0442655       4ce8c6f      25 of 30           20 of 20
 top    e4fd994       4ce8c6f      26 of 30           20 of 20
 lane   5dc10b2       e9134b7      29 of 30           19 of 20
 top    5dc10b2       e9134b7      27 of 30           20 of 20
+lane   cb91bd7       a75aa2c      29 of 30           19 of 20
+top    cb91bd7       a75aa2c      27 of 30           20 of 20
 =====  ============  ===========  =================  =====================
 
 [*] The RTL as it stood in the checkout before those edits were committed at 00:05.
@@ -82,6 +84,8 @@ top    99.07% (1599/1614)  98.38% (728/740)  4
 On the bench of e4fd994 and the RTL of 4ce8c6f (``--only coverage -j 4``, out folders ``build/h7/coverage`` and ``build/h7/lane_coverage``) the figures were 99.10% and 98.16% (lane) and 99.10% and 98.42% (top), in 126 s and 116 s.
 
 After the third RTL round (RTL of e9134b7, bench of 5dc10b2, ``--only lock,design,bench,mutants,coverage -j 6``, out folders ``build/signoff/rtl_lane3`` and ``build/signoff/rtl_top3``) the lane read 99.10% of lines (884/892) and 98.16% of branches (481/490), and the top 99.14% (1727/1742) and 98.45% (761/773), with the same exclusions. The mutants in the table above were drawn in the same runs, and the survivors are those examined above (lane 8 and 105, top 8, 17 and 25).
+
+With the reset mend (RTL of a75aa2c, bench of cb91bd7, CI's run of ``.ci/run`` on a clean clone, out folders ``build/signoff/demod_lane.ci`` and ``build/signoff/demod_top.ci``) the lane read 99.11% of lines and 98.18% of branches, and the top 99.14% and 98.46%. The mutants drawn were the same survivors under new numbers (lane 8 and 106, top 8, 17 and 24). The ring-up synchroniser's ``meta`` without reset (top 17) still cannot matter: its input is constant 1, and the register behind the synchroniser adds a core edge before the flag is used.
 
 Without exclusions, on commit e5d6e3b's bench, the figures were 98.85% and 97.93% (lane) and 98.70% and 97.84% (top). Two branches are excluded, because they cannot be reached in operation:
 
