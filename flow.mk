@@ -104,8 +104,23 @@ lane-route: lane-grt
 	@$(STAGE) $(LANE_BUILD)/routed.odb $(LANE_BUILD)/grt.odb $(LANE_TCL) $(LANE_FLOW)/route.tcl \
 	  -- $(LANE_OPENROAD) $(LANE_FLOW)/route.tcl
 
-lane-final: lane-route
-	@$(STAGE) $(LANE_BUILD)/final.odb $(LANE_BUILD)/routed.odb $(LANE_TCL) $(LANE_FLOW)/final.tcl \
+# SETUP AND SLEW ECO
+# The routed lane is extracted as sign-off extracts it (flow/demod_top/extract.tcl, with the platform's rules, in a
+# session of its own), and timing_eco.tcl upsizes cells on the paths that miss setup by less than the margin and
+# the drivers over their slew limit, legalises, and routes the changed nets again.
+LANE_ECO_MARGIN ?= 0.1
+LANE_ECO_GUARD ?= 0.3
+lane-timing-eco: lane-route
+	@$(STAGE) $(LANE_BUILD)/routed_eco.odb $(LANE_BUILD)/routed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/timing_eco.tcl \
+	  $(LANE_FLOW)/grt_layers.tcl flow/demod_top/extract.tcl constraints/demod_lane.func.sdc -- sh -c '\
+	    $(LANE_ENV) EXTRACT_INPUT=$(LANE_BUILD_DIR)/routed.odb EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	      EXTRACT_PREFIX=$(LANE_BUILD_DIR)/eco openroad -no_init -threads $(FLOW_THREADS) -exit flow/demod_top/extract.tcl && \
+	    $(LANE_ENV) ECO_SPEF_PREFIX=$(LANE_BUILD_DIR)/eco ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN) ECO_GUARD=$(LANE_ECO_GUARD) \
+	      openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/timing_eco.tcl && \
+	    rm -f $(LANE_BUILD_DIR)/eco.slow.spef $(LANE_BUILD_DIR)/eco.fast.spef'
+
+lane-final: lane-timing-eco
+	@$(STAGE) $(LANE_BUILD)/final.odb $(LANE_BUILD)/routed_eco.odb $(LANE_TCL) $(LANE_FLOW)/final.tcl \
 	  -- $(LANE_OPENROAD) $(LANE_FLOW)/final.tcl
 
 # GDS

@@ -24,6 +24,36 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage cts_tree
 
+# USEFUL SKEW
+# The derotator's on-time digit registers (u_derot/u_point_on.d_q) end about 30 levels of logic and missed setup at
+# sign-off by 0.305 ns (MS5) and 0.533 ns (L1), while every path that they launch, to the nbr_out_data ports, met by
+# 1.9 ns or more (L1). Their clock pins get a chain of three sg13g2_buf_4 of their own behind their leaf, about
+# 0.45 ns at slow, which leaves them within the 0.5 ns of the registers' mean arrival that port registers may take.
+set skew_pins [get_pins -quiet u_derot/u_point_on.d_q*/CLK]
+if {[llength $skew_pins] == 0} {
+  error "no clock pin matches u_derot/u_point_on.d_q*/CLK"
+}
+set skew_nets [dict create]
+foreach pin $skew_pins {
+  dict lappend skew_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set added 0
+dict for {net pins} $skew_nets {
+  lassign [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getLocation] x y
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set driver_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $driver_net] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name useful_skew_$added -net_name useful_skew_${added}_net
+    incr added
+  }
+}
+puts "useful skew: [llength $skew_pins] clock pins behind $added buffers on [dict size $skew_nets] leaf nets"
+estimate_parasitics -placement
+detailed_placement
+report_stage cts_skew
+
 # CLOCK SCHEDULE
 # SRAM clock pins against the mean arrival at the core_clk registers
 set sram [get_full_name [get_cells -hierarchical * -filter "ref_name == $sram_master"]]

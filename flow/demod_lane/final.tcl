@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/routed_eco.odb
 
 # SUPPLY CONNECTIONS
 # Fill, antenna, clock and repair cells added since the grid was built join the rails.

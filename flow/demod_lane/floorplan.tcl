@@ -30,22 +30,28 @@ set sram_height [expr {double([[$sram getMaster] getHeight]) / $dbu}]
 set sram_area [expr {$sram_width * $sram_height}]
 
 # OUTLINE
-# The lane is square in whole sites and rows, and never narrower than the SRAM with its keep-outs and the ring pins
-# beside it.
+# The lane keeps the plan's corrected outline, 1,946 sites by 248 rows (934.08 x 937.44 um), which the
+# specification locks as a goal and the top's floorplan and feed points are built around. The cells and the SRAM
+# must start at no more than 56% of it, and it must hold the SRAM with its keep-outs and the ring pins beside it.
 set site_width 0.48
 set row_height 3.78
 set utilization 0.56
 set side_keepout 10.0
 set south_keepout 20.0
 set ring_pin_room 40.0
+set columns 1946
+set rows 248
 
-set lane_area [expr {($cell_area + $sram_area) / $utilization}]
-set columns [expr {int(ceil(sqrt($lane_area) / $site_width))}]
 set min_columns [expr {int(ceil(($sram_width + 2 * ($side_keepout + $ring_pin_room)) / $site_width))}]
-set columns [expr {max($columns, $min_columns)}]
-set rows [expr {int(ceil($lane_area / ($columns * $site_width) / $row_height))}]
+if {$columns < $min_columns} {
+  error "the outline's $columns sites do not hold the SRAM with its keep-outs ($min_columns sites)"
+}
 set lane_width [expr {$columns * $site_width}]
 set lane_height [expr {$rows * $row_height}]
+if {$cell_area + $sram_area > $utilization * $lane_width * $lane_height} {
+  error [format "cells %.0f um2 and SRAM %.0f um2 exceed %.0f%% of the %.2f x %.2f um outline" \
+    $cell_area $sram_area [expr {100 * $utilization}] $lane_width $lane_height]
+}
 
 puts [format "lane outline: %d sites by %d rows, %.2f x %.2f um (cells %.0f um2, SRAM %.0f um2, %.1f%%)" \
   $columns $rows $lane_width $lane_height $cell_area $sram_area \

@@ -20,9 +20,10 @@ report_stage grt_first
 # Setup is repaired with a margin of 0.3 ns. Up to R12 the estimates here took the platform's wire values and were
 # 0.3 to 1.3 ns optimistic on long interpolator nets against sign-off extraction; with the fitted values of
 # flow/rc.tcl the worst of R12's paths come within 0.2 ns of it, and the margin covers that and detailed routing's
-# detours. repair_design keeps 20% below each capacitance limit and 10% below each slew limit, because R11's routed
-# load of one register (334 fF) and R12's slew on four interpolator pins (2.52 ns) passed limits met here.
-repair_design -cap_margin 20 -slew_margin 10
+# detours. repair_design keeps 20% below each capacitance limit and 20% below each slew limit, because R11's routed
+# load of one register (334 fF) and the slew of one interpolator net in R12 (2.52 ns) and MS5 (2.636 ns, 5% over)
+# passed limits met here with 10%.
+repair_design -cap_margin 20 -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -38,7 +39,17 @@ global_route -end_incremental -allow_congestion
 # 253 fF on these estimates, above the 240 fF that the first repair keeps to, and was extracted at 300.1 fF against
 # 300 fF. Capacitance and slew are therefore repaired once more, with 25% kept below each capacitance limit.
 estimate_parasitics -global_routing
-repair_design -cap_margin 25 -slew_margin 10
+repair_design -cap_margin 25 -slew_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# LAST SETUP REPAIR
+# Legalising the first repair's 587 buffers and 1,082 resized cells cost MS5 0.27 ns (-0.033 to -0.307 ns at
+# u_derot's digit logic), which sign-off then read as well (-0.305 ns). Setup is repaired once more on the rerouted
+# wires, where the changes are few and legalising moves little.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100 -max_passes 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
