@@ -232,6 +232,32 @@ proc worker {mode corner} {
     }
     puts "result offset $group [expr {[dict get $latency $clock $name] - $mean($clock)}] $name"
   }
+
+  # WINDOW RESET ASSERTION
+  # The ADC reset clears the window from a core_clk register, so the clear of win_valid, which every lane and the
+  # top's group counters sample and which keeps them in step, must reach them within the cycle. OpenSTA times the
+  # clear-to-Q arcs only when asked. Paths through the window's data registers are left out, since the lanes ignore
+  # their data while win_valid is low.
+  set window_reset [get_cells -quiet u_resets.u_sync_buffer_read.q*]
+  set window_valid [get_pins -quiet u_window.win_valid*/Q]
+  if {[llength $window_reset] != 1 || [llength $window_valid] != 1} {
+    error "[llength $window_reset] cells match u_resets.u_sync_buffer_read.q and [llength $window_valid] pins u_window.win_valid/Q"
+  }
+  sta::set_preset_clr_arcs_enabled 1
+  set ends [find_timing_paths -from $window_reset -through $window_valid -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "no timed path from the window reset's register through u_window.win_valid"
+  }
+  set worst [lindex $ends 0]
+  puts "result window_reset [ns [$worst slack]] [llength $ends] [get_full_name [$worst pin]]"
+  with_output_to_variable paths {
+    report_checks -from $window_reset -through $window_valid -path_delay max -format full_clock_expanded -digits 3
+  }
+  set channel [open $::env(FLAT_OUT)/window_reset.rpt w]
+  puts $channel $paths
+  close $channel
+  sta::set_preset_clr_arcs_enabled 0
   puts "result done"
 }
 
@@ -325,6 +351,10 @@ foreach mode $modes {
     lassign [dict get $results skew] skew early late
     check [expr {$skew <= $skew_limit}] \
       [format "core_clk unscheduled skew %.3f ns from %s to %s, at most %.1f" $skew $early $late $skew_limit]
+    lassign [dict get $results window_reset] slack ends pin
+    check [expr {$slack >= 0.0}] [format \
+      "window reset: worst slack %.3f ns over %d endpoints from u_resets.u_sync_buffer_read.q through the clear of u_window.win_valid, at %s" \
+      $slack $ends $pin]
   }
 }
 
