@@ -8,10 +8,10 @@ clock, the ring clock and the test ports sit under the middle of the south edge.
 and takes its supply from horizontal TopMetal2 straps, which the chip grid joins at the west and east ends.
 
 What is seen at the ports and registers is specified in ``interface.rst``, and these notes add what the chip
-needs around it. Figures name their run (``runs/runs.rst``). The lane is R15, which is signed off, and the top is
-TR20, which is not. MS2 is the whole ``make signoff`` from a clean clone, in which the lane came out byte for byte
-R15 and the top took TR20's placement and tree. Every figure that will change with the release run is in a table
-with a run column.
+needs around it. Figures name their run (``runs/runs.rst``). MS5 is the latest whole ``make signoff``, on the RTL
+with the reset mend (a75aa2c); figures of R15 (lane) and TR20 (top) come from the layouts before that mend, and
+stand until the tables are measured again on the next whole run. L2 is the lane alone with the flow of b246114.
+Every figure that will change with the release run is in a table with a run column.
 
 Outline and orientation
 -----------------------
@@ -699,42 +699,42 @@ The top is not signed off. Each miss below stands under its row in ``signoff/pen
      - figure
      - run
    * - ``demod_top:slack``
-     - setup -1.627 ns at slow, 414 of 9,192 endpoints, TNS -188.5 ns, 333 of them into the window copies; hold
-       +0.012 ns at fast (met). MS2: -1.634 ns, 416 endpoints.
-     - TR20 sign-off, MS2
+     - setup -0.732 ns at slow, 126 of 9,197 endpoints, TNS -26.8 ns, most of them into the window copies; hold
+       +0.052 ns at fast (met)
+     - MS5 sign-off
    * - ``demod_top:electrical``
-     - slew over at 20 pins (worst ``lane_diode_156/A`` 3.653 ns against 2.507), capacitance over at 5 (841 fF
-       against 600), fanout 21 against 8 at one buffer; at fast ``u_sbuf3`` A_CLK 0.422 ns against 0.38
-     - TR20 sign-off
+     - slew over at 9 pins (worst ``lane_diode_1857/A`` 3.062 ns against 2.507), capacitance over at 5 (745.6 fF
+       against 600), fanout 22 against 8 at one buffer
+     - MS5 sign-off
    * - ``demod_top:clocks``
-     - clock slew 551.3 ps at typical against 150 at 33 of 3,793 clock pins, in both modes (MS2 552.5 ps); port
-       skew met at every port
-     - TR20 sign-off, MS2
-   * - ``flat_insertion``
-     - ``core_clk`` insertion 4.697 ns against 4.6, unscheduled skew 1.165 ns against 0.7; shift-mode hold -0.144 ns
-       at fast (14 endpoints) and -0.162 ns at slow (3) inside lane 3. MS2: 4.703 ns, 1.165 ns, -0.085 ns (7) and
-       -0.013 ns (1).
-     - TR20 with R15, MS2
+     - clock slew 298.5 ps at typical against 150 at 26 of 3,795 clock pins on the ``adc_wclk`` tree, in both
+       modes; port skew met at every port
+     - MS5 sign-off
+   * - ``flat_shift_hold``
+     - shift-mode hold -0.494 ns at slow (33 endpoints) and -0.183 ns at fast (20) between the lanes' core and ring
+       registers; ``core_clk`` insertion 3.444 ns and unscheduled skew 0.394 ns meet their limits
+     - MS5, flat
    * - ``flat_setup``
-     - setup -1.637 ns at slow, 415 endpoints; functional hold +0.012 ns at fast (met)
-     - TR20 with R15
+     - setup -0.732 ns at slow, 166 endpoints; functional hold +0.052 ns at fast (met)
+     - MS5, flat
    * - ``clock_schedule``
-     - top ``u_sbuf*`` B_CLK -0.459 to +0.391 ns, A_CLK +0.086 to +0.270 ns and loop boundary registers -0.355 to
-       +0.469 ns, each against 0 within 0.15 ns; the lane SRAM clocks meet it (-0.130 to +0.107 ns)
-     - TR20 with R15
+     - top ``u_sbuf*`` A_CLK -0.225 to +0.037 ns and loop boundary registers -0.189 to +0.161 ns, each against 0
+       within 0.15 ns; top B_CLK and the lane SRAM clocks meet it
+     - MS5, flat
    * - ``top_route``
-     - global route overflows 1,718 gcells after 10 iterations, taken on with ``-allow_congestion``
-     - TR19e, TR20
+     - global route overflows 1,375 gcells, taken on with ``-allow_congestion``
+     - MS5
    * - ``lock_cells``
-     - the locked sizes are twice the requirements' estimates; synthesized cells 34,202 a lane and 35,771 at the
+     - the locked sizes are twice the requirements' estimates; synthesized cells 34,488 a lane and 35,796 at the
        top pass the size check
-     - MS2
+     - MS5
 
 Also open for integration, with no row of their own:
 
-- TR20's detailed route left one router violation, a Metal5 short between ``net7430`` and the port net
-  ``adc_data[117]`` over ``u_sbuf1``, which TR20's sign-off did not find. MS2, whose route was bounded at 14
-  iterations, failed routing and LVS on 7 and 5 shorts, among them that one. The flow is back at 30 iterations and
-  has not run whole since.
-- Both IR drops are to be measured again on the current feed tables (Power).
+- MS5's lane failed its sign-off (setup -0.305 ns, slew at four pins, die area 876,994 um2 against the goal of
+  876,000), so the top's levels check failed too. The lane flow of b246114 passes the lane's sign-off in trial L2
+  (setup +0.120 ns, hold +0.006 ns), and the next ``make signoff`` will build the top around it. The hand-off views
+  in ``build/handoff`` come from MS5 until then.
+- The lane's IR feed points fit the 1,946-site outline of b246114, not MS5's 1,949 sites (``make
+  own-power-sources`` fails on MS5).
 - The top's abstract from ``make handoff`` has not been read (Abstracts).

@@ -469,3 +469,70 @@ The lane's whole sign-off on R15's database was run again this session: without 
 FAIL`` on record alone (the bench's ``bench_timing_loop_edges_least`` and ``_max``, added with the timing-loop
 measurement of eae3c72, were not in ``runs/signoff.csv``), and with ``--record`` ``SIGNOFF PASS`` with 28 checks
 (setup +0.055 ns, hold +0.064 ns, DRC 993 s), the same figures as R15's first record.
+
+The lane on the mended reset RTL (MS5, L1, L2)
+----------------------------------------------
+
+MS5 is ``make signoff`` on a fresh clone of a75aa2c, the RTL with the reset mend (``runs/top_route.rst``). Its lane
+synthesized to 34,488 cells (R15 34,221). The outline formula of ``floorplan.tcl`` (56% of cells and SRAM, square,
+each side rounded up) then gave 1,949 sites instead of 1,946, and the lane's sign-off ended ``SIGNOFF FAIL`` with 26
+checks passing:
+
+- goals: die area 876,994 um2 against the locked 876,000 (935.52 x 937.44 um);
+- slack: setup -0.305 ns at slow, 11 endpoints, all ``u_derot/u_point_on.d_q``, the end of about 30 levels of the
+  derotator's digit logic (hold +0.059 ns at fast);
+- electrical: slew 2.636 ns against 2.507 at four pins of one ``u_interp`` net, driven by an ``sg13g2_nor4_1``.
+
+At global route the repair had reached -0.033 ns in its own table, and legalising its 587 buffers and 1,082 resized
+cells took that to -0.307 ns, which sign-off then read too. IR drop read 0.503% (6.0 mV), since the wider outline
+moves the lane's straps off the feed points written for 1,946 sites.
+
+L1 (a worktree of a75aa2c with the flow changes below, ``make lane`` and the lane's sign-off, CPUs 8 to 14) holds
+the outline at the plan's 1,946 sites by 248 rows, which the cells and SRAM fill to 55.95%, keeps 20% below each
+slew limit at global route instead of 10%, and repairs setup once more after the last reroute at global route:
+
+===========================  ==================  ==================
+                             MS5                 L1
+===========================  ==================  ==================
+outline (sites x rows)       1,949 x 248         1,946 x 248
+global route, setup          -0.307 ns (21)      -0.213 ns (20)
+sign-off setup at slow       -0.305 ns (11)      -0.533 ns (10)
+sign-off hold at fast        +0.059 ns           +0.059 ns
+slew                         4 pins over         met
+die area goal                876,994 um2, fails  875,644 um2, met
+IR drop                      0.503%              0.457%
+verdict                      FAIL, 26 pass       FAIL, 27 pass (slack, and record against R15's setup)
+===========================  ==================  ==================
+
+L1's detailed route took 4,882 s beside other work and left one violation that the router's repair rounds did not
+remove (sign-off's routing check passed). Its worst paths are the same ten ``d_q`` registers, and every path that
+they launch (to the ``nbr_out_data`` ports) met by 1.9 ns or more.
+
+A setup and slew ECO on the routed database (``flow/demod_lane/timing_eco.tcl``, after an extraction in a session of
+its own that reads MS5's setup exactly, -0.305 ns) was tried on MS5's routed lane, each variant measured on a new
+extraction after its reroute (OCV as sign-off):
+
+- upsizing in place, in the free sites beside each cell: -0.179 ns after ten passes, most resizes undone for want
+  of room; the slew driver did not fit;
+- upsizing, then legalising with every other cell locked: +0.084 ns in the repair's view, -0.212 ns after the
+  reroute;
+- legalising with the neighbours free: -0.756 ns (an ``nbr_out_data`` port path that had met failed);
+- legalising with the cells on paths within 0.3 ns of failing held: -0.180 ns, the slew met.
+
+The last is the flow's ``lane-timing-eco`` stage since. L2 adds useful skew: a chain of three ``sg13g2_buf_4``
+behind the leaf of the ``d_q`` clock pins (11 pins on 4 leaf nets), after the tree and ahead of repair
+(``cts.tcl``), on L1's placement with the ECO stage.
+
+L2 ran ``make lane`` from the tree stage on (1,946 sites; the tree stage's useful skew put 12 buffers on 4 leaf
+nets for 11 ``d_q`` clock pins) and the lane's whole sign-off, out folder ``build/signoff/lane_l2`` in the
+worktree. Its detailed route took 2,477 s and ended clean; the ECO stage found setup at +0.078 ns on its extraction,
+resized four cells against its 0.1 ns margin and routed ten nets again (203 s)::
+
+    SIGNOFF PASS demod_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.120 ns at slow, hold +0.006 ns at fast (MS5 +0.059 ns), shift setup and hold met, slew and capacitance met,
+die area 875,644 um2, IR drop 0.437% (5.2 mV), routing, DRC and LVS clean, clock skew 1.269 ns and port registers
+within their window. The lock is not compared in a worktree without it beside the checkout; MS5's lane passed it.
+The hold margin is thin, and flat timing at the top has read hold inside a block 4 to 6 ps worse than the block
+alone, so the next whole run must show it at the top. b246114 commits L2's flow as it ran; the next ``make
+signoff`` has not been run.

@@ -657,5 +657,35 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - \-
+   * - MS5
+     - a75aa2c
+     - both
+     - ``make signoff`` on a fresh clone of the reset mend, beside L1 and L2; both levels to sign-off, own checks and hand-off (14,539 s)
+     - lane -0.305, top -0.732 (sign-off)
+     - lane -2.43, top -26.8
+     - lane +0.059, top +0.052; flat shift -0.494
+     - top 1,375 (allowed)
+     - lane 0; top 0 in the final database
+     - lane 34,488 synthesized cells, ``SIGNOFF FAIL`` (slack, slew, die-area goal); top 35,796, ``SIGNOFF FAIL`` (levels; open slack, clocks, electrical); flat insertion 3.444 ns and skew 0.394 ns met
+   * - L1
+     - a75aa2c with the lane's outline at 1,946 sites and the global-route changes of b246114
+     - lane
+     - ``make lane`` and sign-off in a worktree (CPUs 8 to 14)
+     - -0.213 at global route; -0.533 (sign-off)
+     - -4.86
+     - +0.059
+     - \-
+     - 0 at sign-off (1 in the router's last report)
+     - ``SIGNOFF FAIL``, 27 pass (slack, record); die-area goal and slew met, IR drop 0.457%
+   * - L2
+     - b246114 (L1 with useful skew at ``u_derot/u_point_on.d_q`` and the lane ECO stage)
+     - lane
+     - ``make lane`` from the tree stage on L1's placement, and sign-off
+     - +0.078 before the ECO; +0.120 (sign-off)
+     - 0
+     - +0.006
+     - \-
+     - 0
+     - ``SIGNOFF PASS``, 29 checks (lock not compared in the worktree); IR drop 0.437%
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5). Function runs are in ``function.rst``.

@@ -40,16 +40,16 @@ demod_top,bench_timing_loop_edges_max,10
 demod_top,bench_window_cycles,18334
 demod_top,bench_window_end_ns,144952
 demod_top,bench_window_start_ns,11615
-demod_top,cell_area_um2,642544
+demod_top,cell_area_um2,614488
 demod_top,core_area_um2,4.95984e+06
 demod_top,die_area_um2,5.39573e+06
-demod_top,excepted_endpoints,184
+demod_top,excepted_endpoints,186
 demod_top,exceptions,19
-demod_top,hold_slack_ns,0.011953
+demod_top,hold_slack_ns,0.052352
 demod_top,max_delays_ns,47.2727
 demod_top,period_ns,7.2727
-demod_top,power_mw,319.263
-demod_top,setup_slack_ns,-1.62715
-demod_top,synth_cells,35771
-demod_top,timed_endpoints,20733
-demod_top,wire_length_um,4.49436e+06
+demod_top,power_mw,309.108
+demod_top,setup_slack_ns,-0.731704
+demod_top,synth_cells,35796
+demod_top,timed_endpoints,20729
+demod_top,wire_length_um,4.29148e+06
