@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The picture shows the routed top of MS5, `make signoff` on a clean clone of a75aa2c. The four lanes sit in a row along the north edge with 39.84 um channels and the buffer SRAMs along the south edge. The band between them carries the top's logic and wiring, most of it on Metal5 (red), and the supply straps are hidden. The routed lane of L2 is in `runs/demod_lane_routed.png`.
 
-**Status: the design is not signed off.** The RTL of a75aa2c synchronises every reset that another reset domain samples (`doc/design_review.rst`, A7), and MS5 laid out and signed off both levels from it. MS5's lane failed setup (-0.305 ns), slew at four pins and the die-area goal. The lane flow of b246114 holds the plan's outline, gives the derotator's digit registers useful skew and ends with a setup and slew ECO; its trial L2, on the same RTL, ends `SIGNOFF PASS` with 29 checks (setup +0.120 ns, hold +0.006 ns). MS5's top ends `SIGNOFF FAIL` with 26 checks passing: levels fails on MS5's lane, and setup, clock slew and electrical limits stay open in `signoff/pending`. Flat timing across both levels meets insertion delay (3.444 ns) and skew (0.394 ns) for the first time in a whole run, and misses setup, shift-mode hold and two clock offsets. The next `make signoff`, with the lane flow of b246114, has not been run. Figures below name their run; earlier runs, on the RTL before the reset mend, are in `runs/history.rst` and `runs/top_route.rst`.
+**Status: the design is not signed off.** The RTL of a75aa2c synchronises every reset that another reset domain samples (`doc/design_review.rst`, A7), and MS5 built both levels from it and ran the sign-off command on each. MS5's lane failed setup (-0.305 ns), slew at four pins and the die-area goal. The lane flow of b246114 holds the plan's outline, gives the derotator's digit registers useful skew and ends with a setup and slew ECO; its trial L2, on the same RTL, ends `SIGNOFF PASS` with 29 checks (setup +0.120 ns, hold +0.006 ns). MS5's top ends `SIGNOFF FAIL` with 26 checks passing: levels fails on MS5's lane, and setup, clock slew and electrical limits stay open in `signoff/pending`. Flat timing across both levels meets insertion delay (3.444 ns) and skew (0.394 ns) for the first time in a whole run, and misses setup, shift-mode hold and two clock offsets. The next `make signoff`, with the lane flow of b246114, has not been run. Figures below name their run; earlier runs, on the RTL before the reset mend, are in `runs/history.rst` and `runs/top_route.rst`.
 
 ## Targets and results
 
