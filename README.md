@@ -33,7 +33,7 @@ Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane chains of 283 to 284 flops and top chains of 1,599 to 1,606 through all four lanes shift | `make own-scan`, MS5 | met |
 | core_clk insertion delay, flat | 4.6 ns | 3.444 ns | `make own-flat`, MS5 | met |
 | unscheduled skew, flat | 0.7 ns | 0.394 ns | `make own-flat`, MS5 | met |
-| hold, flat, both modes | no negative slack | functional +0.052 ns at fast; shift -0.494 ns at slow (33 endpoints) and -0.183 ns at fast (20) | `make own-flat`, MS5 | open |
+| hold, flat, both modes | no negative slack | functional +0.052 ns at fast; shift -0.494 ns at slow (33 endpoints) and -0.183 ns at fast (20), every one the D pin of a ring node's crossing register inside a lane, which the scan flop deselects while scan_en is high (the kit's hold check on D has no condition on it) | `make own-flat`, MS5 | open |
 | clock schedule offsets | within 150 ps of plan | lane SRAM clocks 0.016 to 0.130 ns and top B_CLK -0.064 to 0.121 ns (met); top A_CLK -0.225 to 0.037 ns and loop boundary registers -0.189 to 0.161 ns (over) | `make own-flat`, MS5 | open |
 | hold buffers | under 8% of cell area | lane 1.24%, top 1.03% | `scripts/hold_buffers.tcl`, MS5 | met |
 | lane setup and hold, extracted, both modes | no negative slack | L2: setup +0.120 ns, hold +0.006 ns, shift setup and hold met; MS5 setup -0.305 ns (11 endpoints, `u_derot/u_point_on.d_q`), hold +0.059 ns | L2, MS5 | met by L2 |
