@@ -536,3 +536,7 @@ within their window. The lock is not compared in a worktree without it beside th
 The hold margin is thin, and flat timing at the top has read hold inside a block 4 to 6 ps worse than the block
 alone, so the next whole run must show it at the top. b246114 commits L2's flow as it ran; the next ``make
 signoff`` has not been run.
+
+The outline's bound in ``floorplan.tcl`` was seen to fail: a copy of the script with the bound at 50%, on L1's
+synthesized lane, stopped with "cells 393669 um2 and SRAM 96267 um2 exceed 50% of the 934.08 x 937.44 um outline".
+The ECO stage's own failure (more routing violations than the route stage left) has not been seen on a bad input.
