@@ -50,6 +50,11 @@ OWN_CUT_STEP ?= 100
 own-cut-nets:
 	$(OWN_ENV) TOP_ODB=$(OWN_TOP_FINAL) CUT_STEP=$(OWN_CUT_STEP) $(OWN_OPENROAD) scripts/cut_nets.tcl
 
+.PHONY: integration-figures
+integration-figures:
+	$(OWN_ENV) TOP_ODB=$(OWN_TOP_FINAL) LANE_ODB=$(OWN_LANE_FINAL) LANE_LEF=$(HANDOFF_LANE_VIEWS)/demod_lane.lef \
+	  TOP_LEF=$(HANDOFF_OUT)/lef/demod_top.lef $(OWN_OPENROAD) scripts/integration_figures.tcl
+
 # The IR drop feed points of both sign-off configurations against those that the top's final database gives.
 own-power-sources:
 	@mkdir -p $(OWN_BUILD); status=0; \
