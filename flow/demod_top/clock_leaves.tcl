@@ -20,13 +20,32 @@ proc split_clock_leaves { } {
   # TOP_CLOCK_SPLIT = all takes every net of the tree: in TR20 an inner node of the adc_wclk tree,
   # clknet_5_13_0_adc_root_clk_regs, drove register clock pins from x = 1,329 to 2,901 um directly, and sign-off read
   # 551 ps of clock slew at typical at 33 of its registers.
+  # TOP_CLOCK_SPLIT = sinks takes every net of the tree that drives no buffer: the adc_wclk tree has no leaf buffers
+  # of its own (CTS-0100), and in MS5 its last level, clknet_5_13_1_adc_root_clk_regs from x = 1,786 um, drove
+  # registers at x = 2,788 to 2,911 um at 298 ps of clock slew at typical. In CT1 it took the tree's clock pins over
+  # 150 ps from 36 to 10, but the far registers then came 0.2 ns after their neighbours (runs/top_route.rst).
   set pattern "clknet_*leaf*"
-  if { [info exists ::env(TOP_CLOCK_SPLIT)] && $::env(TOP_CLOCK_SPLIT) eq "all" } {
+  set split_mode leaf
+  if { [info exists ::env(TOP_CLOCK_SPLIT)] } {
+    set split_mode $::env(TOP_CLOCK_SPLIT)
+  }
+  if { $split_mode in {all sinks} } {
     set pattern "clknet_*"
   }
   foreach net [$block getNets] {
     if { ![string match $pattern [$net getName]] } {
       continue
+    }
+    if { $split_mode eq "sinks" && ![string match "clknet_*leaf*" [$net getName]] } {
+      set branches 0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] && [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]] } {
+          incr branches
+        }
+      }
+      if { $branches > 0 } {
+        continue
+      }
     }
     set driver ""
     set far {}

@@ -13,8 +13,9 @@ TOP_DECISION_BOX ?= 361 190 661 348
 TOP_WINDOW_BOX ?= 1730 10 2280 350
 TOP_WINDOW_HOLD ?= 0
 TOP_PACKER_BOX ?=
-# Trial knobs (config.mk): another wire model from the clock tree on, the clock split on every tree net, a wire
-# length bound in the repair after global routing. The defaults are the flow of TR20.
+# Trial knobs (config.mk): another wire model from the clock tree on, the clock split on every tree net (all) or on
+# every tree net that drives no buffer (sinks, CT1), a wire length bound in the repair after global routing. The
+# defaults are the flow of TR20.
 TOP_RC ?=
 TOP_CLOCK_SPLIT ?= leaf
 # 1 distributes core_clk through the placed trunk of clock_trunk.tcl (T3: flat insertion delay 3.610 ns and skew
