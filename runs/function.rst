@@ -123,6 +123,11 @@ On 5b93f06 a sweep of the lead failed at 0.1 and 0.9 ns and passed at 1.1, 1.5 a
 
 Neither check sees crossings inside the SRAMs or clock-gate cells, glitches, pulse widths, reconvergence of separately synchronised signals, or releases; the netlist of ``reset-step`` has no gate delays and only lane 0's valid is delayed. The mend's own timing, the window reset's clear passing the window registers into the lanes within a cycle, is not in the sign-off command's timing (OpenSTA leaves clear-to-Q arcs out), so the flat timing script times it with those arcs on.
 
+That timing check was run once on a bad input: MS5's sign-off netlists with the top's slow and fast SPEF changed so
+that ``net3948``, the buffered window reset at ``u_window.win_valid``'s ``RESET_B``, carries 2,000 times its
+extracted capacitance. ``scripts/flat_timing.tcl`` then failed it at -137.246 ns over
+the same 22 endpoints (``u_regs.group_count[15]`` worst), where the unchanged SPEF gives +0.040 ns.
+
 Probes outside the specification
 --------------------------------
 
