@@ -22,7 +22,7 @@ proc split_clock_leaves { } {
   # 551 ps of clock slew at typical at 33 of its registers.
   # TOP_CLOCK_SPLIT = sinks takes every net of the tree that drives no buffer: the adc_wclk tree has no leaf buffers
   # of its own (CTS-0100), and in MS5 its last level, clknet_5_13_1_adc_root_clk_regs from x = 1,786 um, drove
-  # registers at x = 2,788 to 2,911 um at 298 ps of clock slew at typical. In CT1 it took the tree's clock pins over
+  # registers at x = 2,788 to 2,911 um at 298 ps of clock slew at typical. In TS1 it took the tree's clock pins over
   # 150 ps from 36 to 10, but the far registers then came 0.2 ns after their neighbours (runs/top_route.rst).
   set pattern "clknet_*leaf*"
   set split_mode leaf

@@ -14,7 +14,7 @@ TOP_WINDOW_BOX ?= 1730 10 2280 350
 TOP_WINDOW_HOLD ?= 0
 TOP_PACKER_BOX ?=
 # Trial knobs (config.mk): another wire model from the clock tree on, the clock split on every tree net (all) or on
-# every tree net that drives no buffer (sinks, CT1), a wire length bound in the repair after global routing. The
+# every tree net that drives no buffer (sinks, TS1), a wire length bound in the repair after global routing. The
 # defaults are the flow of TR20.
 TOP_RC ?=
 TOP_CLOCK_SPLIT ?= leaf
