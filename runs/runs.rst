@@ -687,5 +687,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 0
      - ``SIGNOFF PASS``, 29 checks (lock not compared in the worktree); IR drop 0.437%
+   * - TE1
+     - a75aa2c (``flow/demod_top/timing_eco.sh`` outside make)
+     - top
+     - the resizing ECO on a copy of MS5's lane clock balance database (four threads, CPUs 8 to 11); stopped after five detailed-route iterations
+     - -0.732 before; -0.541 on the extraction before routing
+     - -26.8 before; -4.75
+     - \-
+     - \-
+     - 18 router violations left on the ECO's 176 nets when stopped
+     - 66 cells resized in place
+   * - TS1
+     - 8cb0256's ``clock_leaves.tcl`` with ``TOP_CLOCK_SPLIT=sinks``
+     - top
+     - the tree stage on MS5's placement (four threads, CPUs 8 to 11)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24 ``adc_wclk`` nets split with 37 buffers; clock pins over 150 ps at typical 36 to 10; ``adc_in_data`` arrival spread 0.325 to 0.531 ns
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1). Function runs are in ``function.rst``.
