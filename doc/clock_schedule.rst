@@ -2,7 +2,8 @@ Clock schedule
 ==============
 
 Every clock sink of the top and the four lanes, the SRAM clock pins among them, is planned at the mean arrival of
-its clock. Each row of the table below plans an offset of 0 and gives the reason. We measure the achieved offsets on the flat design, with the
+its clock, except the derotator's digit registers in each lane, which are planned late. Each row of the table
+below gives its plan and the reason. We measure the achieved offsets on the flat design, with the
 top and all four lanes linked from their final netlists and read with their own parasitics.
 
 Schedule
@@ -24,26 +25,32 @@ edge-triggered registers of the same clock, over the top and all lanes, at the s
      - 0
      - The lane's read path met by 1.14 ns on ideal clocks (run R8), so it needs no early clock. Both clock pins
        are on one net of the lane's netlist.
-     - -0.13 to 0.11
+     - -0.05 to 0.08
    * - top ``u_sbuf*`` B_CLK
      - 0
      - After the clock tree both sides of each SRAM missed: the read path by up to 1.46 ns and ``B_MEN`` and
        ``B_ADDR`` by up to 2.0 ns (runs TR1 and TR2). An early clock only moves the miss from one side to the
        other. The read misses are wire, from read registers placed far from their SRAM, and are for placement.
-     - -0.46 to 0.39
+     - 0.05 to 0.16
    * - top ``u_sbuf*`` A_CLK
      - 0
      - Port A is on ``adc_wclk`` and only writes, so it has no read data to rescue. Its offset is taken against
        the ``adc_wclk`` registers.
-     - 0.09 to 0.27
+     - -0.19 to -0.03
+   * - lane ``u_derot/u_point_on.d_q`` registers
+     - 0.45
+     - Useful skew. They end about 30 levels of the derotator's digit logic, which missed setup by 0.305 ns in MS5,
+       and every path that they launch, to the ``nbr_out_data`` ports, met by 1.9 ns or more (L1). Three
+       ``sg13g2_buf_4`` of their own behind their leaf (``flow/demod_lane/cts.tcl``) give the offset.
+     - 0.28 to 0.43
    * - loop boundary registers
      - 0
      - Each lane crossing of the carrier and timing loops has a whole cycle, so no offset is spent on it. These
        are the first registers on either side of every lane's ``win_*``, ``tim_*``, ``car_*`` and ``err_*``
        ports, found by tracing the linked netlist.
-     - -0.35 to 0.47
+     - -0.24 to 0.19
 
-Achieved offsets: flat timing at commit e0cc427, on build/signoff/demod_top/layout/final.v and build/signoff/demod_lane/layout/final.v with their slow-corner parasitics.
+Achieved offsets: flat timing of MS6's sign-off netlists, build/signoff/demod_top/layout/final.v and build/signoff/demod_lane/layout/final.v, with their slow-corner parasitics, by the script of the commit that added the ``d_q`` row.
 
 Distribution
 ------------
@@ -62,10 +69,9 @@ with ``TOP_CLOCK_TRUNK = 1``) instead of the stock tree:
 - No inner node of a tree drives registers: an inner net that drives registers beside its child buffers hands them
   to a leaf buffer of their own.
 
-Each row's plan of 0 is what this balance aims at. The trunk has been routed on TR20's placement (T3 in
-``runs/top_route.rst``) but has not been through a whole sign-off run, so the achieved column above is still the
-stock tree's. T3's flat figures were 3.610 ns of insertion delay, 0.498 ns of skew, top B_CLK -0.085 to +0.145 ns,
-A_CLK -0.026 to +0.030 ns, lane SRAM clocks +0.048 to +0.183 ns and loop boundary registers -0.177 to +0.189 ns.
+Each row's plan of 0 is what this balance aims at. The balance is judged on placement estimates in the tree
+stage, and the routed wires move the SRAM clocks and the loop boundary registers by up to 0.24 ns from it, so
+three rows miss their 150 ps in MS6 (``signoff/pending``, ``clock_schedule``).
 
 Targets on the whole tree
 -------------------------

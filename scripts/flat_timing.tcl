@@ -21,6 +21,7 @@ set schedule [dict create \
   lane_sram  {core_clk 0.0 {lane ``u_symbuf`` A_CLK and B_CLK}} \
   top_sram_b {core_clk 0.0 {top ``u_sbuf*`` B_CLK}} \
   top_sram_a {adc_wclk 0.0 {top ``u_sbuf*`` A_CLK}} \
+  lane_skew  {core_clk 0.45 {lane ``u_derot/u_point_on.d_q`` registers}} \
   loop       {core_clk 0.0 {loop boundary registers}}]
 
 proc ns {seconds} {
@@ -158,6 +159,16 @@ proc worker {mode corner} {
     } else {
       dict set planned $name top_sram_a
     }
+  }
+
+  # The lane's useful skew: the derotator's digit registers sit behind three buffers of their own (cts.tcl).
+  set skewed [lmap pin $registers {
+    expr {[string match u_lane*/u_derot/u_point_on.d_q* [get_full_name $pin]] ? [get_full_name $pin] : [continue]}}]
+  if {[llength $skewed] == 0} {
+    error "no register matches u_lane*/u_derot/u_point_on.d_q"
+  }
+  foreach name $skewed {
+    dict set planned $name lane_skew
   }
 
   # The loop boundary registers are the first registers on either side of each lane's window, loop and error ports.
@@ -373,7 +384,7 @@ dict for {group row} $schedule {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   check [expr {[lindex $worst 0] <= $offset_tolerance}] [format \
-    "offset %s: %d sinks, %.3f to %.3f ns against %.1f, worst %s off by %.3f, at most %.2f" \
+    "offset %s: %d sinks, %.3f to %.3f ns against %.2f, worst %s off by %.3f, at most %.2f" \
     $title [llength $values] $low $high $plan [lindex $worst 2] [lindex $worst 0] $offset_tolerance]
   dict set achieved $title [format "%.2f to %.2f" $low $high]
 }
