@@ -539,4 +539,24 @@ signoff`` has not been run.
 
 The outline's bound in ``floorplan.tcl`` was seen to fail: a copy of the script with the bound at 50%, on L1's
 synthesized lane, stopped with "cells 393669 um2 and SRAM 96267 um2 exceed 50% of the 934.08 x 937.44 um outline".
-The ECO stage's own failure (more routing violations than the route stage left) has not been seen on a bad input.
+The ECO stage's own failure (more routing violations than the route stage left) was run on a bad input: L2's
+routed database with a Metal2 routing obstruction over the derotator cells that the stage resizes (685 to 710 um
+by 52 to 65 um), and the route stage's report of 0 violations. The stage resized the same four cells and routed
+its ten nets again, and the router still held 223 violations at its ninth iteration. The run had not reached the
+stage's comparison when this record was written.
+
+The lane in MS6
+---------------
+
+MS6 is ``make signoff`` on a fresh clone of 4222765 (the flow of b246114, ``runs/top_route.rst``). Its lane is
+L2's layout again: the same 34,488 cells on 1,946 by 248 sites, the tree stage's 12 useful-skew buffers, a
+detailed route with no violations (2,155 s beside the top's placement and trials on other CPUs), and an ECO stage
+(177 s) that read +0.078 ns on its extraction, held 175 cells, resized four and routed ten nets again::
+
+    SIGNOFF PASS demod_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock is compared here and passes. Setup is +0.120 ns at slow (``u_derot/u_point_on.i_negative_l4[0]`` to
+``d_q[2]``), functional hold +0.071 ns at fast, and the thinnest hold is shift-mode output hold at fast, +0.006 ns
+at ``ring_out_frame``, against the port's minimum delay of 0. Die area 875,644 um2, IR drop 0.437% (5.2 mV) on
+VSS and 0.085% on VDD, clock slew 98.5 ps, port skew 0.383 ns on ``core_clk`` and 0.862 ns on ``scan_clk``,
+routing, antennas, DRC and LVS clean, workload power 50.07 mW.

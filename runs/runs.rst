@@ -687,6 +687,16 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 0
      - ``SIGNOFF PASS``, 29 checks (lock not compared in the worktree); IR drop 0.437%
+   * - MS6
+     - 4222765
+     - both
+     - ``make signoff`` on a fresh clone (the RTL of a75aa2c, the lane flow of b246114), beside TE1 and TS1; both levels to sign-off, own checks and hand-off
+     - lane +0.120, top -0.744 (sign-off); top recovery -0.141
+     - lane 0, top -17.3
+     - lane +0.071 (shift-mode output +0.006), top +0.065; flat shift -0.340
+     - top 1,551 (allowed)
+     - lane 0; top 0 in the final database
+     - lane 34,488 synthesized cells, ``SIGNOFF PASS`` (29, the lock among them); top 35,796, ``SIGNOFF OPEN`` (27 pass, levels among them; open slack, clocks, electrical); flat insertion 3.673 ns and skew 0.689 ns (0.457 ns with the ``d_q`` row of 1e4a465) met
    * - TE1
      - a75aa2c (``flow/demod_top/timing_eco.sh`` outside make)
      - top
@@ -708,4 +718,4 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 24 ``adc_wclk`` nets split with 37 buffers; clock pins over 150 ps at typical 36 to 10; ``adc_in_data`` arrival spread 0.325 to 0.531 ns
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, MS6's lane), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6). Function runs are in ``function.rst``.
