@@ -8,10 +8,9 @@ clock, the ring clock and the test ports sit under the middle of the south edge.
 and takes its supply from horizontal TopMetal2 straps, which the chip grid joins at the west and east ends.
 
 What is seen at the ports and registers is specified in ``interface.rst``, and these notes add what the chip
-needs around it. Figures name their run (``runs/runs.rst``). MS5 is the latest whole ``make signoff``, on the RTL
-with the reset mend (a75aa2c); figures of R15 (lane) and TR20 (top) come from the layouts before that mend, and
-stand until the tables are measured again on the next whole run. L2 is the lane alone with the flow of b246114.
-Every figure that will change with the release run is in a table with a run column.
+needs around it. Figures name their run (``runs/runs.rst``). MS6 is the latest whole ``make signoff``, of 4222765
+(the RTL with the reset mend and the lane flow of b246114), and the tables below are measured on it.
+``make integration-figures`` prints the outline, pin, abstract and strap figures from the final databases.
 
 Outline and orientation
 -----------------------
@@ -30,24 +29,24 @@ in R0 from one abstract, and the lane's feed points (``flow/demod_lane/power_sou
    * - outline
      - 4,020.96 x 1,341.90 um, 8,377 sites by 355 rows
      - 934.08 x 937.44 um, 1,946 sites by 248 rows
-     - TR20, R15
+     - MS6
    * - core
      - (40.32, 41.58) to (3,980.64, 1,300.32)
      - the whole outline
-     - TR20, R15
+     - MS6
    * - signal routing
      - Metal2 to TopMetal1, Metal1 inside the cells
      - Metal2 to Metal5, Metal1 inside the cells
-     - TR20, R15
+     - MS6
    * - supply pins
      - VDD and VSS on TopMetal2
      - VDD and VSS on TopMetal1
-     - TR20, R15
+     - MS6
    * - macros
      - ``u_buffer.u_sbuf0`` to ``u_sbuf3`` in MX at y = 41.58 to 178.55 um, x from 40.32, 753.12, 2,564.64 and
        3,277.44 um; lanes in R0 (next table)
      - ``u_symbuf/u_ram.u_macro`` in R0 at (115.68, 800.47), flush with the north edge
-     - TR20, R15
+     - MS6
 
 .. list-table::
    :header-rows: 1
@@ -62,22 +61,22 @@ in R0 from one abstract, and the lane's feed points (``flow/demod_lane/power_sou
      - (82.56, 362.88)
      - R0
      - 39.84
-     - TR20
+     - MS6
    * - ``u_lane1``
      - (1,056.48, 362.88)
      - R0
      - 39.84
-     - TR20
+     - MS6
    * - ``u_lane2``
      - (2,030.40, 362.88)
      - R0
      - 39.84
-     - TR20
+     - MS6
    * - ``u_lane3``
      - (3,004.32, 362.88)
      - R0
      - \-
-     - TR20
+     - MS6
 
 Tracks are the same at both levels: Metal1 to Metal5 on 0.48 um across and 0.42 um up from the origin, TopMetal1
 on 2.28 um from 1.46 um, TopMetal2 on 4.0 um from 2.0 um.
@@ -88,7 +87,7 @@ Pin map
 The top's pins are placed by the pin placer inside a range of each edge for each interface, and the bits of a bus
 are in no particular order within that range. Positions are along the edge, from the south-west corner.
 
-.. list-table:: Top pins (TR20 final database)
+.. list-table:: Top pins (MS6 final database)
    :header-rows: 1
    :widths: 8 10 44 8 18 12
 
@@ -108,7 +107,7 @@ are in no particular order within that range. Positions are along the edge, from
      - Metal3
      - ``sym_data[63:0]``, ``sym_valid[3:0]``, ``sym_frame_start``
      - 69
-     - y = 44.10 to 362.46
+     - y = 41.58 to 362.46
      - 0.72 x 0.2
    * - north
      - Metal2
@@ -124,25 +123,27 @@ are in no particular order within that range. Positions are along the edge, from
      - 0.2 x 0.72
    * - south
      - Metal2
-     - ``ring_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``, ``scan_in[7:0]``, ``test_mode``
-     - 13
-     - x = 1,811.04 to 1,822.56
+     - ``scan_clk``, ``scan_en``, ``scan_in[7:0]``, ``test_mode``
+     - 11
+     - x = 1,811.04 to 1,820.64
      - 0.2 x 0.72
    * - south
      - Metal2
-     - ``core_clk``, ``scan_out[7:0]``
-     - 9
-     - x = 2,202.72 to 2,210.40
+     - ``core_clk``, ``scan_out[7:0]``, ``ring_clk``, ``core_rst_n``
+     - 11
+     - x = 2,200.80 to 2,210.40
      - 0.2 x 0.72
 
-The clock ports are ``adc_wclk`` at y = 44.10 um on the west edge, ``ring_clk`` at x = 1,811.04 um,
-``scan_clk`` at x = 1,812.96 um and ``core_clk`` at x = 2,202.72 um on the south edge. ``ring_clk`` is on the
-south edge, beside the other clocks, because its root mux is in the central block (``design_review.rst``, A6).
+The clock ports are ``adc_wclk`` at y = 44.10 um on the west edge, ``scan_clk`` at x = 1,811.04 um, ``core_clk``
+at x = 2,200.80 um and ``ring_clk`` at x = 2,209.44 um on the south edge. ``ring_clk`` is on the south edge, beside
+the other clocks, because its root mux is in the central block (``design_review.rst``, A6). The pin placer sets
+every position within its edge range anew in each placement, so the chip takes the pins from the hand-off LEF of
+the release run.
 
 The lane's pins are in a fixed order at a pitch of 1.44 um (three tracks), all 0.2 x 0.8 um on Metal4. The top
 connects to them, and the chip never does.
 
-.. list-table:: Lane pins (R15 final database and abstract)
+.. list-table:: Lane pins (MS6 final database and abstract)
    :header-rows: 1
    :widths: 8 10 62 20
 
@@ -186,7 +187,7 @@ connects to them, and the chip never does.
 Abstracts
 ---------
 
-The lane's abstract (``build/flow_lane/views/demod_lane.lef``, R15) is written by ``write_abstract_lef
+The lane's abstract (``build/flow_lane/views/demod_lane.lef``, MS6) is written by ``write_abstract_lef
 -bloat_occupied_layers``. It is a ``CLASS BLOCK`` macro of 934.08 by 937.44 um with 548 signal pins on Metal4 and
 the supply pins on TopMetal1 (24 VDD and 25 VSS straps, each 2.2 um wide and the full height). Its obstruction is
 one rectangle on each layer that holds a shape, Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1, each from
@@ -196,12 +197,13 @@ obstruction the router finds no access point on the Metal4 pins (DRT-0073), so t
 copy (``flow/demod_top/lane_lef.tcl``, ``build/flow_top/lane_routed/demod_lane.lef``) that opens a band of 1.6 um
 along each pin edge with a window 0.42 um either side of every pin. Sign-off reads that copy.
 
-``make handoff`` writes the top's abstract into ``build/handoff``, and its obstruction is of the same kind, one
-rectangle over the whole outline on each layer that holds a shape. The top holds shapes from Metal1 to TopMetal2,
-and its supply pins are the TopMetal2 straps. We have not read that file here, because
-it had not been written in this build. When it is, the chip must check whether its obstruction also reaches past
-the outline over the top's own Metal2 and Metal3 edge pins, which would give the chip's router the lane's access
-problem at every edge.
+``make handoff`` writes the top's abstract into ``build/handoff/lef/demod_top.lef``. Its obstruction is one
+rectangle on each layer from Metal1 to TopMetal2, each exactly the outline, and its pins are 27 on Metal2, 200 on
+Metal3 and the TopMetal2 straps (MS6, ``make integration-figures``). Like the lane's, the obstruction covers every
+pin on its layer. Unlike the lane's, it stops at the outline, where each pin touches the die edge. The lane's
+obstruction stopped the top's router on the lane's pins (DRT-0073) until ``lane_lef.tcl`` opened a band along its
+pin edges, so the chip must try its router on this abstract, or open the same band, before it relies on it. We
+have not tried that here.
 
 Power
 -----
@@ -216,7 +218,7 @@ The chip grid joins the block on TopMetal2 only. The straps (``flow/demod_top/pd
 ``tm2_pitch``, ``tm2_offset``) run from x = 0 to 4,020.96 um, the full width of the die, and each strap is a pin of
 its net.
 
-.. list-table:: TopMetal2 straps (TR20 final database)
+.. list-table:: TopMetal2 straps (MS6 final database)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -225,51 +227,45 @@ its net.
      - run
    * - count
      - 17 VDD and 17 VSS, horizontal
-     - TR20
+     - MS6
    * - width
      - 14.0 um
-     - TR20
+     - MS6
    * - pitch
      - 75.6 um for each net, VDD and VSS alternating 37.8 um apart
-     - TR20
+     - MS6
    * - centre lines
      - VSS from y = 51.58 to 1,261.18 um, VDD from y = 89.38 to 1,298.98 um
-     - TR20
+     - MS6
 
 The IR drop figures assume that the chip grid feeds each VDD and VSS strap at both ends, 3 um inside the die,
 which is at x = 3.00 and 4,017.96 um on every strap centre line (34 points a net). The points stand in the
 ``[power]`` table of ``signoff/demod_top.toml``, written by ``flow/demod_top/power_sources.tcl``. The lane is fed
 where a TopMetal2 strap crosses a TopMetal1 strap of the same net (312 VDD and 300 VSS points in
 ``signoff/demod_lane.toml``, from ``flow/demod_lane/power_sources.tcl``). ``make own-power-sources`` prints the
-points of the top's final database and fails unless both tables hold exactly those points. The same two scripts
-and the same comparison on TR20's final database match both tables.
+points of the top's final database and fails unless both tables hold exactly those points, and on MS6's final
+databases both tables match.
 
 The workload's power is measured by the sign-off on its sustained 8PSK run (``test=workload``, ``adc_wclk`` 0.23
 of a period behind ``core_clk``) at the typical corner (1.20 V, 25 C), without glitch power. The top's figure
 counts each lane at the power of the lane's own run.
 
-.. list-table:: Workload power
+.. list-table:: Workload power (MS6)
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 60 40
 
    * - figure
      - value
-     - run
    * - whole block (``demod_top``, four lanes included)
-     - 319.3 mW
-     - TR20 (recorded), MS2
+     - 310.3 mW
    * - of it, the top's clock, sequential and combinational power
-     - 35.2, 30.1, 27.1 mW
-     - MS2
+     - 27.8, 30.0, 26.0 mW
    * - of it, the macros (four lanes and four buffer SRAMs)
-     - 226.9 mW
-     - MS2
+     - 226.5 mW
    * - one lane (``demod_lane``)
-     - 50.18 mW
-     - R15 (recorded), MS2
+     - 50.07 mW
    * - supply current of the block at 1.20 V
-     - 266 mA
-     - from TR20's power
+     - 259 mA
 
 The specification allows a static drop of 3% on each rail. The drops of the two levels add, so the budget is
 shared equally, 1.5% for each level, and each level's sign-off holds its own drop to 1.5%
@@ -277,35 +273,26 @@ shared equally, 1.5% for each level, and each level's sign-off holds its own dro
 measured from its TopMetal2 feed points, and the lane's from its TopMetal1 feed points, so the worst drop at a
 lane's register is at most the sum of the two.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop (MS6)
    :header-rows: 1
-   :widths: 16 12 30 30 12
+   :widths: 16 12 36 36
 
    * - level
      - budget
      - VDD
      - VSS
-     - run
    * - top
      - 1.5%
-     - 1.10% (13.2 mV) at ``lane_diode_1117`` (2,290.32, 294.84)
-     - 1.01% (12.1 mV) at ``clkbuf_leaf_146_core_root_clk_regs``
-     - TR20, MS2
+     - 1.03% (12.4 mV) at ``wire7047`` (2,285.72, 348.21)
+     - 0.87% (10.5 mV) at a ``u_window.win_data_west[88]`` register (1,953.09, 336.56)
    * - lane
      - 1.5%
-     - 0.08% (1.01 mV)
-     - 0.40% (4.82 mV) at ``hold5560`` (636.20, 0.21)
-     - R15, MS2
+     - 0.09% (1.02 mV) at ``hold5666`` (334.28, 26.14)
+     - 0.44% (5.24 mV) at ``u_derot/u_point_mid.phase_l3[1]`` (632.58, 0.30)
    * - both
      - 3%
-     - 1.18%
-     - 1.41%
-     - sum of the above
-
-Note that these runs read the feed tables as they stood before the current ones. The top's VDD table then had 32
-points, with no feed on the strap at y = 1,298.98 um and the east points at x = 4,009.32 um (11.64 um inside the
-die), and the lane's points stood one row (3.78 um) off, 288 VDD points in place of 312. No sign-off run has read
-the current tables yet, so both drops are to be measured again in the release run.
+     - 1.12%
+     - 1.31%
 
 Clocks
 ------
@@ -362,84 +349,63 @@ arrival. It then delivers the edge at the port that much earlier than at its own
 the interface, and its own latency up to the port drops out of every budget. The sign-off measures these means
 over the top's own registers.
 
-.. list-table:: Mean clock arrival at the top's registers, from the port (sign-off)
+.. list-table:: Mean clock arrival at the top's registers, from the port (MS6 sign-off)
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 25 25 25 25
 
    * - clock
-     - slow, TR20
-     - typical, TR20
-     - fast, TR20
-     - slow, MS2
-     - typical, MS2
-     - fast, MS2
+     - slow
+     - typical
+     - fast
    * - ``adc_wclk``
-     - 2.851 ns
-     - 1.851 ns
-     - 1.281 ns
-     - 2.853 ns
-     - 1.853 ns
-     - 1.282 ns
+     - 3.004 ns
+     - 1.979 ns
+     - 1.385 ns
    * - ``core_clk``
-     - 4.052 ns
-     - 2.546 ns
-     - 1.715 ns
-     - 4.053 ns
-     - 2.547 ns
-     - 1.716 ns
+     - 3.163 ns
+     - 2.056 ns
+     - 1.433 ns
    * - ``ring_clk``
-     - 1.773 ns
-     - 1.116 ns
-     - 0.748 ns
-     - 1.775 ns
-     - 1.117 ns
-     - 0.748 ns
+     - 2.322 ns
+     - 1.446 ns
+     - 0.957 ns
    * - ``scan_clk`` (shift)
-     - 4.131 ns
-     - 2.599 ns
-     - 1.757 ns
-     - 4.131 ns
-     - 2.600 ns
-     - 1.757 ns
+     - 3.383 ns
+     - 2.183 ns
+     - 1.514 ns
 
 The specification's tree targets count over every ``core_clk`` register of the top and all four lanes, which only
 flat timing sees (``scripts/flat_timing.tcl``, ``make own-flat``; ``make own-schedule`` also writes the achieved
 offsets into ``clock_schedule.rst``). It links the sign-off netlists of both levels with their own parasitics and
-takes the late arrival at the slow corner. The planned offset of every sink is 0 (``clock_schedule.rst``), so the
-unscheduled skew is the spread of the arrivals.
+takes the late arrival at the slow corner. The unscheduled skew is the spread of the arrivals less each sink's
+planned offset (``clock_schedule.rst``), which is 0 everywhere but at the lanes' ``u_derot/u_point_on.d_q``
+registers (0.45 ns of useful skew).
 
-.. list-table:: Flat clock figures at slow (1.08 V, 125 C)
+.. list-table:: Flat clock figures at slow (1.08 V, 125 C), MS6
    :header-rows: 1
-   :widths: 40 12 24 24
+   :widths: 40 14 46
 
    * - figure
      - target
-     - TR20 with R15
-     - MS2
+     - MS6
    * - ``core_clk`` insertion delay
      - 4.6 ns
-     - 4.697 ns, ``u_buffer.g_write_ptr_sync[5].u_sync.meta``
-     - 4.703 ns, the same register
+     - 3.673 ns, ``u_lane1/u_derot/u_point_on.d_q[6]``
    * - ``core_clk`` unscheduled skew
      - 0.7 ns
-     - 1.165 ns, from ``u_sbuf0`` B_CLK to that register
-     - 1.165 ns, the same sinks
-   * - mean ``core_clk`` arrival, 12,308 registers
+     - 0.457 ns, from ``u_lane3/u_equalizer/z_window_re[14]`` to ``u_regs.cfg_sync_q[10]``
+   * - mean ``core_clk`` arrival, 12,313 registers
      - \-
-     - 3.991 ns
-     - 4.045 ns
+     - 3.244 ns
    * - mean ``adc_wclk`` arrival, 178 registers
      - \-
-     - 2.994 ns
-     - 2.996 ns
-   * - ``core_clk`` at the lanes' clock pins
+     - 3.151 ns
+   * - ``core_clk`` at the lanes' clock pins (sign-off extraction, lane clock balance)
      - \-
-     - 2.098 (lane 3) to 2.390 ns (lane 2)
-     - lane 3 buffered by the lane clock balance (0.292 ns early before it)
-   * - mean ``core_clk`` arrival inside the lane, from its pin (sign-off)
+     - 1.589 (lane 3) to 1.712 ns (lanes 0 and 1), no balance buffer
+   * - mean ``core_clk`` arrival inside the lane, from its pin (lane sign-off)
      - \-
-     - 1.624 ns (R15)
-     - 1.624 ns
+     - 1.595 ns
 
 Resets
 ------
@@ -493,73 +459,64 @@ Shift runs at ``scan_clk`` of 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` 
 ``scan_in[i]`` shows at ``scan_out[i]`` after exactly the chain's length in clocks (``scripts/scan_shift.py``,
 ``make own-scan``).
 
-.. list-table:: Chains
+.. list-table:: Chains (MS6)
    :header-rows: 1
-   :widths: 10 24 14 16 12 12 12
+   :widths: 10 24 14 16 12 12
 
    * - chain
-     - top registers (ring, adc, core)
+     - top registers (ring among them)
      - lane chain
      - length (clocks)
      - latches at the top
      - latches in each lane
-     - run
    * - 0
-     - 470 (10, 23, 437)
-     - 282
-     - 1,598
+     - 470 (10)
+     - 283
+     - 1,602
      - 6
      - 1
-     - TR20 and R15, MS2
    * - 1
-     - 467 (9, 22, 436)
+     - 468 (9)
      - 283
-     - 1,599
+     - 1,600
      - 6
      - 3
-     - TR20 and R15, MS2
    * - 2
-     - 469 (10, 22, 437)
+     - 468 (10)
      - 283
-     - 1,601
+     - 1,600
      - 6
      - 1
-     - TR20 and R15, MS2
    * - 3
-     - 467 (9, 22, 436)
+     - 468 (9)
+     - 283
+     - 1,600
+     - 6
+     - 1
+   * - 4
+     - 470 (10)
+     - 283
+     - 1,602
+     - 6
+     - 1
+   * - 5
+     - 467 (9)
      - 283
      - 1,599
      - 6
      - 1
-     - TR20 and R15, MS2
-   * - 4
-     - 469 (9, 23, 437)
+   * - 6
+     - 469 (10)
      - 283
      - 1,601
      - 6
      - 1
-     - TR20 and R15, MS2
-   * - 5
-     - 468 (10, 22, 436)
-     - 283
-     - 1,600
-     - 6
-     - 1
-     - TR20 and R15, MS2
-   * - 6
-     - 468 (9, 22, 437)
-     - 283
-     - 1,600
-     - 6
-     - 1
-     - TR20 and R15, MS2
    * - 7
-     - 467 (9, 22, 436)
-     - 283
-     - 1,599
+     - 467 (9)
+     - 284
+     - 1,603
      - 6
      - 1
-     - TR20 and R15, MS2
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with ``RESET_B`` tied high, clocked by the tree that launches into it,
 so the bit moves on at the falling edge. At the top one sits at each of the six hops of a chain (ring to adc, adc
@@ -689,7 +646,7 @@ are derived in ``constraints/demod_lane.func.sdc``.
 Open items
 ----------
 
-The top is not signed off. Each miss below stands under its row in ``signoff/pending``.
+The lane is signed off in MS6. The top is not, and each miss below stands under its row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -699,42 +656,39 @@ The top is not signed off. Each miss below stands under its row in ``signoff/pen
      - figure
      - run
    * - ``demod_top:slack``
-     - setup -0.732 ns at slow, 126 of 9,197 endpoints, TNS -26.8 ns, most of them into the window copies; hold
-       +0.052 ns at fast (met)
-     - MS5 sign-off
+     - setup -0.744 ns at slow, 98 of 9,197 endpoints, TNS -17.3 ns, most of them into the window copies; recovery
+       -0.141 ns at 17 endpoints behind a chain of ``sg13g2_buf_1`` on the core reset; hold +0.065 ns at fast (met)
+     - MS6 sign-off
    * - ``demod_top:electrical``
-     - slew over at 9 pins (worst ``lane_diode_1857/A`` 3.062 ns against 2.507), capacitance over at 5 (745.6 fF
-       against 600), fanout 22 against 8 at one buffer
-     - MS5 sign-off
+     - slew over at 3 pins (worst ``lane_diode_1887/A`` 2.975 ns against 2.507), capacitance over at 6 (765 fF
+       against 600), fanout 23 against 8 at one buffer
+     - MS6 sign-off
    * - ``demod_top:clocks``
-     - clock slew 298.5 ps at typical against 150 at 26 of 3,795 clock pins on the ``adc_wclk`` tree, in both
+     - clock slew 337.8 ps at typical against 150 at 25 of 3,795 clock pins on the ``adc_wclk`` tree, in both
        modes; port skew met at every port
-     - MS5 sign-off
+     - MS6 sign-off
    * - ``flat_shift_hold``
-     - shift-mode hold -0.494 ns at slow (33 endpoints) and -0.183 ns at fast (20) between the lanes' core and ring
-       registers; ``core_clk`` insertion 3.444 ns and unscheduled skew 0.394 ns meet their limits
-     - MS5, flat
+     - shift-mode hold -0.340 ns at slow (19 endpoints) and -0.113 ns at fast (11) between the lanes' core and ring
+       registers; ``core_clk`` insertion 3.673 ns and unscheduled skew 0.457 ns meet their limits
+     - MS6, flat
    * - ``flat_setup``
-     - setup -0.732 ns at slow, 166 endpoints; functional hold +0.052 ns at fast (met)
-     - MS5, flat
+     - setup -0.744 ns at slow, 115 endpoints; functional hold +0.065 ns at fast (met)
+     - MS6, flat
    * - ``clock_schedule``
-     - top ``u_sbuf*`` A_CLK -0.225 to +0.037 ns and loop boundary registers -0.189 to +0.161 ns, each against 0
-       within 0.15 ns; top B_CLK and the lane SRAM clocks meet it
-     - MS5, flat
+     - top ``u_sbuf*`` B_CLK up to +0.164 ns and A_CLK down to -0.193 ns, loop boundary registers -0.236 to +0.188
+       ns, each against 0, and the lanes' useful skew +0.284 to +0.429 ns against 0.45, each over 0.15 ns off; the
+       lane SRAM clocks meet it
+     - MS6, flat
    * - ``top_route``
-     - global route overflows 1,375 gcells, taken on with ``-allow_congestion``
-     - MS5
+     - global route overflows 1,551 gcells, taken on with ``-allow_congestion``; the detailed route ends clean
+     - MS6
    * - ``lock_cells``
      - the locked sizes are twice the requirements' estimates; synthesized cells 34,488 a lane and 35,796 at the
        top pass the size check
-     - MS5
+     - MS6
 
 Also open for integration, with no row of their own:
 
-- MS5's lane failed its sign-off (setup -0.305 ns, slew at four pins, die area 876,994 um2 against the goal of
-  876,000), so the top's levels check failed too. The lane flow of b246114 passes the lane's sign-off in trial L2
-  (setup +0.120 ns, hold +0.006 ns), and the next ``make signoff`` will build the top around it. The hand-off views
-  in ``build/handoff`` come from MS5 until then.
-- The lane's IR feed points fit the 1,946-site outline of b246114, not MS5's 1,949 sites (``make
-  own-power-sources`` fails on MS5).
-- The top's abstract from ``make handoff`` has not been read (Abstracts).
+- The lane's thinnest hold is its shift-mode output hold at ``ring_out_frame``, +0.006 ns at fast against an output
+  minimum delay of 0. The top's flat timing reads the lane in place, and its own shift-mode misses are elsewhere.
+- The chip's router has not been tried on the top's abstract (Abstracts).
