@@ -542,8 +542,9 @@ synthesized lane, stopped with "cells 393669 um2 and SRAM 96267 um2 exceed 50% o
 The ECO stage's own failure (more routing violations than the route stage left) was run on a bad input: L2's
 routed database with a Metal2 routing obstruction over the derotator cells that the stage resizes (685 to 710 um
 by 52 to 65 um), and the route stage's report of 0 violations. The stage resized the same four cells and routed
-its ten nets again, and the router still held 223 violations at its ninth iteration. The run had not reached the
-stage's comparison when this record was written.
+its ten nets again, and the router still held 223 violations after nine iterations, the later ones taking 17
+minutes each. The run had not reached the stage's comparison of the two counts when this record was written, so
+the failure branch has still not been seen to fire.
 
 The lane in MS6
 ---------------
