@@ -717,5 +717,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - 24 ``adc_wclk`` nets split with 37 buffers; clock pins over 150 ps at typical 36 to 10; ``adc_in_data`` arrival spread 0.325 to 0.531 ns
+   * - TE2
+     - 4222765 (``flow/demod_top/timing_eco.sh`` outside make)
+     - top
+     - the resizing ECO on a copy of MS6's lane clock balance database (four threads, CPUs 8 to 11); stopped before its reroute
+     - -0.744 before; -0.683 on the extraction before routing
+     - -18.5 before (setup and recovery); -4.6
+     - \-
+     - \-
+     - \-
+     - 68 cells resized in place
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, MS6's lane), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, MS6's lane), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2). Function runs are in ``function.rst``.
