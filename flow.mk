@@ -89,13 +89,13 @@ lane-stitch: lane-placed
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/stitch.tcl
 
 lane-cts: lane-stitch
-	@$(STAGE) $(LANE_BUILD)/cts.odb $(LANE_BUILD)/stitched.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/cts.tcl \
+	@$(STAGE) $(LANE_BUILD)/cts.odb $(LANE_BUILD)/stitched.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/cts.tcl flow/reset_trees.tcl \
 	  $(LANE_FLOW)/shift_hold.tcl $(LANE_SDC) -- sh -c '$(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl && \
 	    $(LANE_ENV) SHIFT_IN=cts_func.odb SHIFT_OUT=cts.odb SHIFT_EST=placement openroad -no_init -threads $(FLOW_THREADS) -exit \
 	    $(LANE_FLOW)/shift_hold.tcl'
 
 lane-grt: lane-cts
-	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl \
+	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl flow/reset_trees.tcl \
 	  $(LANE_FLOW)/grt_layers.tcl $(LANE_FLOW)/shift_hold.tcl $(LANE_SDC) -- sh -c '$(LANE_OPENROAD) $(LANE_FLOW)/grt.tcl && \
 	    $(LANE_ENV) SHIFT_IN=grt_func.odb SHIFT_OUT=grt.odb SHIFT_EST=global_routing openroad -no_init \
 	    -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/shift_hold.tcl'

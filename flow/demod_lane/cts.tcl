@@ -79,6 +79,13 @@ repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -repair_tns 100 -max_passes 50
+
+# RESET TREES
+# Recovery is held to 0.5 ns here and again after global routing (flow/reset_trees.tcl).
+source $project_dir/flow/reset_trees.tcl
+estimate_parasitics -placement
+repair_reset_trees 0.5
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

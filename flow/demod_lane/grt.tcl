@@ -50,6 +50,13 @@ global_route -end_incremental -allow_congestion
 # wires, where the changes are few and legalising moves little.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100 -max_passes 50
+
+# RESET TREES
+set ::reset_tree_estimate -global_routing
+source $project_dir/flow/reset_trees.tcl
+estimate_parasitics -global_routing
+repair_reset_trees 0.5
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

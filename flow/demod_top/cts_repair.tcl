@@ -70,6 +70,13 @@ if { $::env(TOP_REPAIR_SETUP) } {
 } else {
   repair_timing_helper -hold
 }
+
+# RESET TREES
+# Recovery is held to 0.5 ns here and again after global routing (flow/reset_trees.tcl).
+source $::env(TOP_FLOW_DIR)/../reset_trees.tcl
+estimate_parasitics -placement
+repair_reset_trees 0.5
+
 global_connect
 detailed_placement
 check_placement -verbose

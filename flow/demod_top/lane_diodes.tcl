@@ -59,6 +59,19 @@ source $::env(TOP_FLOW_DIR)/clock_ndr.tcl
 # And it lets the step's incremental routes end with the overflow allowed (allow_congestion.tcl).
 source $::env(TOP_FLOW_DIR)/allow_congestion.tcl
 
+# The timing repair after global routing is followed by the reset trees' recovery repair (flow/reset_trees.tcl),
+# ahead of the step's legalisation and incremental route.
+source $::env(TOP_FLOW_DIR)/../reset_trees.tcl
+if { [info commands ::repair_timing_helper_alone] eq "" } {
+  rename ::repair_timing_helper ::repair_timing_helper_alone
+  proc repair_timing_helper { args } {
+    repair_timing_helper_alone {*}$args
+    set ::reset_tree_estimate -global_routing
+    estimate_parasitics -global_routing
+    repair_reset_trees 0.5
+  }
+}
+
 # With TOP_GRT_MAX_WIRE set, the repair after global routing also splits every net longer than that many um. In
 # TR20 the slew misses at sign-off were mostly at the diodes beside the lanes' input pins, at the ends of nets of
 # over 2 mm; a repair with a 2,000 um bound on TR20's global-route database put 108 buffers on the 97 nets over it.

@@ -116,7 +116,7 @@ top-early: top-place
 # the lane views are newer. Each stage's database is kept.
 LANE_CLOCKS ?= propagated
 TOP_CORNERS = CORNERS="slow fast" LANE_CLOCKS=$(LANE_CLOCKS)
-TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/rc.tcl $(TOP_FLOW)/top_rc.tcl $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
+TOP_BACK_END_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/rc.tcl flow/reset_trees.tcl $(TOP_FLOW)/top_rc.tcl $(TOP_SDC) $(TOP_FLOW_SDC) $(LANE_ROUTED_FILES) $(TOP_ROUTED_LANE_LEF)
 
 # SCAN CHAINS, CLOCK TREE AND REPAIR
 top-cts: top-place $(TOP_ROUTED_LANE_LEF)
