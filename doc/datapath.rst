@@ -225,7 +225,7 @@ register      default  reason
 ============  =======  ==============================================================
 REF_AMP       288      symbol radius in ``z`` units at the AGC level above
 TIM_GAIN      0xB4     kp 4, ki 11: proportional gain about 0.043 a group
-CAR_GAIN      0xC5     kp 5, ki 12: proportional gain about 0.055 rad/rad a group
+CAR_GAIN      0xD4     kp 4, ki 13: proportional gain about 0.11 rad/rad a group
 LMS_STEP      10       largest step shift at which the multipath case is error-free from its first frame start
 SYNC_THRESH   28       see the correlator; one 8PSK symbol error or four bits a rail
 ============  =======  ==============================================================

@@ -320,6 +320,14 @@ def case_list():
             [Segment(Link(mode=1, ppm=100, carrier_hz=sign * 500e3, phase_deg=23, esn0_db=16, frame_length=512,
                           first_frame=100, timing_offset=0.45, seed=300 + sign), 3500)]))
 
+    # At this start the carrier loop of CAR_GAIN 0xC5 ran away to about -0.9 MHz while the timing loop pulled in
+    # the clock offset.
+    cases.append(Case(
+        "acquisition_8psk", "8PSK at the corner of the acquisition range, +250 kHz and +1,000 ppm, carrier phase 0, "
+        "first symbol 1.6 samples in, frames of 256 symbols", 0,
+        [Segment(Link(mode=0, ppm=1000, carrier_hz=250e3, phase_deg=0, esn0_db=22, frame_length=256,
+                      first_frame=40, timing_offset=1.6, seed=12), 1500)]))
+
     # Frames of 253 and 255 symbols move the frame alignment at every frame, one way in 8PSK and the
     # other in OQPSK, so that the packer realigns in every lock state.
     cases.append(Case(

@@ -21,7 +21,7 @@ package demod_pkg;
   // REGISTER DEFAULTS
   localparam logic [9:0]  REG_DEFAULT_REF_AMP     = 10'd288;      // constellation radius in z units
   localparam logic [7:0]  REG_DEFAULT_TIM_GAIN    = 8'hB4;        // ki 11, kp 4
-  localparam logic [7:0]  REG_DEFAULT_CAR_GAIN    = 8'hC5;        // ki 12, kp 5
+  localparam logic [7:0]  REG_DEFAULT_CAR_GAIN    = 8'hD4;        // ki 13, kp 4
   localparam logic [3:0]  REG_DEFAULT_LMS_STEP    = 4'd10;
   localparam logic [5:0]  REG_DEFAULT_SYNC_THRESH = 6'd28;
   localparam logic [31:0] REG_DEFAULT_SYNC_I      = 32'h14ECC070;

@@ -56,7 +56,7 @@ module demod_tb;
   // DEFAULTS FROM THE REGISTER TABLE
   localparam logic [15:0] DEFAULT_REF_AMP     = 16'd288;
   localparam logic [15:0] DEFAULT_TIM_GAIN    = 16'h00B4;
-  localparam logic [15:0] DEFAULT_CAR_GAIN    = 16'h00C5;
+  localparam logic [15:0] DEFAULT_CAR_GAIN    = 16'h00D4;
   localparam logic [15:0] DEFAULT_LMS_STEP    = 16'd10;
   localparam logic [15:0] DEFAULT_SYNC_THRESH = 16'd28;
   localparam logic [31:0] DEFAULT_SYNC_I      = 32'h14ECC070;

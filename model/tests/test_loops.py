@@ -1,4 +1,5 @@
 import unittest
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -38,6 +39,17 @@ class OpenLoop(unittest.TestCase):
         self.assertEqual(decisions[2:1000], list(data[2:1000]))
 
 
+def corner_start(start):
+    mode, hz, ppm, phase, timing_offset = start
+    link = Link(mode=mode, symbols=6000, ppm=ppm, carrier_hz=hz, phase_deg=phase, esn0_db=22 if mode == 0 else 16,
+                frame_length=256, first_frame=40, timing_offset=timing_offset, seed=12)
+    samples_i, samples_q, data, starts, _ = adc_samples(link, 8 * 1500)
+    result = simulate(Config(mode=mode), samples_i, samples_q, record_z=False)
+    data = data[:5300]
+    check = check_output(result.output, data, [s for s in starts if s + 32 <= len(data)], mode)
+    return check.first_tx, check.lock
+
+
 class ClosedLoop(unittest.TestCase):
     def lock(self, mode, phase, hz, ppm=100):
         link = Link(mode=mode, symbols=6000, ppm=ppm, carrier_hz=hz, phase_deg=phase, esn0_db=22 if mode == 0 else 16,
@@ -66,6 +78,19 @@ class ClosedLoop(unittest.TestCase):
                 _, check = self.lock(mode, 30, hz, ppm)
                 self.assertIsNotNone(check.first_tx, (mode, hz, ppm))
                 self.assertLess(check.lock, 3000, (mode, hz, ppm))
+
+    def test_acquisition_corners_over_phase_and_symbol_time(self):
+        # Every start at the corners must lock, whatever the carrier phase and the sample time of the first
+        # symbol, while the timing loop pulls in the clock offset at the same time.
+        starts = [(0, hz, 1000, phase, 0.2 * k) for hz in (250e3, -250e3) for phase in range(0, 360, 30)
+                  for k in range(11)]
+        starts += [(mode, hz, ppm, phase, 0.55 * k) for mode, corner in ((0, 250e3), (1, 500e3))
+                   for hz in (corner, -corner) for ppm in (1000, -1000) for phase in range(15, 360, 90)
+                   for k in range(4)]
+        with Pool(4) as pool:
+            outcome = pool.map(corner_start, starts)
+        missed = [start for start, (first_tx, lock) in zip(starts, outcome) if first_tx is None or lock >= 3000]
+        self.assertEqual(missed, [])
 
     def test_timing_limits_with_a_cycle_to_spare(self):
         # The default gain must hold loop_limits at the RTL's latency and at one cycle more.
