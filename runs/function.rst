@@ -128,6 +128,49 @@ that ``net3948``, the buffered window reset at ``u_window.win_valid``'s ``RESET_
 extracted capacitance. ``scripts/flat_timing.tcl`` then failed it at -137.246 ns over
 the same 22 endpoints (``u_regs.group_count[15]`` worst), where the unchanged SPEF gives +0.040 ns.
 
+Carrier acquisition at the corners (MC1)
+----------------------------------------
+
+At CAR_GAIN 0xC5 the carrier loop ran away at some starts at the corners of the acquisition range. While the
+timing loop pulled in a 1,000 ppm clock offset, the biased phase error moved ``omega`` 40 to 130 kHz the wrong way,
+past the pull-in range. On the link of ``ClosedLoop.lock`` at +250 kHz, +1,000 ppm, phase 0 and a first symbol 1.6
+samples in, the model's ``omega`` ended at -916 kHz. The default is now 0xD4 (kp 4, ki 13), chosen from the model
+sweeps below, which ran on the link of ``ClosedLoop.lock`` (6,000 symbols, frames of 256, seed 12 unless stated,
+Es/N0 22 dB in 8PSK and 16 dB in OQPSK). A start misses when it has no frame start or is not right from tx 3,000 on.
+
+=========================================================  ======  ======  ======  ======  ======  ======  ======
+sweep (starts)                                             0xC5    0xD5    0xE5    0xC4    0xD4    0xE4    0xD6
+=========================================================  ======  ======  ======  ======  ======  ======  ======
+8PSK +-250 kHz, +1,000 ppm, 12 phases, 11 times (264)      16      0       1       0       0       \-      25
+both modes, both corners, +-1,000 ppm, 8 phases, 4 times   12      4       \-      \-      0       \-      \-
+(256)
+the same, 24 phases, 6 times, 0 and +-1,000 ppm, 90% and   162     34      \-      64      5       12      \-
+100% of the corners, seeds 12 and 31 (6,912)
+=========================================================  ======  ======  ======  ======  ======  ======  ======
+
+The 5 misses at 0xD4 in the widest sweep all end with ``omega`` at the true offset: four 8PSK starts at -225 kHz
+(seed 31) with a burst of errors at tx 4,131 to 4,135, and one OQPSK start at -500 kHz and -1,000 ppm whose last
+error came at tx 947 and whose last missed or false frame start or slip at tx 4,648. They are noise events after lock at the sweep's Es/N0, not runaways, but they stay a
+weakness of the sweep. At 0xD4 the first two sweeps also lock at every start with a carrier loop latency of 12
+cycles instead of 11, and with five taps. kp 4 with ki 10 misses 248 of the 256 starts, kp 3 (ki 12 or 13) all of
+them. Beyond the corners, 0xD4 misses one of 528 starts at 275 kHz and 3 of 264 at 300 kHz (8PSK), and none of 528
+at 550 kHz and 3 of 264 at 600 kHz (OQPSK). Errors after lock over 26,876 symbols (8PSK, 100 kHz, 100 ppm, seeds 1
+and 2) were 7 at 0xD4 against 5 at 0xC5 at 17 dB and none at 19 dB, and over 27,900 OQPSK symbols 16 and 11
+against 18 and 9 at 11 dB and 0 and 2 against 1 and 1 at 13 dB.
+
+The gain moved other figures of ``doc/datapath.rst``, measured again on the model at 0xD4: ``loop_limits`` at
+TIM_GAIN 0xB5 now loses lock at 13 cycles as well (18,963 wrong, peak 16.3), 0xB4 holds it (peak 15.6 at 13 and
+14 cycles), the corners lock from tx 296 (timing kp 4) and 552 (kp 5) at 8PSK +250 kHz +1,000 ppm, and
+``lms_multipath`` is error-free from its first frame start at step shifts 8 to 10.
+
+``make model-test`` gained ``test_acquisition_corners_over_phase_and_symbol_time``, the 264 starts of the first
+sweep and 64 in both modes (23 s on four processes), which fails at 0xC5 with the start at phase 0 and 1.6 samples
+among its misses. The cases were written again, with the new ``acquisition_8psk`` (that start). On the RTL at 0xD4
+the bench passed with it (``signoff run signoff/demod_top.toml --only lock,design,bench``, 18 of 18 items); on a
+copy with the default set back to 0xC5 it failed ``acquisition_8psk`` ("no alignment on the frame starts matches
+the decisions (best 28.0% at offset 1576)"), and the bit-exact ``paced_8psk``, whose expected symbols are those of
+0xD4.
+
 Probes outside the specification
 --------------------------------
 
