@@ -149,8 +149,8 @@ the same, 24 phases, 6 times, 0 and +-1,000 ppm, 90% and   162     34      \-   
 =========================================================  ======  ======  ======  ======  ======  ======  ======
 
 The 5 misses at 0xD4 in the widest sweep all end with ``omega`` at the true offset: four 8PSK starts at -225 kHz
-(seed 31) with a burst of errors at tx 4,131 to 4,135, and one OQPSK start at -500 kHz and -1,000 ppm whose last
-error came at tx 947 and whose last missed or false frame start or slip at tx 4,648. They are noise events after lock at the sweep's Es/N0, not runaways, but they stay a
+(seed 31) with a burst of errors at tx 4,131 to 4,135, and one OQPSK start at -500 kHz and -1,000 ppm whose
+last symbol error came at tx 947 and whose last frame-start miss, false start or slip came at tx 4,648. They are noise events after lock at the sweep's Es/N0, not runaways, but they stay a
 weakness of the sweep. At 0xD4 the first two sweeps also lock at every start with a carrier loop latency of 12
 cycles instead of 11, and with five taps. kp 4 with ki 10 misses 248 of the 256 starts, kp 3 (ki 12 or 13) all of
 them. Beyond the corners, 0xD4 misses one of 528 starts at 275 kHz and 3 of 264 at 300 kHz (8PSK), and none of 528
