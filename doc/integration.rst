@@ -9,7 +9,9 @@ and takes its supply from horizontal TopMetal2 straps, which the chip grid joins
 
 What is seen at the ports and registers is specified in ``interface.rst``, and these notes add what the chip
 needs around it. Figures name their run (``runs/runs.rst``). MS6 is the latest whole ``make signoff``, of 4222765
-(the RTL with the reset mend and the lane flow of b246114), and the tables below are measured on it.
+(the RTL with the reset mend and the lane flow of b246114), and the tables below are measured on it. The current
+RTL and flow differ from it in the carrier loop's default gain (CAR_GAIN 0xD4) and the reset-tree step of the tree
+and global-route stages, which have not yet had a whole run (MS7 was stopped in the top's detailed route).
 ``make integration-figures`` prints the outline, pin, abstract and strap figures from the final databases.
 
 Outline and orientation

@@ -561,3 +561,14 @@ The lock is compared here and passes. Setup is +0.120 ns at slow (``u_derot/u_po
 at ``ring_out_frame``, against the port's minimum delay of 0. Die area 875,644 um2, IR drop 0.437% (5.2 mV) on
 VSS and 0.085% on VDD, clock slew 98.5 ps, port skew 0.383 ns on ``core_clk`` and 0.862 ns on ``scan_clk``,
 routing, antennas, DRC and LVS clean, workload power 50.07 mW.
+
+The lane in MS7
+---------------
+
+MS7 is ``make signoff`` on a fresh clone of 857e097 (``runs/top_route.rst``), which adds the reset-tree step
+(``flow/reset_trees.tcl``) to the tree and global-route stages. The step found no recovery check below its 0.5 ns
+margin (worst 1.528 ns after the tree, 1.520 ns after global routing) and resized nothing, and the tree and
+global-route databases are MS6's byte for byte. The detailed route took 3,024 s on a machine about 1.4 times slower,
+and the ECO stage again held 175 cells and resized four. The lane's sign-off ended ``SIGNOFF PASS`` with 29 checks,
+the lock among them, with MS6's setup (+0.120 ns), hold (shift-mode output +0.006 ns) and area figures. Its
+workload power read 50.014 mW (MS6 50.071 mW), since the bench's workload runs with the top's new carrier default.

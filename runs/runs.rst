@@ -727,5 +727,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - \-
      - 68 cells resized in place
+   * - RR1
+     - ec035c7's ``flow/reset_trees.tcl`` outside make
+     - top
+     - ``repair_reset_trees 0.5`` on MS6's tree and global-route databases, an STA session at slow without OCV (one thread, CPUs 8 and 9)
+     - recovery -0.822 to +1.435 (tree estimates), -0.310 to +1.385 (global-route estimates)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 100 and 35 cells upsized, most ``sg13g2_buf_1`` to ``sg13g2_buf_2``
+   * - MS7
+     - 857e097
+     - both
+     - ``make signoff`` on a fresh clone (CAR_GAIN 0xD4 and the reset-tree step), from 07:22; the lane signed off, the top stopped in detailed routing by the session's end
+     - lane +0.120 (sign-off); top -0.871 after the repair at global route (MS6 -0.261); top recovery +1.265 at global route
+     - \-
+     - lane +0.006 (shift-mode output)
+     - top 1,440 (allowed)
+     - \-
+     - lane ``SIGNOFF PASS`` (29, the lock among them) on a lane with MS6's tree and global-route databases byte for byte; top 35,815 synthesized, 39,404 after global route
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, MS6's lane), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2). Function runs are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6 and MS7), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7). Function runs, with the model's carrier sweeps MC1, are in ``function.rst``.
