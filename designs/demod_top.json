@@ -21,7 +21,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +adc_phase=0.23",
-      "+test=closed +case=oqpsk_phases,paced_gains,acquisition_8psk +adc_phase=0.61",
+      "+test=closed +case=oqpsk_phases,paced_gains,acquisition_8psk,runaway_8psk +adc_phase=0.61",
       "+test=closed +case=oqpsk_offset_pos,oqpsk_offset_neg,paced_oqpsk +adc_phase=0.87",
       "+test=closed +case=lock_states_8psk,lock_states_oqpsk +strict_sync +adc_phase=0.05",
       "+test=open +case=open_8psk,open_oqpsk,open_stress +adc_phase=0.42",

@@ -44,6 +44,10 @@ PHASE_MASK = (1 << 24) - 1
 # Cycles from a group's L0 to the L0 of the first group that sees its loop error.
 TIM_LATENCY = 13
 CAR_LATENCY = 11
+# In 8PSK with the timing loop on, the carrier integrator moves only while the last block of 16 groups summed
+# err_timing to within HOLD_LIMIT, because the decision-directed phase error is biased while timing pulls in.
+HOLD_BLOCK = 16
+HOLD_LIMIT = 256
 # Cycles from the L0 of a gradient block's last group to the L0 of the first group
 # that sees tap component 0 of its update; component q follows q cycles later.
 LMS_LATENCY = 11
@@ -469,6 +473,9 @@ def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=
     tap_schedule = []                # (cycle, tap, component, value)
     tim_queue = {}
     car_queue = {}
+    hold_sum = 0
+    hold_count = 0
+    timing_quiet = False
     previous = [((0, 0), (0, 0)), ((0, 0), (0, 0))]  # symbols n-2, n-1 before the group
     grad_sum = [[0, 0] for _ in range(cfg.eq_taps)]
     grad_groups = 0
@@ -488,10 +495,17 @@ def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=
                 position -= prop
                 tim_integ = clamp(tim_integ + ((e_sum * 256) >> cfg.tim_ki), TIM_CLAMP)
         if cycle in car_queue:
-            e_sum = car_queue.pop(cycle)
+            e_sum, block_timing = car_queue.pop(cycle)
             if cfg.carrier_on:
                 phi = (phi + ((e_sum * 4096) >> cfg.car_kp)) & PHASE_MASK
-                omega = wrap(omega + ((e_sum * 4096) >> cfg.car_ki), 24)
+                if timing_quiet or cfg.mode != 0 or not cfg.timing_on:
+                    omega = wrap(omega + ((e_sum * 4096) >> cfg.car_ki), 24)
+            hold_sum += block_timing
+            hold_count += 1
+            if hold_count == HOLD_BLOCK:
+                timing_quiet = abs(hold_sum) <= HOLD_LIMIT
+                hold_sum = 0
+                hold_count = 0
         while tap_schedule and tap_schedule[0][0] <= cycle:
             _, tap, component, value = tap_schedule.pop(0)
             taps[tap][component] = value
@@ -526,7 +540,7 @@ def simulate(cfg, samples_i, samples_q, cycles=None, record_z=True, tim_latency=
         tim_sum = sum(s.err_timing for s in symbols)
         car_sum = sum(s.err_phase for s in symbols)
         tim_queue[cycle + tim_latency] = tim_sum
-        car_queue[cycle + CAR_LATENCY] = car_sum
+        car_queue[cycle + CAR_LATENCY] = (car_sum, tim_sum)
         result.groups.append(GroupRecord(cycle, position, tim_integ, phi, omega, tim_sum, car_sum,
                                          [s.dec for s in symbols], [s.z for s in symbols] if record_z else None,
                                          [s.err_timing for s in symbols], [s.err_phase for s in symbols]))

@@ -328,6 +328,14 @@ def case_list():
         [Segment(Link(mode=0, ppm=1000, carrier_hz=250e3, phase_deg=0, esn0_db=22, frame_length=256,
                       first_frame=40, timing_offset=1.6, seed=12), 1500)]))
 
+    # At this start the carrier integrator of CAR_GAIN 0xD4 ran away to about +0.8 MHz while the timing loop pulled
+    # in the clock offset, before it was held until the timing errors settle.
+    cases.append(Case(
+        "runaway_8psk", "8PSK at the corner of the acquisition range, -250 kHz and +1,000 ppm, carrier phase 338.2 "
+        "degrees, first symbol 2.102 samples in, frames of 256 symbols", 0,
+        [Segment(Link(mode=0, ppm=1000, carrier_hz=-250e3, phase_deg=338.2, esn0_db=22, frame_length=256,
+                      first_frame=40, timing_offset=2.102, seed=26748), 1500)]))
+
     # Frames of 253 and 255 symbols move the frame alignment at every frame, one way in 8PSK and the
     # other in OQPSK, so that the packer realigns in every lock state.
     cases.append(Case(

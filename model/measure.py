@@ -17,12 +17,12 @@ class Check:
     slips: list = field(default_factory=list)       # tx frame starts reached with a wrong symbol count
     missed_starts: list = field(default_factory=list)
     false_starts: list = field(default_factory=list)
+    last_bad: int = None             # tx index of the output symbol after the last wrong one, in output order
 
     @property
     def lock(self):
-        """tx index after which every output symbol was right."""
-        bad = self.errors + self.slips + self.false_starts + self.missed_starts
-        return max(bad) + 1 if bad else self.first_tx
+        """tx index from which every output symbol was right."""
+        return self.first_tx if self.last_bad is None else self.last_bad
 
 
 def match_start(decisions, j, data, starts, probe):
@@ -49,9 +49,16 @@ def check_output(output, data, starts, mode, probe=64):
     decisions = [decide(mode, i, q) for _, i, q, _ in output]
     start_set = set(starts)
     t = None
+    # A first frame flagged at a wrong rotation matches a later frame at random, so lock is taken in output
+    # order: the symbol after the last wrong one, wherever its frame was matched.
+    bad_before = False
     for j, (flag, _, _, _) in enumerate(output):
+        bad = False
         if flag:
             matched = match_start(decisions, j, data, starts, probe)
+            span = min(probe, len(data) - matched, len(decisions) - j)
+            if t is not None and t >= len(data) and sum(decisions[j + k] == data[matched + k] for k in range(span)) < span * 7 // 8:
+                break
             if t is not None and t in starts and matched != t:
                 span = min(probe, len(data) - t, len(decisions) - j)
                 if all(decisions[j + k] == data[t + k] for k in range(span)):
@@ -60,17 +67,28 @@ def check_output(output, data, starts, mode, probe=64):
                 check.first_tx = matched
             elif matched != t:
                 check.slips.append(matched)
+                bad = True
             t = matched
+        # Past the end of the data, a frame matched wrongly waits for the next flag that matches well, which is then
+        # a slip.
         if t is None or t >= len(data):
-            break
+            continue
+        if bad_before:
+            check.last_bad = t
         check.symbols += 1
         if decisions[j] != data[t]:
             check.errors.append(t)
+            bad = True
         if flag and t not in start_set:
             check.false_starts.append(t)
+            bad = True
         if not flag and t in start_set:
             check.missed_starts.append(t)
+            bad = True
+        bad_before = bad
         t += 1
+    if bad_before:
+        check.last_bad = t
     return check
 
 

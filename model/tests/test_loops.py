@@ -40,14 +40,15 @@ class OpenLoop(unittest.TestCase):
 
 
 def corner_start(start):
-    mode, hz, ppm, phase, timing_offset = start
-    link = Link(mode=mode, symbols=6000, ppm=ppm, carrier_hz=hz, phase_deg=phase, esn0_db=22 if mode == 0 else 16,
-                frame_length=256, first_frame=40, timing_offset=timing_offset, seed=12)
+    mode, hz, ppm, phase, timing_offset = start[:5]
+    seed, esn0_db, taps = start[5:] if len(start) > 5 else (12, 22 if mode == 0 else 16, 3)
+    link = Link(mode=mode, symbols=6000, ppm=ppm, carrier_hz=hz, phase_deg=phase, esn0_db=esn0_db,
+                frame_length=256, first_frame=40, timing_offset=timing_offset, seed=seed)
     samples_i, samples_q, data, starts, _ = adc_samples(link, 8 * 1500)
-    result = simulate(Config(mode=mode), samples_i, samples_q, record_z=False)
+    result = simulate(Config(mode=mode, eq_taps=taps), samples_i, samples_q, record_z=False)
     data = data[:5300]
     check = check_output(result.output, data, [s for s in starts if s + 32 <= len(data)], mode)
-    return check.first_tx, check.lock
+    return check.first_tx, check.lock, result.omega * 500e6 / (1 << 24)
 
 
 class ClosedLoop(unittest.TestCase):
@@ -89,7 +90,27 @@ class ClosedLoop(unittest.TestCase):
                    for k in range(4)]
         with Pool(4) as pool:
             outcome = pool.map(corner_start, starts)
-        missed = [start for start, (first_tx, lock) in zip(starts, outcome) if first_tx is None or lock >= 3000]
+        missed = [start for start, (first_tx, lock, _) in zip(starts, outcome) if first_tx is None or lock >= 3000]
+        self.assertEqual(missed, [])
+
+    def test_no_runaway_over_seeds(self):
+        # Starts at the corners over carrier phase, first-symbol time, data seed and noise. The first six ran away
+        # in 8PSK, with omega at 0.8 to 0.9 MHz of the wrong sign, before the integrator waited for the timing
+        # loop. Each must end with omega within 50 kHz of the offset and lock within 3,000 symbols.
+        starts = [(0, -250e3, -1000, 64.9, 0.023, 77672, None, 3), (0, 250e3, -1000, 213.5, 1.912, 92177, 22, 3),
+                  (0, 250e3, 1000, 345.1, 2.103, 12347, None, 3), (0, 250e3, 1000, 336.2, 1.14, 94073, None, 3),
+                  (0, -250e3, 1000, 338.2, 2.102, 26748, 22, 3), (0, 250e3, 1000, 336.2, 1.14, 94073, None, 5)]
+        rng = np.random.default_rng(2027)
+        for k in range(192):
+            mode = k % 2
+            corner = 250e3 if mode == 0 else 500e3
+            starts.append((mode, float(rng.choice([corner, -corner])), int(rng.choice([1000, -1000])),
+                           float(rng.uniform(0, 360)), float(rng.uniform(0, 2.2)), int(rng.integers(1, 100001)),
+                           None if rng.random() < 0.5 else 22, 3 + 2 * int(rng.random() < 0.5)))
+        with Pool(4) as pool:
+            outcome = pool.map(corner_start, starts)
+        missed = [start for start, (first_tx, lock, omega) in zip(starts, outcome)
+                  if first_tx is None or lock >= 3000 or abs(omega - start[1]) > 50e3]
         self.assertEqual(missed, [])
 
     def test_timing_limits_with_a_cycle_to_spare(self):

@@ -8,8 +8,12 @@ module top_carrier
   // LANE ERRORS, lane 0 in [0]
   input  logic [3:0][ERR_W-1:0]  err_phase,
   input  logic                   err_valid,       // lane 0 err_valid[1]; the lanes are in step
+  input  logic [3:0][ERR_W-1:0]  err_timing,
+  input  logic                   err_timing_valid,  // lane 0 err_valid[0], two cycles ahead of err_valid[1]
 
   // SETTINGS
+  input  logic                   cfg_mode,
+  input  logic                   cfg_tim_en,
   input  logic                   cfg_car_en,
   input  logic [3:0]             cfg_car_kp,
   input  logic [3:0]             cfg_car_ki,
@@ -36,6 +40,66 @@ module top_carrier
       if (err_valid) begin
         error_held <= err_phase;
       end
+    end
+  end
+
+  // TIMING QUIET
+  // In 8PSK the decision-directed phase error is biased while the timing loop pulls in, and the integrator
+  // would carry omega out of the pull-in range. So with the timing loop on, omega moves only after a block of
+  // 16 groups whose timing errors sum to at most HOLD_LIMIT in magnitude. A block ends at the edge where its
+  // last group's phase error is registered, and the verdict lands one edge later, with that group's own step.
+  localparam int HOLD_LIMIT = 256;
+  localparam int GROUP_W    = ERR_W + 2;
+  localparam int BLOCK_W    = GROUP_W + 4;
+
+  logic [3:0][ERR_W-1:0]     timing_held;
+  logic                      timing_new;
+  logic signed [GROUP_W-1:0] timing_group;
+  logic                      timing_group_new;
+  logic signed [BLOCK_W-1:0] block_sum;
+  logic [3:0]                block_count;
+  logic                      block_done;
+  logic                      timing_quiet;
+  logic                      hold_8psk;
+  logic                      hold_tim_en;
+
+  always_ff @(posedge core_clk) begin
+    if (err_timing_valid) begin
+      timing_held <= err_timing;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      timing_new       <= 1'b0;
+      timing_group     <= '0;
+      timing_group_new <= 1'b0;
+      block_sum        <= '0;
+      block_count      <= '0;
+      block_done       <= 1'b0;
+      timing_quiet     <= 1'b0;
+      hold_8psk        <= 1'b1;
+      hold_tim_en      <= 1'b1;
+    end else begin
+      timing_new       <= err_timing_valid;
+      timing_group_new <= timing_new;
+      if (timing_new) begin
+        timing_group <= GROUP_W'($signed(timing_held[0])) + GROUP_W'($signed(timing_held[1]))
+                        + GROUP_W'($signed(timing_held[2])) + GROUP_W'($signed(timing_held[3]));
+      end
+
+      block_done <= 1'b0;
+      if (timing_group_new) begin
+        block_sum   <= (block_count == 4'd0 ? BLOCK_W'(0) : block_sum) + BLOCK_W'(timing_group);
+        block_count <= block_count + 4'd1;
+        block_done  <= block_count == 4'd15;
+      end
+      if (block_done) begin
+        timing_quiet <= block_sum >= -BLOCK_W'(HOLD_LIMIT) && block_sum <= BLOCK_W'(HOLD_LIMIT);
+      end
+
+      hold_8psk   <= !cfg_mode;
+      hold_tim_en <= cfg_tim_en;
     end
   end
 
@@ -95,8 +159,10 @@ module top_carrier
   word_t       phase_turn;         // 4 * omega at a group, else zero
   logic [23:0] omega_step;
   logic        loop_step;
+  logic        omega_free;
 
-  assign loop_step = error_new && cfg_car_en;
+  assign loop_step  = error_new && cfg_car_en;
+  assign omega_free = timing_quiet || !hold_8psk || !hold_tim_en;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -124,7 +190,7 @@ module top_carrier
     end else begin
       if (car_freq_load) begin
         car_omega <= car_freq_value;
-      end else if (loop_step) begin
+      end else if (loop_step && omega_free) begin
         car_omega <= omega_step;
       end
     end
