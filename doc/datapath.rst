@@ -189,6 +189,8 @@ The phase register holds ``PHI`` with the proportional step of the same edge alr
 
 An error's proportional and integrator steps take effect together. The first group whose phases include the proportional step also uses the new ``omega`` in ``k*omega`` and ``omega >>> 1`` and in its own ``4*omega`` advance of ``PHI``.
 
+In 8PSK with the timing loop on (CTRL bits 0 and 1 as 0 and 1), ``omega`` takes the integrator step only while the timing loop is quiet. The top also sums the four lanes' ``err_timing`` of each group and adds these sums over blocks of 16 groups, counted from core reset whether or not a loop is enabled. A block is quiet when its total lies within plus or minus 256, which is a mean of 4 counts a group or about 0.02 sample a lane. The verdict of a block takes effect from the integrator step of the group after its last group, and it holds until the next block ends. After core reset no block has ended, so ``omega`` holds for at least the first 16 groups. The proportional step is never held, and in OQPSK, or with the timing loop off, the integrator always steps. The reason is given with the acquisition range below.
+
 LMS tap update (top)
 --------------------
 
@@ -232,31 +234,31 @@ SYNC_THRESH   28       see the correlator; one 8PSK symbol error or four bits a 
 
 TIM_GAIN, CAR_GAIN, LMS_STEP, SYNC_THRESH, the sync word (SYNC_I, SYNC_Q and SYNC_X) and, for the correlator, the mode bit of CTRL are registered a second time beside the logic that uses them (the shift amounts, the LMS rounding term, ``32 - T``, the sync word's rails and differential steps and the timing filter's clamp bounds), so that they do not fan out across the central block from the register file. A write to one of them therefore takes effect there one ``core_clk`` cycle after it lands. They are static settings, and no loop stage count changes. DELAY is held in four copies, one for each lane, which are written in the same cycle, so that each can be placed beside its lane's pins.
 
-The gains follow from the detector slopes, measured on a clean signal with the loops open (``model/measure.py``, figures in ``tests/cases/README.rst``). The Gardner detector gives about 44 counts of ``err_timing`` per sample of timing error and lane in both modes, so the four-lane sum moves ``P`` by about ``0.69/2^kp`` samples per sample of error. The Costas detector gives about 295 counts per radian and lane in 8PSK and 254 in OQPSK, so the phase moves by about ``1.8/2^kp`` rad per radian in 8PSK and ``1.6/2^kp`` in OQPSK. The carrier loop closes in 11 cycles and the timing loop in 13, each counted from the L0 of a group to the L0 of the first group that sees its error, which is about 10 and 12 groups. The timing loop's proportional gain is therefore kept well below 0.1 a group. The carrier loop's, 0.11 rad/rad a group in 8PSK and 0.10 in OQPSK at kp 4, is the largest that holds lock. At kp 3, and at kp 4 with ki 10, the model loses lock at 256 and 248 of the 256 starts of the corner sweep below (model run MC1). The integrator shift of 13 is set by the acquisition range below.
+The gains follow from the detector slopes, measured on a clean signal with the loops open (``model/measure.py``, figures in ``tests/cases/README.rst``). The Gardner detector gives about 44 counts of ``err_timing`` per sample of timing error and lane in both modes, so the four-lane sum moves ``P`` by about ``0.69/2^kp`` samples per sample of error. The Costas detector gives about 295 counts per radian and lane in 8PSK and 254 in OQPSK, so the phase moves by about ``1.8/2^kp`` rad per radian in 8PSK and ``1.6/2^kp`` in OQPSK. The carrier loop closes in 11 cycles and the timing loop in 13, each counted from the L0 of a group to the L0 of the first group that sees its error, which is about 10 and 12 groups. The timing loop's proportional gain is therefore kept well below 0.1 a group. The carrier loop's, 0.11 rad/rad a group in 8PSK and 0.10 in OQPSK at kp 4, is the largest that holds lock. At kp 3, and at kp 4 with ki 10, the model misses lock at 248 and 201 of the 256 starts of the corner sweep below (model run MC2). The integrator shift of 13 is set by the acquisition range below.
 
 The timing gain was set again when the Gardner detector took a second stage and the timing loop grew from 12 to 13 cycles. At kp 5 the loop then lags too far behind the clock ramps of ``loop_limits``, and the steady error beyond the integrator limit is twice that at kp 4. Figures from ``measure.limit_tracking`` on that case, with the peak of the 64-group mean of ``err_timing`` in counts a lane:
 
-==========  ========  =============  ==============================
-TIM_GAIN    latency   peak error     wrong after first frame start
-==========  ========  =============  ==============================
-0xB5        13        16.3           18,963 (lock lost)
-0xB5        14        15.4           19,532 (lock lost)
-0xB4        13        15.6           0
-0xB4        14        15.6           0
-==========  ========  =============  ==============================
+==========  ========  ==========================  ====================================
+TIM_GAIN    latency   peak error, 3 and 5 taps    wrong after first frame start, 3 and 5 taps
+==========  ========  ==========================  ====================================
+0xB5        13        18.6, 16.3                  5, 14,311 (lock lost)
+0xB5        14        17.7, 15.4                  13,557 (lock lost), 19,965 (lock lost)
+0xB4        13        15.5, 15.5                  0, 0
+0xB4        14        15.6, 15.7                  0, 0
+==========  ========  ==========================  ====================================
 
-Acquisition is faster at kp 4 as well. At the eight corners of the acquisition range below, as ``make model-test`` runs them, every symbol is right from tx 296 on at kp 4, and only from tx 552 on at kp 5 (8PSK, +250 kHz, +1,000 ppm, model run MC1). At kp 4 the product of the proportional gain and the latency is about 0.5, so the loop is still well damped. ``make model-test`` runs ``loop_limits`` at the default gain with 13 and 14 cycles of latency, the eight corners and the acquisition sweep below.
+Acquisition is faster at kp 4 as well. At the eight corners of the acquisition range below, as ``make model-test`` runs them, every symbol is right from tx 296 on at kp 4, and only from tx 552 on at kp 5 (8PSK, +250 kHz, +1,000 ppm, model run MC2). At kp 4 the product of the proportional gain and the latency is about 0.5, so the loop is still well damped. ``make model-test`` runs ``loop_limits`` at the default gain with 13 and 14 cycles of latency, the eight corners and the acquisition sweep below.
 
 LMS_STEP was checked again at three taps on ``lms_multipath``. At step shifts 8, 9 and 10 the case is error-free from its first frame start (tx 1224, about 306 groups), at 11 it makes one symbol error after it, and at 12 the first frame start is found only at tx 2248, because the taps have not yet converged (model run MC1).
 
-The same latency bounds the acquisition range. When the frequency error is so large that the residual phase turns through one decision sector in fewer than about twice the loop latency, the averaged error changes sign and the integrator runs away from the true frequency. A large clock offset narrows the range further. While the timing loop pulls in 1,000 ppm, the decision-directed phase error is biased, and the integrator moves ``omega`` away from the true offset, so the integrator step is kept small (ki 13) and the proportional step large (kp 4). The largest specified offsets, which the loops acquire from reset with ``omega = 0`` at any carrier phase and first-symbol time, are therefore:
+The same latency bounds the acquisition range. When the frequency error is so large that the residual phase turns through one decision sector in fewer than about twice the loop latency, the averaged error changes sign and the integrator runs away from the true frequency. With ``omega`` held and the timing locked on a clean signal, the mean of ``e_sum`` changes sign at a residual offset of about 370 kHz in 8PSK and 520 kHz in OQPSK (model run MC2). While the timing loop pulls in a clock offset, the decision-directed phase error is biased as well. In 8PSK that bias carried ``omega`` past the sign change at some starts, from where it ran away to 0.8 to 0.95 MHz of the wrong sign, so in 8PSK the integrator waits for a quiet timing loop (see Carrier loop above). In OQPSK ``omega`` drifts too while timing pulls in, but the integrator must move from the start, because the proportional path alone cannot hold 500 kHz. The same hold in OQPSK made 9 of 4,000 corner starts run away in the model, against none without it. The integrator step is kept small (ki 13) and the proportional step large (kp 4). The largest specified offsets, which the loops acquire from reset with ``omega = 0`` at any carrier phase and first-symbol time, are therefore:
 
 - carrier frequency offset: plus or minus 250 kHz in 8PSK, plus or minus 500 kHz in OQPSK,
 - transmitter symbol clock offset: plus or minus 1,000 ppm.
 
-In the model every start at these corners acquires, over carrier phases in steps of 30 degrees (45 in OQPSK), first-symbol times 0 to 2.0 samples (0 to 1.65 in OQPSK), both signs of both offsets and three and five taps (model run MC1). A wider sweep of 6,912 starts at these corners and at 90% of them, with two noise seeds, ends with ``omega`` at the true offset in every start, but 5 starts miss the 3,000-symbol lock criterion because of a burst of symbol errors or a missed sync word well after lock. The margin beyond the corners is small. In 8PSK one of 528 starts at 275 kHz and 3 of 264 at 300 kHz (+1,000 ppm) miss the criterion, and in OQPSK none of 528 at 550 kHz and 3 of 264 at 600 kHz (+1,000 ppm). ``make model-test`` runs 328 starts at the corners, each of which must lock within 3,000 symbols.
+In the model every start at these corners locks within 3,000 symbols and ends with ``omega`` within 50 kHz of the offset (model run MC2). That covers 14,000 random starts over carrier phase, first-symbol time (0 to 2.2 samples), data seed and noise (none or Es/N0 22 dB), 7,000 in each mode at three and five taps, and 256 starts over both modes, both signs of both offsets, eight carrier phases and four first-symbol times. The slowest locks at tx 2,651 (OQPSK, three taps). The margin beyond the corners is small. Of 1,000 random 8PSK starts at 275 kHz and at 300 kHz, one each ends with ``omega`` more than 50 kHz off, and in OQPSK none of 1,000 at 550 kHz misses lock, but 7 of 1,000 at 600 kHz do, 3 of them with ``omega`` more than 50 kHz off. ``make model-test`` runs 526 starts at the corners, each of which must lock within 3,000 symbols, and 198 of them must also end with ``omega`` within 50 kHz of the offset.
 
-A larger carrier offset must be preset through CAR_FREQ (``omega = round(f / 500 MHz * 2^24)``) to within those bounds, for example from the predicted Doppler. Once locked, the timing loop tracks a slowly changing clock offset up to its integrator limit of 0.15 sample a group (about 17,000 ppm). Beyond it the proportional path carries the rest, but only at a steady timing error: at kp 4 every 100 ppm beyond the limit costs about 0.02 sample. ``loop_limits`` runs 455 ppm beyond it. The clamps would allow 0.3 sample a group in total, which the detector's range never reaches.
+A larger carrier offset must be preset through CAR_FREQ (``omega = round(f / 500 MHz * 2^24)``) to within those bounds, for example from the predicted Doppler. Once locked, the timing loop tracks a slowly changing clock offset up to its integrator limit of 0.15 sample a group (about 17,000 ppm). Beyond it symbols can slip. ``loop_limits`` runs 455 ppm beyond it and is error-free in the model at three and five taps (model run MC2). The clamps would allow 0.3 sample a group in total, which the detector's range never reaches.
 
 The shift ``>>> ki`` in the timing integrator rounds down, so the integrator settles where the mean of ``e_sum`` is about 3.5 and the proportional path makes up the rest of the clock offset. At 100 ppm and kp 4 TIM_INTEG then reads only a few counts instead of 58 (``workload_8psk`` ends at 3), and the timing point sits about 0.02 sample late (mean ``err_timing`` of that case after lock). This costs nothing measurable, and we keep the arithmetic as it is.
 

@@ -119,7 +119,7 @@ address    name          rw    reset     fields
 0x03       REF_AMP       rw    288       [9:0] constellation radius
 0x04       DELAY         rw    16        [7:0] symbol delay D in groups, 0 acts as 1
 0x05       TIM_GAIN      rw    0xB4      [3:0] kp shift, [7:4] ki shift
-0x06       CAR_GAIN      rw    0xD4      [3:0] kp shift, [7:4] ki shift
+0x06       CAR_GAIN      rw    0xD4      [3:0] kp shift, [7:4] ki shift; in 8PSK with the timing loop on, the ki step waits for a quiet timing loop (see the datapath note)
 0x07       LMS_STEP      rw    10        [3:0] step shift, 0 acts as 1
 0x08       CAR_FREQ_LO   rw    0         ``omega[15:0]``, held until CAR_FREQ_HI is written; reads the running value
 0x09       CAR_FREQ_HI   rw    0         ``omega[23:16]``; a write loads ``omega`` whole

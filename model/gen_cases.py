@@ -328,13 +328,13 @@ def case_list():
         [Segment(Link(mode=0, ppm=1000, carrier_hz=250e3, phase_deg=0, esn0_db=22, frame_length=256,
                       first_frame=40, timing_offset=1.6, seed=12), 1500)]))
 
-    # At this start the carrier integrator of CAR_GAIN 0xD4 ran away to about +0.8 MHz while the timing loop pulled
-    # in the clock offset, before it was held until the timing errors settle.
+    # At this start the RTL's carrier integrator ran away while the timing loop pulled in the clock offset, at every
+    # ADC phase tried, before it waited for a quiet timing loop.
     cases.append(Case(
-        "runaway_8psk", "8PSK at the corner of the acquisition range, -250 kHz and +1,000 ppm, carrier phase 338.2 "
-        "degrees, first symbol 2.102 samples in, frames of 256 symbols", 0,
-        [Segment(Link(mode=0, ppm=1000, carrier_hz=-250e3, phase_deg=338.2, esn0_db=22, frame_length=256,
-                      first_frame=40, timing_offset=2.102, seed=26748), 1500)]))
+        "runaway_8psk", "8PSK at the corner of the acquisition range, -250 kHz and -1,000 ppm, carrier phase 247.6 "
+        "degrees, first symbol 1.856 samples in, frames of 256 symbols", 0,
+        [Segment(Link(mode=0, ppm=-1000, carrier_hz=-250e3, phase_deg=247.6, esn0_db=22, frame_length=256,
+                      first_frame=40, timing_offset=1.856, seed=1661), 1500)]))
 
     # Frames of 253 and 255 symbols move the frame alignment at every frame, one way in 8PSK and the
     # other in OQPSK, so that the packer realigns in every lock state.
@@ -569,16 +569,18 @@ def readme(records, scurves, total_seconds):
                                         ", ".join("%.1f" % v for v in chosen)))
     out.append("=====  ==========  ===================================================")
     out.append("")
-    out.append("The model's own tests are ``model/run_tests.py`` (``make model-test``), about 10 s: the arithmetic "
+    out.append("The model's own tests are ``model/run_tests.py`` (``make model-test``), about 40 s with four processes: the arithmetic "
                "of the lane stages, the correlator in every lock state and alignment, the packer's realignment and "
                "skew, the S-curves above, the three loop delays against the RTL's cycle counts, lock at the "
-               "specified offsets and at the corners of the acquisition range, ``loop_limits`` at the default "
+               "specified offsets and at the corners of the acquisition range (over carrier phase, first-symbol time, data seed "
+               "and noise), ``loop_limits`` at the default "
                "TIM_GAIN with the RTL's timing loop delay and with one cycle more, LMS on echoes within three taps, "
                "the model's defaults against ``rtl/demod_pkg.sv`` and ``doc/interface.rst``, and that the cases "
                "here were written with the current settings and the bit-exact ones are what the model makes of "
                "them now. Each test was seen to fail on a deliberately broken copy of the model (Gardner sign, "
                "skew pairing, correlator polarity, packer rotation, the earlier loop delays of 12 and 9 cycles, "
-               "the LMS error sign, a package parser that accepts a missing constant, a TIM_GAIN default not taken from the package), of the package (TIM_GAIN 0xB5, CAR_GAIN 0xC7, no EQ_TAPS), of ``doc/interface.rst`` (an "
+               "the LMS error sign, a package parser that accepts a missing constant, a TIM_GAIN default not taken from the package, "
+               "the carrier integrator without its hold in 8PSK), of the package (TIM_GAIN 0xB5, CAR_GAIN 0xC7, no EQ_TAPS), of ``doc/interface.rst`` (an "
                "edited default) or of a case (one edited ``sym.hex`` line, one edited ``regs_end.hex`` line, one edited settings row "
                "above).")
     out.append("")

@@ -58,7 +58,7 @@ def check_output(output, data, starts, mode, probe=64):
             matched = match_start(decisions, j, data, starts, probe)
             span = min(probe, len(data) - matched, len(decisions) - j)
             if t is not None and t >= len(data) and sum(decisions[j + k] == data[matched + k] for k in range(span)) < span * 7 // 8:
-                break
+                continue
             if t is not None and t in starts and matched != t:
                 span = min(probe, len(data) - t, len(decisions) - j)
                 if all(decisions[j + k] == data[t + k] for k in range(span)):
@@ -69,8 +69,7 @@ def check_output(output, data, starts, mode, probe=64):
                 check.slips.append(matched)
                 bad = True
             t = matched
-        # Past the end of the data, a frame matched wrongly waits for the next flag that matches well, which is then
-        # a slip.
+        # Past the end of the data the output waits for the next flag that matches well, which is then a slip.
         if t is None or t >= len(data):
             continue
         if bad_before:

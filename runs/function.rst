@@ -171,6 +171,70 @@ copy with the default set back to 0xC5 it failed ``acquisition_8psk`` ("no align
 the decisions (best 28.0% at offset 1576)"), and the bit-exact ``paced_8psk``, whose expected symbols are those of
 0xD4.
 
+Carrier integrator held until the timing loop is quiet (MC2)
+------------------------------------------------------------
+
+At CAR_GAIN 0xD4 some 8PSK starts at the corners still ran away: of 14,000 random starts of the
+``ClosedLoop.lock`` link, five ended with ``omega`` at 0.8 to 0.9 MHz of the wrong sign, and some RTL starts did
+the same. On the model's trace of one of them (-250 kHz, -1,000 ppm, seed 77672) ``omega`` read +106 kHz after 100
+groups and +504 kHz after 500, while ``tim_integ`` first moved the wrong way. With ``omega`` held at 0 and the timing
+locked on a clean signal, the mean of ``e_sum`` keeps the sign that pulls ``omega`` in only up to about 370 kHz of
+residual offset in 8PSK (about 520 kHz in OQPSK):
+
+==============================  =====  =====  =====  =====  =====  =====  =====
+residual offset (kHz)           200    250    300    350    400    500    600
+==============================  =====  =====  =====  =====  =====  =====  =====
+mean ``e_sum``, 8PSK            104.1  92.9   36.7   9.3    -21.1  -45.2  -57.8
+mean ``e_sum``, OQPSK           69.5   89.2   65.0   47.7   51.8   2.7    22.5
+==============================  =====  =====  =====  =====  =====  =====  =====
+
+So the bias of the phase error while the timing loop pulls in carried ``omega`` past that point. In 8PSK the
+integrator now steps only after a block of 16 groups whose timing errors sum to at most 256 in magnitude
+(``top_carrier.sv``, ``model/demod.py``). A trial version of the rule in a copy of the model, at block limits of
+64, 128, 192, 256, 320 and 512 (a mean of 4 to 32 counts a group), left no 8PSK start running away in 1,000 to 6,000
+starts each. In OQPSK every limit made starts run away (at 256: 9 of 4,000 at three taps and 5 of 2,000 at five;
+at 64: 718 of 1,000), against none of 4,000 without the hold, because the proportional path alone cannot hold
+500 kHz. So OQPSK keeps its integrator free.
+
+With the hold in the model, on the link of ``ClosedLoop.lock`` (a miss is no frame start, or a symbol error,
+slip or frame-start error from tx 3,000 on):
+
+==================================================================  ======  ======  =============================
+sweep                                                               starts  misses  ``omega`` more than 50 kHz off
+==================================================================  ======  ======  =============================
+the six runaway starts (five at three taps, one at five)            6       0       0
+8PSK corners, random phase, first symbol, seed and noise, 3 taps    4,000   0       0
+the same at 5 taps                                                  3,000   0       0
+OQPSK corners, the same, 3 taps                                     4,000   0       0
+the same at 5 taps                                                  3,000   0       0
+both modes, both corners, +-1,000 ppm, 8 phases, 4 times, seed 12   256     0       0
+8PSK at +-275 kHz, random as above, 3 taps                          1,000   0       1
+8PSK at +-300 kHz                                                   1,000   0       1
+OQPSK at +-550 kHz                                                  1,000   0       0
+OQPSK at +-600 kHz                                                  1,000   7       3
+==================================================================  ======  ======  =============================
+
+The slowest corner start locks at tx 1,832 in 8PSK and at tx 2,651 in OQPSK. The 256-start sweep misses 248 starts at kp 3 and 201 at kp 4
+with ki 10, and 7 at the old default 0xC5. The figures of ``doc/datapath.rst`` were measured again: ``loop_limits``
+is error-free at TIM_GAIN 0xB4 with 13 and 14 cycles of latency at three and five taps, and at 0xB5 makes 5 errors at
+13 cycles and three taps and loses lock in the other three settings; the corner of ``ClosedLoop.lock`` locks from
+tx 296 at timing kp 4 and from tx 552 at kp 5; ``lms_multipath`` is error-free from its first frame start (tx 1224)
+at step shifts 8 to 10, makes one error at 11, and at 12 finds its first frame start at tx 2248.
+
+``check_output`` had reported some starts that lock at their second frame start as never locking. When the first
+frame start is flagged at a wrong rotation, its symbols match a later frame at random, and the checker then ran off
+the end of the data and stopped. It now takes lock in output order and picks up the next frame start that matches
+well. MC1's five misses in its widest sweep may have been of this kind; they were not run again.
+
+``make model-test`` gained ``test_no_runaway_over_seeds``, the six runaway starts and 192 random corner starts in
+both modes at three and five taps, which fails with exactly the six runaway starts when the hold is taken out of
+the model. The RTL case ``runaway_8psk`` (-250 kHz, -1,000 ppm, phase 247.6 degrees, first symbol 1.856 samples,
+seed 1661) came from 3,000 random corner starts run on the RTL without the hold at ADC phase 0.61, where two ran
+away ("no alignment on the frame starts matches the decisions"). Without the hold it fails at ADC phases 0.05,
+0.23, 0.42, 0.61 and 0.87, and with it passes at all five. The five model starts of the six do not run away on the
+RTL, whose bubble pattern differs from the model's. The top bench passes 18 of 18 items with the case in its closed
+run, and mutants pass (2 of 2 items, ``signoff run signoff/demod_top.toml --only lock,design,bench,mutants``).
+
 Probes outside the specification
 --------------------------------
 
