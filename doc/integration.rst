@@ -8,10 +8,12 @@ clock, the ring clock and the test ports sit under the middle of the south edge.
 and takes its supply from horizontal TopMetal2 straps, which the chip grid joins at the west and east ends.
 
 What is seen at the ports and registers is specified in ``interface.rst``, and these notes add what the chip
-needs around it. Figures name their run (``runs/runs.rst``). MS6 is the latest whole ``make signoff``, of 4222765
-(the RTL with the reset mend and the lane flow of b246114), and the tables below are measured on it. The current
-RTL and flow differ from it in the carrier loop's default gain (CAR_GAIN 0xD4) and the reset-tree step of the tree
-and global-route stages, which have not yet had a whole run (MS7 was stopped in the top's detailed route).
+needs around it. Figures name their run (``runs/runs.rst``). The tables below are measured on MS6, the whole ``make
+signoff`` of 4222765 (the RTL with the reset mend and the lane flow of b246114). The current RTL and flow differ
+from it in the carrier loop (CAR_GAIN 0xD4, and in 8PSK an integrator that waits for a quiet timing loop) and in
+the reset-tree step of the tree and global-route stages. The last finished whole run, MS7b of d3a0eb9, has the gain
+and the step but not the hold, and its top route ends with two shorts (``runs/top_route.rst``), so its figures are
+not used here. The RTL with the hold has had no finished whole run.
 ``make integration-figures`` prints the outline, pin, abstract and strap figures from the final databases.
 
 Outline and orientation

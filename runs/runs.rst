@@ -747,5 +747,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - top 1,440 (allowed)
      - \-
      - lane ``SIGNOFF PASS`` (29, the lock among them) on a lane with MS6's tree and global-route databases byte for byte; top 35,815 synthesized, 39,404 after global route
+   * - MS7b
+     - d3a0eb9
+     - both
+     - ``make signoff`` from a clean checkout, finished in 15,152 s, exit status 1
+     - top -1.362 (sign-off), recovery +1.118
+     - top -34.84
+     - \-
+     - top 1,440 (allowed)
+     - top 2 router violations, two Metal5 shorts (routing and LVS fail)
+     - lane ``SIGNOFF PASS`` (29); top slew over at 7 pins, clock slew at 27
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6 and MS7), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6 and MS7), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.

@@ -6,7 +6,7 @@ Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation gr
 
 The picture shows the routed top of MS6, `make signoff` on a clean clone of 4222765. The four lanes sit in a row along the north edge with 39.84 um channels and the buffer SRAMs along the south edge. The band between them carries the top's logic and wiring, most of it on Metal5 (red), and the supply straps are hidden. The routed lane of MS6 is in `runs/demod_lane_routed.png`.
 
-**Status: the lane is signed off; the top is not.** MS6, `make signoff` on a clean clone of 4222765 (the RTL with the reset mend of a75aa2c, which synchronises every reset that another reset domain samples, `doc/design_review.rst` A7, and the lane flow of b246114), ends the lane's sign-off `SIGNOFF PASS` with 29 checks, the lock among them. The top's sign-off of the same run ends `SIGNOFF OPEN` with 27 checks passing, levels among them: setup (-0.744 ns) and recovery (-0.141 ns), clock slew at 25 `adc_wclk` pins and electrical limits at 10 pins stay open in `signoff/pending`. Flat timing across both levels meets insertion delay (3.673 ns), unscheduled skew (0.457 ns with the lane's useful skew planned, 0.689 ns without) and the window reset's clear (+0.519 ns), and misses setup, shift-mode hold and four clock-schedule rows. The current RTL defaults CAR_GAIN to 0xD4, at which the carrier loop acquires at every corner of the specified range (`doc/datapath.rst`, model run MC1 in `runs/function.rst`), and the flow holds every recovery check to 0.5 ns after the clock tree and after global routing (`flow/reset_trees.tcl`, which took MS6's recovery path from -0.822 to +1.435 ns at the tree stage's estimates, RR1). Neither has had a whole run yet: MS7, `make signoff` of 857e097, signed the lane off again (`SIGNOFF PASS`, 29 checks) and read the top's recovery at +1.265 ns after global routing and setup at -0.871 ns, but it was stopped in the top's detailed route, so the top's figures below remain MS6's. Figures below name their run; earlier runs are in `runs/history.rst`, `runs/lane_route.rst` and `runs/top_route.rst`.
+**Status: the lane is signed off; the top is not.** MS6, `make signoff` on a clean clone of 4222765 (the RTL with the reset mend of a75aa2c, which synchronises every reset that another reset domain samples, `doc/design_review.rst` A7, and the lane flow of b246114), ends the lane's sign-off `SIGNOFF PASS` with 29 checks, the lock among them. The top's sign-off of the same run ends `SIGNOFF OPEN` with 27 checks passing, levels among them: setup (-0.744 ns) and recovery (-0.141 ns), clock slew at 25 `adc_wclk` pins and electrical limits at 10 pins stay open in `signoff/pending`. Flat timing across both levels meets insertion delay (3.673 ns), unscheduled skew (0.457 ns with the lane's useful skew planned, 0.689 ns without) and the window reset's clear (+0.519 ns), and misses setup, shift-mode hold and four clock-schedule rows. The current RTL defaults CAR_GAIN to 0xD4, and in 8PSK the carrier integrator waits for a quiet timing loop, so that the loops acquire at every corner of the specified range (`doc/datapath.rst`, model runs MC1 and MC2 in `runs/function.rst`). The flow holds every recovery check to 0.5 ns after the clock tree and after global routing (`flow/reset_trees.tcl`, RR1). The last finished layout is MS7b, `make signoff` of d3a0eb9 (CAR_GAIN 0xD4 and the reset-tree step, without the integrator hold): its lane ends `SIGNOFF PASS` with 29 checks, and its top's recovery passes at +1.118 ns, but its top route ends with two Metal5 shorts, which fail routing and LVS, and its top setup (-1.362 ns), signal slew (7 pins) and clock slew (27 pins) are worse than MS6's listed figures (`runs/top_route.rst`). The RTL with the hold (f3e0937) has had no finished whole run, so the top's figures below remain MS6's. Figures below name their run; earlier runs are in `runs/history.rst`, `runs/lane_route.rst` and `runs/top_route.rst`.
 
 ## Targets and results
 
