@@ -221,6 +221,11 @@ is error-free at TIM_GAIN 0xB4 with 13 and 14 cycles of latency at three and fiv
 tx 296 at timing kp 4 and from tx 552 at kp 5; ``lms_multipath`` is error-free from its first frame start (tx 1224)
 at step shifts 8 to 10, makes one error at 11, and at 12 finds its first frame start at tx 2248.
 
+The hold costs little in noise. Over 12 runs in 8PSK (100 and 250 kHz, +100 ppm, Es/N0 13, 15 and 17 dB, seeds
+1 and 2, 9,300 to 11,400 symbols each counted from one frame after the first frame start), the model made 985 symbol
+errors with the hold and 952 without it (13 dB: 822 and 791, 15 dB: 151 and 149, 17 dB: 12 and 12), and every run
+ended with ``omega`` within 10 kHz of the offset.
+
 ``check_output`` had reported some starts that lock at their second frame start as never locking. When the first
 frame start is flagged at a wrong rotation, its symbols match a later frame at random, and the checker then ran off
 the end of the data and stopped. It now takes lock in output order and picks up the next frame start that matches
