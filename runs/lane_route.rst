@@ -572,3 +572,11 @@ global-route databases are MS6's byte for byte. The detailed route took 3,024 s 
 and the ECO stage again held 175 cells and resized four. The lane's sign-off ended ``SIGNOFF PASS`` with 29 checks,
 the lock among them, with MS6's setup (+0.120 ns), hold (shift-mode output +0.006 ns) and area figures. Its
 workload power read 50.014 mW (MS6 50.071 mW), since the bench's workload runs with the top's new carrier default.
+The lane in MS8
+---------------
+
+MS8 is ``make signoff`` on a fresh clone of f3e0937 (``runs/top_route.rst``), whose only RTL change is in the top's
+carrier loop. The lane's stages ran as in MS7: the reset-tree step found 1.528 ns and 1.520 ns of recovery slack
+and resized nothing, global routing took 671 s and detailed routing 2,075 s. The lane's sign-off ended
+``SIGNOFF PASS`` with 29 checks, the lock among them, with setup +0.120 ns, shift-mode output hold +0.006 ns and
+34,488 synthesized cells as in MS6 and MS7, and workload power 50.002 mW.

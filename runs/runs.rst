@@ -757,5 +757,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - top 1,440 (allowed)
      - top 2 router violations, two Metal5 shorts (routing and LVS fail)
      - lane ``SIGNOFF PASS`` (29); top slew over at 7 pins, clock slew at 27
+   * - MS8
+     - f3e0937
+     - both
+     - ``make signoff`` on a fresh clone (the carrier integrator hold), finished in 12,137 s, exit status 1
+     - lane +0.120; top -0.757 (sign-off), -0.407 after the repair at global route; top recovery +1.051
+     - top -24.57
+     - lane +0.006 (shift-mode output); top +0.061 at fast
+     - top 1,303 (allowed)
+     - top 2 after detailed routing, 0 after the route ECO; routing, LVS and DRC pass at both levels
+     - lane ``SIGNOFF PASS`` (29); top ``SIGNOFF OPEN`` (27 pass; slack, clocks, electrical open); top 36,330 synthesized, 40,171 in the final database
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6 and MS7), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7 and MS8), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.

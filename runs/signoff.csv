@@ -21,7 +21,7 @@ demod_lane,exceptions,9
 demod_lane,hold_slack_ns,0.005855
 demod_lane,max_delays_ns,47.2727
 demod_lane,period_ns,7.2727
-demod_lane,power_mw,50.0708
+demod_lane,power_mw,50.0021
 demod_lane,setup_slack_ns,0.120277
 demod_lane,synth_cells,34488
 demod_lane,timed_endpoints,9761
@@ -40,16 +40,16 @@ demod_top,bench_timing_loop_edges_max,10
 demod_top,bench_window_cycles,18334
 demod_top,bench_window_end_ns,144952
 demod_top,bench_window_start_ns,11615
-demod_top,cell_area_um2,612781
+demod_top,cell_area_um2,624333
 demod_top,core_area_um2,4.95984e+06
 demod_top,die_area_um2,5.39573e+06
-demod_top,excepted_endpoints,186
+demod_top,excepted_endpoints,188
 demod_top,exceptions,19
-demod_top,hold_slack_ns,0.064904
+demod_top,hold_slack_ns,0.060847
 demod_top,max_delays_ns,47.2727
 demod_top,period_ns,7.2727
-demod_top,power_mw,310.29
-demod_top,setup_slack_ns,-0.744275
-demod_top,synth_cells,35796
-demod_top,timed_endpoints,20729
-demod_top,wire_length_um,4.27524e+06
+demod_top,power_mw,311.215
+demod_top,setup_slack_ns,-0.756726
+demod_top,synth_cells,36330
+demod_top,timed_endpoints,21127
+demod_top,wire_length_um,4.30636e+06
