@@ -33,7 +33,7 @@ Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at
 | scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane chains of 283 to 284 flops and top chains of 1,609 to 1,614 through all four lanes shift | `make own-scan`, MS8 | met |
 | core_clk insertion delay, flat | 4.6 ns | 3.673 ns | `make own-flat`, MS8 | met |
 | unscheduled skew, flat | 0.7 ns | 0.516 ns with the lane's useful skew as a planned offset | `make own-flat`, MS8 | met |
-| hold, flat, both modes | no negative slack | functional +0.061 ns at fast; shift -0.659 ns at slow (47 endpoints) and -0.269 ns at fast (32), MS6's were the D pins of ring nodes' crossing registers inside the lanes, which the scan flop deselects while scan_en is high (the kit's hold check on D has no condition on it); MS8's endpoints were not read | `make own-flat`, MS8 | open |
+| hold, flat, both modes | no negative slack | functional +0.061 ns at fast; shift -0.659 ns at slow (47 endpoints) and -0.269 ns at fast (32); the worst three at each corner are, as in MS6, D pins of ring nodes' crossing registers inside the lanes (`u_node.u_ack_sync.meta`, `u_node.data[]`), which the scan flop deselects while scan_en is high (the kit's hold check on D has no condition on it); the other endpoints were not read | `make own-flat`, MS8 | open |
 | clock schedule offsets | within 150 ps of plan | lane SRAM clocks -0.006 to 0.061 ns, top A_CLK -0.046 to 0.014 ns and the lane's useful skew 0.324 to 0.406 ns against 0.45 (met); top B_CLK -0.016 to 0.158 ns and loop boundary registers -0.196 to 0.212 ns (over) | `make own-flat`, MS8 | open |
 | hold buffers | under 8% of cell area | lane 1.26%, top 1.06% | `scripts/hold_buffers.tcl`, MS8 | met |
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.120 ns, hold +0.071 ns, shift-mode output hold +0.006 ns at `ring_out_frame` | MS8 | met |
