@@ -25,32 +25,32 @@ edge-triggered registers of the same clock, over the top and all lanes, at the s
      - 0
      - The lane's read path met by 1.14 ns on ideal clocks (run R8), so it needs no early clock. Both clock pins
        are on one net of the lane's netlist.
-     - -0.05 to 0.08
+     - -0.01 to 0.06
    * - top ``u_sbuf*`` B_CLK
      - 0
      - After the clock tree both sides of each SRAM missed: the read path by up to 1.46 ns and ``B_MEN`` and
        ``B_ADDR`` by up to 2.0 ns (runs TR1 and TR2). An early clock only moves the miss from one side to the
        other. The read misses are wire, from read registers placed far from their SRAM, and are for placement.
-     - 0.05 to 0.16
+     - -0.02 to 0.16
    * - top ``u_sbuf*`` A_CLK
      - 0
      - Port A is on ``adc_wclk`` and only writes, so it has no read data to rescue. Its offset is taken against
        the ``adc_wclk`` registers.
-     - -0.19 to -0.03
+     - -0.05 to 0.01
    * - lane ``u_derot/u_point_on.d_q`` registers
      - 0.45
      - Useful skew. They end about 30 levels of the derotator's digit logic, which missed setup by 0.305 ns in MS5,
        and every path that they launch, to the ``nbr_out_data`` ports, met by 1.9 ns or more (L1). Three
        ``sg13g2_buf_4`` of their own behind their leaf (``flow/demod_lane/cts.tcl``) give the offset.
-     - 0.28 to 0.43
+     - 0.32 to 0.41
    * - loop boundary registers
      - 0
      - Each lane crossing of the carrier and timing loops has a whole cycle, so no offset is spent on it. These
        are the first registers on either side of every lane's ``win_*``, ``tim_*``, ``car_*`` and ``err_*``
        ports, found by tracing the linked netlist.
-     - -0.24 to 0.19
+     - -0.20 to 0.21
 
-Achieved offsets: flat timing of MS6's sign-off netlists, build/signoff/demod_top/layout/final.v and build/signoff/demod_lane/layout/final.v, with their slow-corner parasitics, by the script of the commit that added the ``d_q`` row.
+Achieved offsets: flat timing of MS8's sign-off netlists at commit f3e0937, build/signoff/demod_top/layout/final.v and build/signoff/demod_lane/layout/final.v, with their slow-corner parasitics.
 
 Distribution
 ------------
@@ -70,8 +70,8 @@ with ``TOP_CLOCK_TRUNK = 1``) instead of the stock tree:
   to a leaf buffer of their own.
 
 Each row's plan of 0 is what this balance aims at. The balance is judged on placement estimates in the tree
-stage, and the routed wires move the SRAM clocks and the loop boundary registers by up to 0.24 ns from it, so
-three rows miss their 150 ps in MS6 (``signoff/pending``, ``clock_schedule``).
+stage, and the routed wires move the SRAM clocks and the loop boundary registers by up to 0.21 ns from it, so
+two rows miss their 150 ps in MS8 (``signoff/pending``, ``clock_schedule``).
 
 Targets on the whole tree
 -------------------------

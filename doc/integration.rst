@@ -8,13 +8,9 @@ clock, the ring clock and the test ports sit under the middle of the south edge.
 and takes its supply from horizontal TopMetal2 straps, which the chip grid joins at the west and east ends.
 
 What is seen at the ports and registers is specified in ``interface.rst``, and these notes add what the chip
-needs around it. Figures name their run (``runs/runs.rst``). The tables below are measured on MS6, the whole ``make
-signoff`` of 4222765 (the RTL with the reset mend and the lane flow of b246114). The current RTL and flow differ
-from it in the carrier loop (CAR_GAIN 0xD4, and in 8PSK an integrator that waits for a quiet timing loop) and in
-the reset-tree step of the tree and global-route stages. The last finished whole run, MS7b of d3a0eb9, has the gain
-and the step but not the hold, and its top route ends with two shorts (``runs/top_route.rst``), so its figures are
-not used here. The RTL with the hold has had no finished whole run.
-``make integration-figures`` prints the outline, pin, abstract and strap figures from the final databases.
+needs around it. Figures name their run (``runs/runs.rst``). The tables below are measured on MS8, the whole ``make
+signoff`` of f3e0937. ``make integration-figures`` prints the outline, pin, abstract and strap figures from the
+final databases.
 
 Outline and orientation
 -----------------------
@@ -33,24 +29,24 @@ in R0 from one abstract, and the lane's feed points (``flow/demod_lane/power_sou
    * - outline
      - 4,020.96 x 1,341.90 um, 8,377 sites by 355 rows
      - 934.08 x 937.44 um, 1,946 sites by 248 rows
-     - MS6
+     - MS8
    * - core
      - (40.32, 41.58) to (3,980.64, 1,300.32)
      - the whole outline
-     - MS6
+     - MS8
    * - signal routing
      - Metal2 to TopMetal1, Metal1 inside the cells
      - Metal2 to Metal5, Metal1 inside the cells
-     - MS6
+     - MS8
    * - supply pins
      - VDD and VSS on TopMetal2
      - VDD and VSS on TopMetal1
-     - MS6
+     - MS8
    * - macros
      - ``u_buffer.u_sbuf0`` to ``u_sbuf3`` in MX at y = 41.58 to 178.55 um, x from 40.32, 753.12, 2,564.64 and
        3,277.44 um; lanes in R0 (next table)
      - ``u_symbuf/u_ram.u_macro`` in R0 at (115.68, 800.47), flush with the north edge
-     - MS6
+     - MS8
 
 .. list-table::
    :header-rows: 1
@@ -65,22 +61,22 @@ in R0 from one abstract, and the lane's feed points (``flow/demod_lane/power_sou
      - (82.56, 362.88)
      - R0
      - 39.84
-     - MS6
+     - MS8
    * - ``u_lane1``
      - (1,056.48, 362.88)
      - R0
      - 39.84
-     - MS6
+     - MS8
    * - ``u_lane2``
      - (2,030.40, 362.88)
      - R0
      - 39.84
-     - MS6
+     - MS8
    * - ``u_lane3``
      - (3,004.32, 362.88)
      - R0
      - \-
-     - MS6
+     - MS8
 
 Tracks are the same at both levels: Metal1 to Metal5 on 0.48 um across and 0.42 um up from the origin, TopMetal1
 on 2.28 um from 1.46 um, TopMetal2 on 4.0 um from 2.0 um.
@@ -91,7 +87,7 @@ Pin map
 The top's pins are placed by the pin placer inside a range of each edge for each interface, and the bits of a bus
 are in no particular order within that range. Positions are along the edge, from the south-west corner.
 
-.. list-table:: Top pins (MS6 final database)
+.. list-table:: Top pins (MS8 final database)
    :header-rows: 1
    :widths: 8 10 44 8 18 12
 
@@ -127,19 +123,19 @@ are in no particular order within that range. Positions are along the edge, from
      - 0.2 x 0.72
    * - south
      - Metal2
-     - ``scan_clk``, ``scan_en``, ``scan_in[7:0]``, ``test_mode``
-     - 11
-     - x = 1,811.04 to 1,820.64
+     - ``core_rst_n``, ``scan_clk``, ``ring_clk``, ``core_clk``, ``scan_en``, ``scan_in[7:0]``, ``test_mode``
+     - 14
+     - x = 1,811.04 to 1,823.52
      - 0.2 x 0.72
    * - south
      - Metal2
-     - ``core_clk``, ``scan_out[7:0]``, ``ring_clk``, ``core_rst_n``
-     - 11
-     - x = 2,200.80 to 2,210.40
+     - ``scan_out[7:0]``
+     - 8
+     - x = 2,203.68 to 2,210.40
      - 0.2 x 0.72
 
-The clock ports are ``adc_wclk`` at y = 44.10 um on the west edge, ``scan_clk`` at x = 1,811.04 um, ``core_clk``
-at x = 2,200.80 um and ``ring_clk`` at x = 2,209.44 um on the south edge. ``ring_clk`` is on the south edge, beside
+The clock ports are ``adc_wclk`` at y = 64.26 um on the west edge, ``scan_clk`` at x = 1,812.00 um, ``ring_clk``
+at x = 1,812.96 um and ``core_clk`` at x = 1,813.92 um on the south edge. ``ring_clk`` is on the south edge, beside
 the other clocks, because its root mux is in the central block (``design_review.rst``, A6). The pin placer sets
 every position within its edge range anew in each placement, so the chip takes the pins from the hand-off LEF of
 the release run.
@@ -147,7 +143,7 @@ the release run.
 The lane's pins are in a fixed order at a pitch of 1.44 um (three tracks), all 0.2 x 0.8 um on Metal4. The top
 connects to them, and the chip never does.
 
-.. list-table:: Lane pins (MS6 final database and abstract)
+.. list-table:: Lane pins (MS8 final database and abstract)
    :header-rows: 1
    :widths: 8 10 62 20
 
@@ -191,7 +187,7 @@ connects to them, and the chip never does.
 Abstracts
 ---------
 
-The lane's abstract (``build/flow_lane/views/demod_lane.lef``, MS6) is written by ``write_abstract_lef
+The lane's abstract (``build/flow_lane/views/demod_lane.lef``, MS8) is written by ``write_abstract_lef
 -bloat_occupied_layers``. It is a ``CLASS BLOCK`` macro of 934.08 by 937.44 um with 548 signal pins on Metal4 and
 the supply pins on TopMetal1 (24 VDD and 25 VSS straps, each 2.2 um wide and the full height). Its obstruction is
 one rectangle on each layer that holds a shape, Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1, each from
@@ -203,7 +199,7 @@ along each pin edge with a window 0.42 um either side of every pin. Sign-off rea
 
 ``make handoff`` writes the top's abstract into ``build/handoff/lef/demod_top.lef``. Its obstruction is one
 rectangle on each layer from Metal1 to TopMetal2, each exactly the outline, and its pins are 27 on Metal2, 200 on
-Metal3 and the TopMetal2 straps (MS6, ``make integration-figures``). Like the lane's, the obstruction covers every
+Metal3 and the TopMetal2 straps (MS8, ``make integration-figures``). Like the lane's, the obstruction covers every
 pin on its layer. Unlike the lane's, it stops at the outline, where each pin touches the die edge. The lane's
 obstruction stopped the top's router on the lane's pins (DRT-0073) until ``lane_lef.tcl`` opened a band along its
 pin edges, so the chip must try its router on this abstract, or open the same band, before it relies on it. We
@@ -222,7 +218,7 @@ The chip grid joins the block on TopMetal2 only. The straps (``flow/demod_top/pd
 ``tm2_pitch``, ``tm2_offset``) run from x = 0 to 4,020.96 um, the full width of the die, and each strap is a pin of
 its net.
 
-.. list-table:: TopMetal2 straps (MS6 final database)
+.. list-table:: TopMetal2 straps (MS8 final database)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -231,43 +227,43 @@ its net.
      - run
    * - count
      - 17 VDD and 17 VSS, horizontal
-     - MS6
+     - MS8
    * - width
      - 14.0 um
-     - MS6
+     - MS8
    * - pitch
      - 75.6 um for each net, VDD and VSS alternating 37.8 um apart
-     - MS6
+     - MS8
    * - centre lines
      - VSS from y = 51.58 to 1,261.18 um, VDD from y = 89.38 to 1,298.98 um
-     - MS6
+     - MS8
 
 The IR drop figures assume that the chip grid feeds each VDD and VSS strap at both ends, 3 um inside the die,
 which is at x = 3.00 and 4,017.96 um on every strap centre line (34 points a net). The points stand in the
 ``[power]`` table of ``signoff/demod_top.toml``, written by ``flow/demod_top/power_sources.tcl``. The lane is fed
 where a TopMetal2 strap crosses a TopMetal1 strap of the same net (312 VDD and 300 VSS points in
 ``signoff/demod_lane.toml``, from ``flow/demod_lane/power_sources.tcl``). ``make own-power-sources`` prints the
-points of the top's final database and fails unless both tables hold exactly those points, and on MS6's final
+points of the top's final database and fails unless both tables hold exactly those points, and on MS8's final
 databases both tables match.
 
 The workload's power is measured by the sign-off on its sustained 8PSK run (``test=workload``, ``adc_wclk`` 0.23
 of a period behind ``core_clk``) at the typical corner (1.20 V, 25 C), without glitch power. The top's figure
 counts each lane at the power of the lane's own run.
 
-.. list-table:: Workload power (MS6)
+.. list-table:: Workload power (MS8)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - whole block (``demod_top``, four lanes included)
-     - 310.3 mW
+     - 311.2 mW
    * - of it, the top's clock, sequential and combinational power
-     - 27.8, 30.0, 26.0 mW
+     - 28.1, 30.3, 26.6 mW
    * - of it, the macros (four lanes and four buffer SRAMs)
-     - 226.5 mW
+     - 226.2 mW
    * - one lane (``demod_lane``)
-     - 50.07 mW
+     - 50.00 mW
    * - supply current of the block at 1.20 V
      - 259 mA
 
@@ -277,7 +273,7 @@ shared equally, 1.5% for each level, and each level's sign-off holds its own dro
 measured from its TopMetal2 feed points, and the lane's from its TopMetal1 feed points, so the worst drop at a
 lane's register is at most the sum of the two.
 
-.. list-table:: Static IR drop (MS6)
+.. list-table:: Static IR drop (MS8)
    :header-rows: 1
    :widths: 16 12 36 36
 
@@ -287,16 +283,16 @@ lane's register is at most the sum of the two.
      - VSS
    * - top
      - 1.5%
-     - 1.03% (12.4 mV) at ``wire7047`` (2,285.72, 348.21)
-     - 0.87% (10.5 mV) at a ``u_window.win_data_west[88]`` register (1,953.09, 336.56)
+     - 0.98% (11.8 mV) at ``wire3409`` (2,118.20, 324.63)
+     - 0.91% (10.9 mV) at ``wire5279`` (1,867.64, 351.84)
    * - lane
      - 1.5%
-     - 0.09% (1.02 mV) at ``hold5666`` (334.28, 26.14)
+     - 0.08% (1.02 mV) at ``hold5666`` (334.28, 26.14)
      - 0.44% (5.24 mV) at ``u_derot/u_point_mid.phase_l3[1]`` (632.58, 0.30)
    * - both
      - 3%
-     - 1.12%
-     - 1.31%
+     - 1.07%
+     - 1.34%
 
 Clocks
 ------
@@ -353,7 +349,7 @@ arrival. It then delivers the edge at the port that much earlier than at its own
 the interface, and its own latency up to the port drops out of every budget. The sign-off measures these means
 over the top's own registers.
 
-.. list-table:: Mean clock arrival at the top's registers, from the port (MS6 sign-off)
+.. list-table:: Mean clock arrival at the top's registers, from the port (MS8 sign-off)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -362,21 +358,21 @@ over the top's own registers.
      - typical
      - fast
    * - ``adc_wclk``
-     - 3.004 ns
-     - 1.979 ns
-     - 1.385 ns
+     - 3.085 ns
+     - 2.021 ns
+     - 1.409 ns
    * - ``core_clk``
-     - 3.163 ns
-     - 2.056 ns
-     - 1.433 ns
+     - 3.189 ns
+     - 2.061 ns
+     - 1.426 ns
    * - ``ring_clk``
-     - 2.322 ns
-     - 1.446 ns
-     - 0.957 ns
+     - 2.512 ns
+     - 1.562 ns
+     - 1.025 ns
    * - ``scan_clk`` (shift)
-     - 3.383 ns
-     - 2.183 ns
-     - 1.514 ns
+     - 3.373 ns
+     - 2.164 ns
+     - 1.490 ns
 
 The specification's tree targets count over every ``core_clk`` register of the top and all four lanes, which only
 flat timing sees (``scripts/flat_timing.tcl``, ``make own-flat``; ``make own-schedule`` also writes the achieved
@@ -385,28 +381,28 @@ takes the late arrival at the slow corner. The unscheduled skew is the spread of
 planned offset (``clock_schedule.rst``), which is 0 everywhere but at the lanes' ``u_derot/u_point_on.d_q``
 registers (0.45 ns of useful skew).
 
-.. list-table:: Flat clock figures at slow (1.08 V, 125 C), MS6
+.. list-table:: Flat clock figures at slow (1.08 V, 125 C), MS8
    :header-rows: 1
    :widths: 40 14 46
 
    * - figure
      - target
-     - MS6
+     - MS8
    * - ``core_clk`` insertion delay
      - 4.6 ns
      - 3.673 ns, ``u_lane1/u_derot/u_point_on.d_q[6]``
    * - ``core_clk`` unscheduled skew
      - 0.7 ns
-     - 0.457 ns, from ``u_lane3/u_equalizer/z_window_re[14]`` to ``u_regs.cfg_sync_q[10]``
-   * - mean ``core_clk`` arrival, 12,313 registers
+     - 0.516 ns, from ``u_lane3/u_equalizer/z_window_re[14]`` to ``u_buffer.g_read_register[1].read_data[24]``
+   * - mean ``core_clk`` arrival, 12,402 registers
      - \-
-     - 3.244 ns
+     - 3.267 ns
    * - mean ``adc_wclk`` arrival, 178 registers
      - \-
-     - 3.151 ns
+     - 3.235 ns
    * - ``core_clk`` at the lanes' clock pins (sign-off extraction, lane clock balance)
      - \-
-     - 1.589 (lane 3) to 1.712 ns (lanes 0 and 1), no balance buffer
+     - 1.650 (lane 3) to 1.712 ns (lane 1), no balance buffer
    * - mean ``core_clk`` arrival inside the lane, from its pin (lane sign-off)
      - \-
      - 1.595 ns
@@ -463,7 +459,7 @@ Shift runs at ``scan_clk`` of 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` 
 ``scan_in[i]`` shows at ``scan_out[i]`` after exactly the chain's length in clocks (``scripts/scan_shift.py``,
 ``make own-scan``).
 
-.. list-table:: Chains (MS6)
+.. list-table:: Chains (MS8)
    :header-rows: 1
    :widths: 10 24 14 16 12 12
 
@@ -474,51 +470,51 @@ Shift runs at ``scan_clk`` of 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` 
      - latches at the top
      - latches in each lane
    * - 0
-     - 470 (10)
+     - 481 (10)
      - 283
-     - 1,602
+     - 1,613
      - 6
      - 1
    * - 1
-     - 468 (9)
+     - 479 (9)
      - 283
-     - 1,600
+     - 1,611
      - 6
      - 3
    * - 2
-     - 468 (10)
+     - 481 (11)
      - 283
-     - 1,600
+     - 1,613
      - 6
      - 1
    * - 3
-     - 468 (9)
+     - 477 (8)
      - 283
-     - 1,600
+     - 1,609
      - 6
      - 1
    * - 4
-     - 470 (10)
+     - 481 (10)
      - 283
-     - 1,602
+     - 1,613
      - 6
      - 1
    * - 5
-     - 467 (9)
+     - 479 (9)
      - 283
-     - 1,599
+     - 1,611
      - 6
      - 1
    * - 6
-     - 469 (10)
+     - 480 (10)
      - 283
-     - 1,601
+     - 1,612
      - 6
      - 1
    * - 7
-     - 467 (9)
+     - 478 (9)
      - 284
-     - 1,603
+     - 1,614
      - 6
      - 1
 
@@ -650,7 +646,7 @@ are derived in ``constraints/demod_lane.func.sdc``.
 Open items
 ----------
 
-The lane is signed off in MS6. The top is not, and each miss below stands under its row in ``signoff/pending``.
+The lane is signed off in MS8. The top is not, and each miss below stands under its row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -660,36 +656,36 @@ The lane is signed off in MS6. The top is not, and each miss below stands under 
      - figure
      - run
    * - ``demod_top:slack``
-     - setup -0.744 ns at slow, 98 of 9,197 endpoints, TNS -17.3 ns, most of them into the window copies; recovery
-       -0.141 ns at 17 endpoints behind a chain of ``sg13g2_buf_1`` on the core reset; hold +0.065 ns at fast (met)
-     - MS6 sign-off
+     - setup -0.757 ns at slow, 151 of 9,376 endpoints, TNS -24.57 ns, worst ``u_buffer.read_ptr[0]`` to
+       ``u_buffer.read_ptr[8]``; recovery +1.051 ns and hold +0.061 ns at fast (met)
+     - MS8 sign-off
    * - ``demod_top:electrical``
-     - slew over at 3 pins (worst ``lane_diode_1887/A`` 2.975 ns against 2.507), capacitance over at 6 (765 fF
-       against 600), fanout 23 against 8 at one buffer
-     - MS6 sign-off
+     - slew over at 5 pins (worst ``lane_diode_1480/A`` 2.865 ns against 2.507), capacitance over at 2 (642 fF
+       against 600), fanout 21 against 8 at one buffer
+     - MS8 sign-off
    * - ``demod_top:clocks``
-     - clock slew 337.8 ps at typical against 150 at 25 of 3,795 clock pins on the ``adc_wclk`` tree, in both
+     - clock slew 430.2 ps at typical against 150 at 26 of 3,884 clock pins on the ``adc_wclk`` tree, in both
        modes; port skew met at every port
-     - MS6 sign-off
+     - MS8 sign-off
    * - ``flat_shift_hold``
-     - shift-mode hold -0.340 ns at slow (19 endpoints) and -0.113 ns at fast (11) between the lanes' core and ring
-       registers; ``core_clk`` insertion 3.673 ns and unscheduled skew 0.457 ns meet their limits
-     - MS6, flat
+     - shift-mode hold -0.659 ns at slow (47 endpoints) and -0.269 ns at fast (32); ``core_clk`` insertion 3.673 ns
+       and unscheduled skew 0.516 ns meet their limits
+     - MS8, flat
    * - ``flat_setup``
-     - setup -0.744 ns at slow, 115 endpoints; functional hold +0.065 ns at fast (met)
-     - MS6, flat
+     - setup -0.757 ns at slow, 151 endpoints; functional hold +0.061 ns at fast (met)
+     - MS8, flat
    * - ``clock_schedule``
-     - top ``u_sbuf*`` B_CLK up to +0.164 ns and A_CLK down to -0.193 ns, loop boundary registers -0.236 to +0.188
-       ns, each against 0, and the lanes' useful skew +0.284 to +0.429 ns against 0.45, each over 0.15 ns off; the
-       lane SRAM clocks meet it
-     - MS6, flat
+     - top ``u_sbuf*`` B_CLK up to +0.158 ns and loop boundary registers -0.196 to +0.212 ns, each against 0 and
+       over 0.15 ns off; top A_CLK, the lanes' useful skew and the lane SRAM clocks meet it
+     - MS8, flat
    * - ``top_route``
-     - global route overflows 1,551 gcells, taken on with ``-allow_congestion``; the detailed route ends clean
-     - MS6
+     - global route overflows 1,303 gcells, taken on with ``-allow_congestion``; the route ECO ends with 0 router
+       violations
+     - MS8
    * - ``lock_cells``
-     - the locked sizes are twice the requirements' estimates; synthesized cells 34,488 a lane and 35,796 at the
+     - the locked sizes are twice the requirements' estimates; synthesized cells 34,488 a lane and 36,330 at the
        top pass the size check
-     - MS6
+     - MS8
 
 Also open for integration, with no row of their own:
 
