@@ -767,5 +767,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - top 1,303 (allowed)
      - top 2 after detailed routing, 0 after the route ECO; routing, LVS and DRC pass at both levels
      - lane ``SIGNOFF PASS`` (29); top ``SIGNOFF OPEN`` (27 pass; slack, clocks, electrical open); top 36,330 synthesized, 40,171 in the final database
+   * - TE3
+     - f3e0937, ``make top-timing-eco`` outside the flow
+     - top
+     - resizing ECO on MS8's ``clock_eco.odb`` (60 cells), reroute of 133 nets; a trial
+     - -0.567 (sign-off check on the result; MS8 -0.757)
+     - -6.35
+     - -0.017 at fast (one endpoint)
+     - \-
+     - 2 Metal5 shorts
+     - not in the flow
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7 and MS8), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7 and MS8), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.
