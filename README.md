@@ -53,7 +53,7 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverag
 
 `make handoff` writes the hand-off views of both levels (GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF and SDC by mode) into `build/handoff` and checks them against each other. It reads the final databases that `make signoff` leaves and rebuilds nothing (138 s in MS8, views PASS). `make exceptions` writes `doc/exceptions.rst`, the table of every timing exception, from the SDC files. Chip integration works from `doc/integration.rst`.
 
-Other targets are `make bench`, `make model-test`, `make cases`, `make lane-place`, `make lane-trial`, `make top-place`, `make top-timing`, `make top-route-eco`, `make top-clock-eco`, `make top-electrical-eco` and `make top-timing-eco`. What each does, and the top flow's trial knobs, are in `runs/history.rst` beside the runs that used them. `make top-electrical-eco` and `make top-timing-eco` are trials outside the flow, which MS8's layout does not use: the electrical ECO last ran on TR18c's database (eb61ba2), and the resizing ECO's script on MS5's (a75aa2c, TE1 in `runs/top_route.rst`). `make integration-figures` prints the figures of `doc/integration.rst` from the final databases and abstracts.
+Other targets are `make bench`, `make model-test`, `make cases`, `make lane-place`, `make lane-trial`, `make top-place`, `make top-timing`, `make top-route-eco`, `make top-clock-eco`, `make top-electrical-eco` and `make top-timing-eco`. What each does, and the top flow's trial knobs, are in `runs/history.rst` beside the runs that used them. `make top-electrical-eco` and `make top-timing-eco` are trials outside the flow, which MS8's layout does not use: the electrical ECO last ran on TR18c's database (eb61ba2), and the resizing ECO's script on MS8's (f3e0937, TE3 in `runs/top_route.rst`: setup -0.757 to -0.567 ns, with two Metal5 shorts and a 17 ps hold miss left by its reroute). `make integration-figures` prints the figures of `doc/integration.rst` from the final databases and abstracts.
 
 ## Tools
 
