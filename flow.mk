@@ -44,7 +44,7 @@ lane-pdn: lane-scan
 	  -- $(LANE_OPENROAD) $(LANE_FLOW)/pdn.tcl
 
 lane-placed: lane-pdn
-	@$(STAGE) $(LANE_BUILD)/placed.odb $(LANE_BUILD)/pdn.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/place.tcl \
+	@$(STAGE) $(LANE_BUILD)/placed.odb $(LANE_BUILD)/pdn.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/place.tcl $(LANE_FLOW)/diodes.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/place.tcl
 
 lane-timing: lane-placed
@@ -85,7 +85,7 @@ lane-early: lane-placed
 # BACK END
 # Chains, clock tree, routing and the final database, each a stage of its own after placement.
 lane-stitch: lane-placed
-	@$(STAGE) $(LANE_BUILD)/stitched.odb $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/stitch.tcl \
+	@$(STAGE) $(LANE_BUILD)/stitched.odb $(LANE_BUILD)/placed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/stitch.tcl $(LANE_FLOW)/diodes.tcl \
 	  constraints/demod_lane.func.sdc -- $(LANE_OPENROAD) $(LANE_FLOW)/stitch.tcl
 
 lane-cts: lane-stitch
@@ -95,7 +95,8 @@ lane-cts: lane-stitch
 	    $(LANE_FLOW)/shift_hold.tcl'
 
 lane-grt: lane-cts
-	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl flow/reset_trees.tcl \
+	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl \
+	  $(LANE_FLOW)/diodes.tcl flow/reset_trees.tcl \
 	  $(LANE_FLOW)/grt_layers.tcl $(LANE_FLOW)/shift_hold.tcl $(LANE_SDC) -- sh -c '$(LANE_OPENROAD) $(LANE_FLOW)/grt.tcl && \
 	    $(LANE_ENV) SHIFT_IN=grt_func.odb SHIFT_OUT=grt.odb SHIFT_EST=global_routing openroad -no_init \
 	    -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/shift_hold.tcl'

@@ -45,6 +45,9 @@ step reset-x make reset-x
 step reset-step make reset-step
 step reset-domains make own-reset-domains
 
+# STRICT ANTENNA CHECK ON ITS TEST LAYOUTS
+step antenna-check-test make antenna-strict-test
+
 # LANE THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN TARGETS
 step lane-place make lane-place
 step lane-early signoff_ok build/ci/lane_early.log run signoff/demod_lane.toml \

@@ -14,16 +14,21 @@ OWN_TOP_NETLIST ?= $(OWN_TOP_SIGNOFF)/layout/final.v
 OWN_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 OWN_SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
+OWN_LANE_GDS ?= build/flow_lane/demod_lane.gds
+OWN_TOP_GDS ?= build/flow_top/final.gds
+OWN_ANTENNA_THREADS ?= 8
+
 OWN_ENV = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 OWN_OPENROAD = openroad -no_init -threads $(OWN_THREADS) -exit
 
 .PHONY: own-checks own-utilization own-channels own-hold own-flat own-scan own-schedule own-power-sources own-cut-nets \
-  own-reset-domains
+  own-reset-domains own-antenna antenna-strict-test
 
 # Every check runs, even after another has failed, and the target fails if any did.
 own-checks:
 	@status=0; \
-	for check in own-utilization own-channels own-hold own-flat own-scan own-power-sources own-reset-domains; do \
+	for check in own-utilization own-channels own-hold own-flat own-scan own-power-sources own-reset-domains \
+	  own-antenna; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -93,3 +98,35 @@ own-scan:
 	exit $$status
 
 -include scripts/exceptions.mk
+
+# STRICT ANTENNA CHECK
+# The kit's antenna rules on each level's GDS, with a diode or driver counted only from the metal that joins it
+# (antenna_strict.py, which writes its deck from the kit's into the build folder). The faulty gates are named from
+# the routed databases (antenna_names.py). The top's GDS holds the lanes' and SRAMs' metal and gates, and its run
+# takes over half an hour. Reports in build/own/antenna_<level>/antenna_strict.rpt.
+own_antenna = python3 scripts/antenna_strict.py --gds $(2) --top $(1) --out $(OWN_BUILD)/antenna_$(1) --deck-only \
+    --threads $(OWN_ANTENNA_THREADS) && \
+  $(OWN_ENV) $(OWN_OPENROAD) -python scripts/antenna_names.py --gates $(OWN_BUILD)/antenna_$(1)/gates.json \
+    --odb $(3) $(4) --out $(OWN_BUILD)/antenna_$(1)/names.json && \
+  python3 scripts/antenna_strict.py --gds $(2) --top $(1) --out $(OWN_BUILD)/antenna_$(1) --reuse-report \
+    --names-json $(OWN_BUILD)/antenna_$(1)/names.json
+own-antenna:
+	@status=0; \
+	{ $(call own_antenna,demod_lane,$(OWN_LANE_GDS),$(OWN_LANE_FINAL),); } || status=1; \
+	{ $(call own_antenna,demod_top,$(OWN_TOP_GDS),$(OWN_TOP_FINAL),--lane-odb $(OWN_LANE_FINAL)); } || status=1; \
+	exit $$status
+
+# The check on four small layouts (antenna_test_layouts.py), two of which it must find faulty: a long Metal4 wire
+# on a gate, and the same wire with a diode that only Metal5 joins.
+antenna-strict-test:
+	@mkdir -p $(OWN_BUILD)/antenna_test; \
+	python3 scripts/antenna_test_layouts.py $(OWN_BUILD)/antenna_test > $(OWN_BUILD)/antenna_test/expected.txt || exit 1; \
+	[ $$(wc -l < $(OWN_BUILD)/antenna_test/expected.txt) -eq 4 ] || exit 1; \
+	status=0; \
+	while read name verdict; do \
+	  python3 scripts/antenna_strict.py --gds $(OWN_BUILD)/antenna_test/$$name.gds --top $$name \
+	    --out $(OWN_BUILD)/antenna_test/$$name --threads 2 --expect $$verdict > $(OWN_BUILD)/antenna_test/$$name.log 2>&1 \
+	    && echo "antenna-strict-test: $$name $$verdict as expected" \
+	    || { echo "antenna-strict-test: $$name not $$verdict"; cat $(OWN_BUILD)/antenna_test/$$name.log; status=1; }; \
+	done < $(OWN_BUILD)/antenna_test/expected.txt; \
+	exit $$status

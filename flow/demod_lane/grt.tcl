@@ -57,7 +57,12 @@ source $project_dir/flow/reset_trees.tcl
 estimate_parasitics -global_routing
 repair_reset_trees 0.5
 
+# ANTENNA DIODES
+# The pin diodes back on their port's net where a repair moved them, a diode beside each gate that a port drives
+# far from its pin, and one beside each SRAM input that no tie cell holds (diodes.tcl).
+source [file dirname [info script]]/diodes.tcl
 global_route -start_incremental
+add_gate_diodes $sram_master
 detailed_placement
 global_route -end_incremental -allow_congestion
 

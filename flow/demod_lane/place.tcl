@@ -7,6 +7,11 @@ source $project_dir/flow/rc.tcl
 # The platform keeps these out of synthesis and repair. The clock gates are instantiated by the RTL's wrapper.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# PIN DIODES
+# An antenna diode under each input pin, fixed before the placer runs (diodes.tcl).
+source [file dirname [info script]]/diodes.tcl
+place_port_diodes
+
 # GLOBAL PLACEMENT
 # Timing-driven placement stays off. The scan flops' SCE and SCD pins are open until the chains are stitched.
 set density 0.66

@@ -335,6 +335,11 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 
+# PIN DIODES
+# Buffering a port moved its pin diode behind the buffer; each goes back on its port's net (diodes.tcl).
+source [file dirname [info script]]/diodes.tcl
+join_port_diodes
+
 # LEGALISATION
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,8 @@
 # cannot see a lane input gate at the end of a long top wire, nor judge the
 # wire that a lane output drives into a top gate. A diode goes beside every
 # lane input pin and beside every top gate input on a net that a lane drives.
+# The lane puts a diode of its own beside each input pin and each gate that
+# the pin drives (flow/demod_lane/diodes.tcl).
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,6 +52,57 @@ foreach lane [$block getInsts] {
 }
 
 puts "lane diodes: $::lane_diode_count antenna diodes at the lane edges"
+
+# DIODES AT THE SRAM INPUTS
+# An SRAM pin carries its own wire into the macro, which the router's antenna check counts only as far as the LEF's
+# partial areas go, so each SRAM input gets a diode beside its pin, out from the macro's nearest edge, but for pins
+# tied by a tie cell, which sits beside the pin already and is itself a diffusion on the net. Legalisation takes
+# each diode to the nearest free site, past the keep-out strip along the pin edge.
+set ::sram_diode_count 0
+set tied 0
+foreach sram [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$sram getMaster] getName]] } {
+    continue
+  }
+  set macro [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set sig_type [$net getSigType]
+    if { $sig_type == "POWER" || $sig_type == "GROUND" } {
+      continue
+    }
+    set tie 0
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+        set tie 1
+      }
+    }
+    if { $tie } {
+      incr tied
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set gaps [list [expr { $y - [$macro yMin] }] south [expr { [$macro yMax] - $y }] north \
+      [expr { $x - [$macro xMin] }] west [expr { [$macro xMax] - $x }] east]
+    switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+      south { set y [expr { [$macro yMin] - 4 * $dbu }] }
+      north { set y [expr { [$macro yMax] + $dbu }] }
+      west { set x [expr { [$macro xMin] - 2 * $dbu }] }
+      east { set x [expr { [$macro xMax] + $dbu }] }
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$::sram_diode_count]
+    incr ::sram_diode_count
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+puts "sram diodes: $::sram_diode_count antenna diodes at the SRAM inputs ($tied tied SRAM inputs left to their tie cells)"
 global_connect
 detailed_placement
 check_placement -verbose
