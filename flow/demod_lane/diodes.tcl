@@ -3,8 +3,10 @@
 # ends on a lane input pin (Metal4) is judged without the lane gate that it reaches. Each input port therefore has a
 # diode of its own in the row under its pin, joined to the pin's net by the shortest route, which is a via stack
 # under the pin: the diode then protects the port's gates from the top's metal at every layer from Metal4 up,
-# whatever the top's route is. A gate that the port drives far from the pin (a clock root, say) gets a diode
-# beside it as well. The SRAM's pins carry their own wire into the macro, which the router's check counts only as
+# whatever the top's route is. A gate that the port drives more than 100 um from the pin (a clock root) gets a
+# diode beside it as well, against the lane's own long wire to it. Nearer gates rely on the pin diode: the hold
+# delay cells and port buffers lie 20 to 110 um from their pins, in rows that the pin field fills, and diodes put
+# beside the 358 of them over 20 um away on a trial of the clock-tree database landed 17 to 112 um from their gates. The SRAM's pins carry their own wire into the macro, which the router's check counts only as
 # far as the LEF's partial areas go, so each SRAM input gets a diode beside its pin too, but for pins tied by a tie
 # cell, which sits beside the pin already and is itself a diffusion on the net.
 #
@@ -12,8 +14,11 @@
 #                     round them: the input pins lie at the diode's width (1.44 um), and the row under them, left
 #                     full after placement, gave diodes put there later an average displacement of about 60 um.
 # join_port_diodes    (stitch.tcl after the port buffers, and add_gate_diodes) puts each pin diode back on its
-#                     port's net, since buffering a port moves every load of its net behind the buffer.
+#                     port's net, since buffering a port moves every load of its net behind the buffer. The clock
+#                     ports' diodes are held off their nets until the clock tree is built, because the tree
+#                     builder's latency balancing crashed on a diode on a clock net (signal 11 after ODB-0047).
 # add_gate_diodes     (grt.tcl, after the last repair) adds the diodes beside far gates and the SRAM inputs.
+set far_gate_distance 100
 
 proc diode_master { } {
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -58,6 +63,15 @@ proc place_port_diodes { } {
   set width [$master getWidth]
   set count 0
   set taken [dict create]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  if { [llength $clock_ports] == 0 } {
+    error "diodes: no clock ports in the constraints"
+  }
   foreach bterm [input_ports] {
     set pin [$bterm getBBox]
     set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
@@ -100,14 +114,18 @@ proc place_port_diodes { } {
     dict set taken "[$row getName],$try" 1
     set diode [new_diode port_diode_$count [$bterm getNet] $try [$box yMin] FIRM [$row getOrient]]
     odb::dbStringProperty_create $diode diode_port [$bterm getName]
+    if { [lsearch -exact $clock_ports [$bterm getName]] >= 0 } {
+      odb::dbStringProperty_create $diode diode_clock [$bterm getName]
+    }
     incr count
   }
   puts "diodes: $count under the input pins"
 }
 
-proc join_port_diodes { } {
+proc join_port_diodes { with_clocks } {
   set block [ord::get_db_block]
   set joined 0
+  set held 0
   set count 0
   foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst diode_port]
@@ -120,8 +138,17 @@ proc join_port_diodes { } {
       error "diodes: [$inst getName] names no port [$property getValue]"
     }
     set iterm [$inst findITerm A]
+    if { !$with_clocks && [odb::dbStringProperty_find $inst diode_clock] ne "NULL" } {
+      if { [$iterm getNet] ne "NULL" } {
+        $iterm disconnect
+        incr held
+      }
+      continue
+    }
     if { [$iterm getNet] ne [$bterm getNet] } {
-      $iterm disconnect
+      if { [$iterm getNet] ne "NULL" } {
+        $iterm disconnect
+      }
       $iterm connect [$bterm getNet]
       incr joined
     }
@@ -129,14 +156,14 @@ proc join_port_diodes { } {
   if { $count == 0 } {
     error "diodes: no pin diodes in the database"
   }
-  puts "diodes: $joined of $count pin diodes put back on their port's net"
+  puts "diodes: $joined of $count pin diodes put back on their port's net, $held clock ports' diodes held off"
 }
 
 proc add_gate_diodes { sram_master } {
-  join_port_diodes
+  join_port_diodes 1
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # Gates more than 20 um from their port's pin diode get one beside them.
+  # Gates more than far_gate_distance from their port's pin diode get one beside them.
   set far 0
   foreach bterm [input_ports] {
     set net [$bterm getNet]
@@ -155,7 +182,7 @@ proc add_gate_diodes { sram_master } {
       set near 0
       foreach location $diodes {
         lassign $location dx dy
-        if { abs($dx - $x) + abs($dy - $y) <= 20 * $dbu } {
+        if { abs($dx - $x) + abs($dy - $y) <= $::far_gate_distance * $dbu } {
           set near 1
         }
       }
@@ -203,6 +230,6 @@ proc add_gate_diodes { sram_master } {
       incr srams
     }
   }
-  puts "diodes: $far beside gates over 20 um from their port's pin diode, $srams beside the SRAM's inputs\
+  puts "diodes: $far beside gates over $::far_gate_distance um from their port's pin diode, $srams beside the SRAM's inputs\
     ($tied tied SRAM inputs left to their tie cells)"
 }

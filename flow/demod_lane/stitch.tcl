@@ -336,9 +336,10 @@ estimate_parasitics -placement
 repair_design
 
 # PIN DIODES
-# Buffering a port moved its pin diode behind the buffer; each goes back on its port's net (diodes.tcl).
+# Buffering a port moved its pin diode behind the buffer; each goes back on its port's net, but for the clock
+# ports' diodes, which stay off until the clock tree is built (diodes.tcl).
 source [file dirname [info script]]/diodes.tcl
-join_port_diodes
+join_port_diodes 0
 
 # LEGALISATION
 detailed_placement

@@ -47,9 +47,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the ADC reset near a core edge with one lane's window valid delayed (`make reset-step`), the reset-domain crossing check (`make own-reset-domains`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the ADC reset near a core edge with one lane's window valid delayed (`make reset-step`), the reset-domain crossing check (`make own-reset-domains`), the strict antenna check on its four test layouts (`make antenna-strict-test`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the router's checker on the top's final database (`make top-check-routing`), the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain, the IR feed points against the top's database and the reset-domain crossings), the four-state reset simulation, `make reset-step` and `make handoff`. The top's synthesis and placement run beside the lane's back end, and the lane's sign-off beside the top's back end. It takes hours, so start it in the background. MS8 ran it in one piece in 12,137 s (3 h 22 min, `build/signoff.time`); it exits with status 1 while the own checks' flat timing fails.
+`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the router's checker on the top's final database (`make top-check-routing`), the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain, the IR feed points against the top's database, the reset-domain crossings and the strict antenna check of each level's GDS), the four-state reset simulation, `make reset-step` and `make handoff`. The top's synthesis and placement run beside the lane's back end, and the lane's sign-off beside the top's back end. It takes hours, so start it in the background. MS8 ran it in one piece in 12,137 s (3 h 22 min, `build/signoff.time`); it exits with status 1 while the own checks' flat timing fails.
 
 `make handoff` writes the hand-off views of both levels (GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF and SDC by mode) into `build/handoff` and checks them against each other. It reads the final databases that `make signoff` leaves and rebuilds nothing (138 s in MS8, views PASS). `make exceptions` writes `doc/exceptions.rst`, the table of every timing exception, from the SDC files. Chip integration works from `doc/integration.rst`.
 
@@ -57,7 +57,7 @@ Other targets are `make bench`, `make model-test`, `make cases`, `make lane-plac
 
 ## Tools
 
-The project needs the machine's `signoff` command (version 1.6d), which is the sign-off and is configured in `signoff/`. Only `SIGNOFF PASS` is signed off. It also needs Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`, for the flat timing), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog, Python 3 with NumPy, and KLayout's Python module (`$PYTHON_EXE`, for the hand-off check).
+The project needs the machine's `signoff` command (version 1.6d), which is the sign-off and is configured in `signoff/`. Only `SIGNOFF PASS` is signed off. It also needs Yosys, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`, for the flat timing), the IHP SG13G2 kit (`$PDK_ROOT`), Verilator, Icarus Verilog, Python 3 with NumPy, KLayout (the strict antenna check, `scripts/antenna_strict.py`, which writes its deck from the kit's antenna deck into the build folder) and KLayout's Python module (in `$PYTHON_EXE` for the hand-off check, in `python3` for the antenna check's test layouts).
 
 ## Layout of the repository
 
