@@ -105,20 +105,39 @@ lane-route: lane-grt
 	@$(STAGE) $(LANE_BUILD)/routed.odb $(LANE_BUILD)/grt.odb $(LANE_TCL) $(LANE_FLOW)/route.tcl \
 	  -- $(LANE_OPENROAD) $(LANE_FLOW)/route.tcl
 
-# SETUP AND SLEW ECO
+# SETUP, SLEW AND CAPACITANCE ECO
 # The routed lane is extracted as sign-off extracts it (flow/demod_top/extract.tcl, with the platform's rules, in a
 # session of its own), and timing_eco.tcl upsizes cells on the paths that miss setup by less than the margin and
-# the drivers over their slew limit, legalises, and routes the changed nets again.
+# the drivers over their slew or capacitance limit, legalises, and routes the changed nets again. The result is
+# extracted too, and eco_check.tcl reads setup, slew and capacitance on both: the ECO's database is kept if it meets
+# all three or is no worse on any, and otherwise the routed database goes on in its place.
 LANE_ECO_MARGIN ?= 0.1
 LANE_ECO_GUARD ?= 0.3
 lane-timing-eco: lane-route
 	@$(STAGE) $(LANE_BUILD)/routed_eco.odb $(LANE_BUILD)/routed.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/timing_eco.tcl \
-	  $(LANE_FLOW)/grt_layers.tcl flow/demod_top/extract.tcl constraints/demod_lane.func.sdc -- sh -c '\
+	  $(LANE_FLOW)/eco_check.tcl $(LANE_FLOW)/grt_layers.tcl flow/demod_top/extract.tcl constraints/demod_lane.func.sdc -- sh -c '\
 	    $(LANE_ENV) EXTRACT_INPUT=$(LANE_BUILD_DIR)/routed.odb EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	      EXTRACT_PREFIX=$(LANE_BUILD_DIR)/eco openroad -no_init -threads $(FLOW_THREADS) -exit flow/demod_top/extract.tcl && \
 	    $(LANE_ENV) ECO_SPEF_PREFIX=$(LANE_BUILD_DIR)/eco ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN) ECO_GUARD=$(LANE_ECO_GUARD) \
 	      openroad -no_init -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/timing_eco.tcl && \
-	    rm -f $(LANE_BUILD_DIR)/eco.slow.spef $(LANE_BUILD_DIR)/eco.fast.spef'
+	    $(LANE_ENV) ECO_CHECK_ODB=$(LANE_BUILD_DIR)/routed.odb ECO_SPEF_PREFIX=$(LANE_BUILD_DIR)/eco \
+	      ECO_CHECK_OUT=$(LANE_BUILD_DIR)/reports/eco_before.txt openroad -no_init -threads $(FLOW_THREADS) -exit \
+	      $(LANE_FLOW)/eco_check.tcl && \
+	    $(LANE_ENV) EXTRACT_INPUT=$(LANE_BUILD_DIR)/routed_eco.odb EXTRACT_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	      EXTRACT_PREFIX=$(LANE_BUILD_DIR)/eco_after openroad -no_init -threads $(FLOW_THREADS) -exit flow/demod_top/extract.tcl && \
+	    $(LANE_ENV) ECO_CHECK_ODB=$(LANE_BUILD_DIR)/routed_eco.odb ECO_SPEF_PREFIX=$(LANE_BUILD_DIR)/eco_after \
+	      ECO_CHECK_OUT=$(LANE_BUILD_DIR)/reports/eco_after.txt openroad -no_init -threads $(FLOW_THREADS) -exit \
+	      $(LANE_FLOW)/eco_check.tcl && \
+	    rm -f $(LANE_BUILD_DIR)/eco.slow.spef $(LANE_BUILD_DIR)/eco.fast.spef $(LANE_BUILD_DIR)/eco_after.*.spef && \
+	    read -r _ wns0 _ slew0 _ cap0 < $(LANE_BUILD_DIR)/reports/eco_before.txt && \
+	    read -r _ wns1 _ slew1 _ cap1 < $(LANE_BUILD_DIR)/reports/eco_after.txt && \
+	    if awk -v w0=$$wns0 -v w1=$$wns1 -v s0=$$slew0 -v s1=$$slew1 -v c0=$$cap0 -v c1=$$cap1 \
+	        "BEGIN { exit !((w1 >= 0 && s1 == 0 && c1 == 0) || (w1 >= w0 && s1 <= s0 && c1 <= c0)) }"; then \
+	      echo "lane-timing-eco: the ECO kept (before: $$(cat $(LANE_BUILD_DIR)/reports/eco_before.txt); after: $$(cat $(LANE_BUILD_DIR)/reports/eco_after.txt))"; \
+	    else \
+	      echo "lane-timing-eco: the ECO dropped for the routed database (before: $$(cat $(LANE_BUILD_DIR)/reports/eco_before.txt); after: $$(cat $(LANE_BUILD_DIR)/reports/eco_after.txt))"; \
+	      cp $(LANE_BUILD_DIR)/routed.odb $(LANE_BUILD_DIR)/routed_eco.odb; \
+	    fi'
 
 lane-final: lane-timing-eco
 	@$(STAGE) $(LANE_BUILD)/final.odb $(LANE_BUILD)/routed_eco.odb $(LANE_TCL) $(LANE_FLOW)/final.tcl \

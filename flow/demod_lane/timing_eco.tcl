@@ -24,8 +24,8 @@ report_worst_slack -min -digits 3
 # SLEW
 # A driver over its slew limit on the extraction takes the next larger size of its cell. repair_design would buffer
 # as well, which needs global routes that a routed database lacks.
-proc slew_drivers {} {
-  with_output_to_variable violators { report_check_types -max_slew -violators }
+proc slew_drivers { { check -max_slew } } {
+  with_output_to_variable violators { report_check_types $check -violators }
   set drivers {}
   foreach line [split $violators \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
@@ -66,6 +66,16 @@ foreach name [slew_drivers] {
   set master [[$inst getMaster] getName]
   if {[upsize $inst]} {
     puts "timing_eco: $name from $master to [[$inst getMaster] getName] for its slew"
+  }
+}
+# CAPACITANCE
+# Likewise a driver over its capacitance limit, whose larger size has the larger limit (sg13g2_sdfrbpq_1 300 fF,
+# _2 600 fF): the routed pin field of MS9's lane loaded four u_neighbour.nbr_in_q registers to 310 to 340 fF.
+foreach name [slew_drivers -max_capacitance] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[upsize $inst]} {
+    puts "timing_eco: $name from $master to [[$inst getMaster] getName] for its load"
   }
 }
 global_route -start_incremental -allow_congestion
