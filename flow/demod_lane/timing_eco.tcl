@@ -25,12 +25,18 @@ report_worst_slack -min -digits 3
 # A driver over its slew limit on the extraction takes the next larger size of its cell. repair_design would buffer
 # as well, which needs global routes that a routed database lacks.
 proc slew_drivers { { check -max_slew } } {
-  with_output_to_variable violators { report_check_types $check -violators }
+  # The check is named in each branch, since a variable in with_output_to_variable's body read nothing.
+  if { $check eq "-max_capacitance" } {
+    with_output_to_variable violators { report_check_types -max_capacitance -violators }
+  } else {
+    with_output_to_variable violators { report_check_types -max_slew -violators }
+  }
   set drivers {}
   foreach line [split $violators \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-        lappend drivers [get_full_name [$driver instance]]
+        # The database instance itself, since STA names bus bits without odb's escapes.
+        lappend drivers [sta::sta_to_db_inst [$driver instance]]
       }
     }
   }
@@ -61,21 +67,19 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-foreach name [slew_drivers] {
-  set inst [$block findInst $name]
+foreach inst [slew_drivers] {
   set master [[$inst getMaster] getName]
   if {[upsize $inst]} {
-    puts "timing_eco: $name from $master to [[$inst getMaster] getName] for its slew"
+    puts "timing_eco: [$inst getName] from $master to [[$inst getMaster] getName] for its slew"
   }
 }
 # CAPACITANCE
 # Likewise a driver over its capacitance limit, whose larger size has the larger limit (sg13g2_sdfrbpq_1 300 fF,
 # _2 600 fF): the routed pin field of MS9's lane loaded four u_neighbour.nbr_in_q registers to 310 to 340 fF.
-foreach name [slew_drivers -max_capacitance] {
-  set inst [$block findInst $name]
+foreach inst [slew_drivers -max_capacitance] {
   set master [[$inst getMaster] getName]
   if {[upsize $inst]} {
-    puts "timing_eco: $name from $master to [[$inst getMaster] getName] for its load"
+    puts "timing_eco: [$inst getName] from $master to [[$inst getMaster] getName] for its load"
   }
 }
 global_route -start_incremental -allow_congestion
