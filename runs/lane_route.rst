@@ -580,3 +580,33 @@ carrier loop. The lane's stages ran as in MS7: the reset-tree step found 1.528 n
 and resized nothing, global routing took 671 s and detailed routing 2,075 s. The lane's sign-off ended
 ``SIGNOFF PASS`` with 29 checks, the lock among them, with setup +0.120 ns, shift-mode output hold +0.006 ns and
 34,488 synthesized cells as in MS6 and MS7, and workload power 50.002 mW.
+
+The lane in MS9
+---------------
+
+MS9 is ``make signoff`` in the working tree on 4c0e39f (``runs/top_route.rst``), which puts an antenna diode under
+each of the lane's 380 input pins before global placement and joins it to the port's net after port buffering
+(the two clock ports' diodes after the clock tree, since the tree builder's latency balancing crashed with a
+diode on ``core_clk``; signal 11 after ODB-0047, on a trial). The global-route stage added 10 diodes beside gates
+over 100 um from their pin and 38 beside SRAM inputs; legalising them moved cells by up to 68.8 um, and the stage
+ended at setup -1.280 ns on its estimates (54 endpoints). Detailed routing took 3,539 s and ended clean after two
+antenna rounds.
+
+- The ECO's extraction of the routed database read setup +0.067 ns, no slew miss and 4 capacitance misses
+  (``u_neighbour.nbr_in_q[6]``, ``[38]``, ``[5]`` and ``[28]``, 310 to 340 fF against 300).
+- The ECO resized 3 cells for setup, legalising moved 127 cells, and it routed 245 nets again. Two of them came out
+  at 1,999 um (``u_interp.win_data_l0[32]``, 293 um before) and 1,527 um (``u_interp._05956_``, 137 um before).
+- The lane's sign-off on that database ended ``SIGNOFF FAIL``, 27 passed: setup -4.804 ns (57 endpoints, from
+  ``u_interp.win_data_l0[32]``), slew over at 15 pins and capacitance at 7.
+- The strict antenna check of that lane's GDS found no fault (13 minutes at four threads).
+
+So ``lane-timing-eco`` now extracts the ECO's result and keeps it only if it meets setup, slew and capacitance or
+is no worse on any (af0f379, ``flow/demod_lane/eco_check.tcl``). On the failed result the check reads exactly the
+sign-off's figures (setup -4.8037 ns, 15 slew and 7 capacitance pins) and drops it. MS9's stage rerun with the guard
+dropped the ECO (before: setup +0.0667 ns, slew 0, capacitance 4), and the lane was finished from the routed
+database. Its sign-off ended ``SIGNOFF FAIL``, 28 passed, failed: electrical, with capacitance over at 4 pins at
+slow (worst ``u_neighbour.nbr_in_q[6]`` Q, 340.6 fF against 300) and 1 at typical in both modes; setup +0.067 ns,
+hold +0.086 ns, workload power 49.916 mW, routing, LVS, DRC and antenna pass. The strict antenna check of this
+lane's GDS found no fault either. These figures were not written to ``runs/signoff.csv``, which keeps MS8's. The ECO's capacitance step found no driver in that rerun (a variable in ``with_output_to_variable``'s
+body read nothing); b3b332a mends it, and on MS9's routed lane it upsizes the four registers to
+``sg13g2_sdfrbpq_2``, but no run has used it yet.

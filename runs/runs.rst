@@ -777,5 +777,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - \-
      - 2 Metal5 shorts
      - not in the flow
+   * - MS9
+     - 4c0e39f (lane ECO stage rerun on af0f379)
+     - both
+     - ``make signoff`` in the working tree (antenna diodes under the lane's input pins and at the SRAM inputs); the lane finished, the top stopped in detailed routing
+     - lane +0.067 on the routed database at the ECO's extraction; -4.804 at sign-off after the ECO's reroute, which the ECO check then dropped
+     - \-
+     - \-
+     - top 1,259 (allowed)
+     - lane 0 after detailed routing; top 15 when stopped
+     - lane with the ECO ``SIGNOFF FAIL`` (slack, electrical); without it ``SIGNOFF FAIL`` (electrical: capacitance at 4 pins), setup +0.067; strict antenna check of both lane GDS: 0 faults; top not measured
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7 and MS8), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8 and MS9), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.

@@ -8,13 +8,15 @@ The picture shows the routed top of MS8, `make signoff` on a clean clone of f3e0
 
 **Status: the lane is signed off; the top is not.** MS8, `make signoff` on a clean clone of f3e0937, is the latest whole run. Its RTL has the carrier loop's default CAR_GAIN 0xD4 and, in 8PSK, a carrier integrator that waits for a quiet timing loop, so that the loops acquire at every corner of the specified range (`doc/datapath.rst`, model runs MC1 and MC2 in `runs/function.rst`), and its flow holds every recovery check to 0.5 ns after the clock tree and after global routing (`flow/reset_trees.tcl`). MS8 ends the lane's sign-off `SIGNOFF PASS` with 29 checks, the lock among them. The top's sign-off ends `SIGNOFF OPEN` with 27 checks passing, routing, LVS, DRC, levels and recovery (+1.051 ns) among them. Setup (-0.757 ns), clock slew at 26 `adc_wclk` pins and electrical limits at 8 pins stay open in `signoff/pending`, and setup, signal slew, clock slew and the flat shift-mode hold are worse than the figures that MS6 (of 4222765) had set there. Flat timing across both levels meets insertion delay (3.673 ns), unscheduled skew (0.516 ns) and the window reset's clear (+0.842 ns), and misses setup, shift-mode hold and two clock-schedule rows. Commits after f3e0937 change only a test case (`runaway_8psk`, at a start that runs away on the RTL without the hold), the model's output checker, documents and records. Figures below name their run; earlier runs are in `runs/history.rst`, `runs/lane_route.rst` and `runs/top_route.rst`.
 
+**Antenna diodes since MS8 (MS9, not finished).** A strict antenna check of MS8's GDS, counting a diode or driver only from the metal that joins it and reading the lanes' and SRAMs' metal and gates, found 25 nets over the limit of 200 (worst `u_lane0/ring_in_data`, 903 on Metal4), which the router's check and sign-off's do not see. The flow now puts a diode under each of the lane's 380 input pins before placement and beside each SRAM input that no tie cell holds, and `make own-antenna` runs that strict check (`scripts/antenna_strict.py`). MS9 ran the lane through: its routed database met setup (+0.067 ns) with 4 capacitance misses, the lane's ECO then failed it (-4.804 ns at sign-off, after its reroute took two nets to 1,999 and 1,527 um), and the ECO is now kept only if no worse (`runs/lane_route.rst`); without it the lane meets setup and fails only capacitance, at 4 pins, which the ECO's mended capacitance step (not yet run in a whole run) upsizes. The strict check found no fault in the lane's GDS, with the ECO or without it. The top's back end stopped in detailed routing, so the strict check has not run on a top GDS with the new diodes, and no layout of the current flow is signed off. The figures below are MS8's but where they name MS9.
+
 ## Targets and results
 
 Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at the fast corner. MS8 is `make signoff` of f3e0937 (`runs/top_route.rst`, `runs/lane_route.rst`); its top was built around its own lane.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| lane sign-off (`signoff run signoff/demod_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | MS8 | met |
+| lane sign-off (`signoff run signoff/demod_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks (MS8); MS9's lane after its ECO SIGNOFF FAIL (setup -4.804 ns, slew 15 pins, capacitance 7); MS9's lane without the ECO fails only capacitance, at 4 pins (worst 340.6 fF against 300), with setup and hold met | MS8, MS9 | met in MS8, open for the current flow |
 | top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 27 pass (levels, routing, LVS, DRC, hold, recovery, crossings, equivalence, gate-level simulation 24 of 24, IR drop, goals among them); open: slack, clocks, electrical | MS8 | open |
 | throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s | MS8 bench | met |
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | MS8 bench | met |
@@ -39,6 +41,7 @@ Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.120 ns, hold +0.071 ns, shift-mode output hold +0.006 ns at `ring_out_frame` | MS8 | met |
 | static IR drop | 1.5% a level | lane 0.436% (5.2 mV), top 0.981% (11.8 mV), both on the committed feed points | MS8 | met |
 | top setup, hold and electrical, extracted | no negative slack | setup -0.757 ns at slow (151 of 9,376 endpoints, TNS -24.57 ns, worst `u_buffer.read_ptr[0]` to `read_ptr[8]`); recovery +1.051 ns; hold +0.061 ns; slew over at 5 pins (lane diodes, worst 2.865 ns), capacitance at 2 (642 fF against 600), fanout at 1; clock slew 430.2 ps at typical at 26 adc_wclk pins | MS8 | open |
+| antennas, strict: a diode or driver counts only from the metal that joins it, macros' metal and gates read (`make own-antenna`) | no net over 200 (metal) or 20 (via) | MS8's top: 25 nets, worst 903 on Metal4 (a check outside the project's runs); MS9's lane GDS, with its ECO and without: 0; no top GDS with the new diodes measured | MS8, MS9 | open |
 | detailed routing, DRC, LVS, both levels | no violations | lane and top: routing, DRC and LVS pass; the router's checker finds 0 violations in the top's final database (`make top-check-routing`) | MS8 | met |
 
 ## Using it
