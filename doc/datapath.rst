@@ -256,7 +256,7 @@ The same latency bounds the acquisition range. When the frequency error is so la
 - carrier frequency offset: plus or minus 250 kHz in 8PSK, plus or minus 500 kHz in OQPSK,
 - transmitter symbol clock offset: plus or minus 1,000 ppm.
 
-In the model every start at these corners locks within 3,000 symbols and ends with ``omega`` within 50 kHz of the offset (model run MC2). That covers 14,000 random starts over carrier phase, first-symbol time (0 to 2.2 samples), data seed and noise (none or Es/N0 22 dB), 7,000 in each mode at three and five taps, and 256 starts over both modes, both signs of both offsets, eight carrier phases and four first-symbol times. The slowest locks at tx 2,651 (OQPSK, three taps). The margin beyond the corners is small. Of 1,000 random 8PSK starts at 275 kHz and at 300 kHz, one each ends with ``omega`` more than 50 kHz off, and in OQPSK none of 1,000 at 550 kHz misses lock, but 7 of 1,000 at 600 kHz do, 3 of them with ``omega`` more than 50 kHz off. ``make model-test`` runs 526 starts at the corners, each of which must lock within 3,000 symbols, and 198 of them must also end with ``omega`` within 50 kHz of the offset.
+In model run MC2 every start at these corners locked within 3,000 symbols and ended with ``omega`` within 50 kHz of the offset. MC2 covers 14,000 random starts over carrier phase, first-symbol time (0 to 2.2 samples), data seed and noise (none or Es/N0 22 dB), 7,000 in each mode at three and five taps, and 256 starts over both modes, both signs of both offsets, eight carrier phases and four first-symbol times. Its slowest start locked at tx 2,651 (OQPSK, three taps). 3,000 symbols is not a bound for every start, though. In OQPSK ``omega`` can first move the wrong way, to about -260 kHz against an offset of +500 kHz, before it turns, and such a start locks late. Model run MC3 took 20,000 random OQPSK corner starts on a link with a preamble of 1,700 symbols and ran each at five and at three taps. At five taps one start locked only at tx 3,741, and at three taps two did, at tx 3,231 and 3,252 (``runs/function.rst``). Every MC3 start locked and ended with ``omega`` within 50 kHz of the offset. The requirements set no acquisition time. The margin beyond the corners is small. Of 1,000 random 8PSK starts at 275 kHz and at 300 kHz, one each ends with ``omega`` more than 50 kHz off, and in OQPSK none of 1,000 at 550 kHz misses lock, but 7 of 1,000 at 600 kHz do, 3 of them with ``omega`` more than 50 kHz off. ``make model-test`` runs 526 starts at the corners, each of which must lock within 3,000 symbols, and 198 of them must also end with ``omega`` within 50 kHz of the offset.
 
 A larger carrier offset must be preset through CAR_FREQ (``omega = round(f / 500 MHz * 2^24)``) to within those bounds, for example from the predicted Doppler. Once locked, the timing loop tracks a slowly changing clock offset up to its integrator limit of 0.15 sample a group (about 17,000 ppm). Beyond it symbols can slip. ``loop_limits`` runs 455 ppm beyond it and is error-free in the model at three and five taps (model run MC2). The clamps would allow 0.3 sample a group in total, which the detector's range never reaches.
 

@@ -240,6 +240,41 @@ away ("no alignment on the frame starts matches the decisions"). Without the hol
 RTL, whose bubble pattern differs from the model's. The top bench passes 18 of 18 items with the case in its closed
 run, and mutants pass (2 of 2 items, ``signoff run signoff/demod_top.toml --only lock,design,bench,mutants``).
 
+Late OQPSK locks at the corners (MC3)
+-------------------------------------
+
+MC3 ran the model on 20,000 random OQPSK starts at the corners of the acquisition range, each at five and at three
+taps, on a link unlike that of ``ClosedLoop.lock``: ``Link(mode=1, symbols=8000, first_frame=1700)`` with a frame
+length drawn from 500 to 576 symbols, Es/N0 40 dB, 16,000 ADC samples and ``Config(mode=1, eq_taps=...)``. The
+starts came from ``numpy.random.default_rng(4647)`` in this order: carrier +-500 kHz, clock +-1,000 ppm, carrier
+phase 0 to 360 degrees (to 0.1), first symbol 0 to 2.2 samples (to 0.001), data seed 1 to 100,000 and frame
+length. ``check_output`` compared the output with the whole record of sent symbols, and a start's lock is the tx
+index after its last wrong symbol, slip or frame-start error. The script was not committed.
+
+=======================================================  ======  ========================  =============================
+taps                                                     starts  locked after tx 3,000     ``omega`` more than 50 kHz off
+=======================================================  ======  ========================  =============================
+5                                                        20,000  1 (tx 3,741)              0
+3                                                        20,000  2 (tx 3,231 and 3,252)    0
+=======================================================  ======  ========================  =============================
+
+The start that locks at tx 3,741 at five taps is +500 kHz, +1,000 ppm, phase 303.5 degrees, first symbol 1.62
+samples, data seed 90145, frames of 510. Its ``omega`` went to -79 kHz by group 60 and -263 kHz at group 199, read
++35 kHz at group 400 and ended at +501 kHz. It missed the first frame start, found the second (tx 2,210), and made
+916 symbol errors and two slips before tx 3,741. The same start locks at tx 3,231 at three taps. The other late
+start at three taps (+500 kHz, -1,000 ppm, 42.9 degrees, 0.326 samples, seed 13078, frames of 517) took ``omega``
+to -258 kHz at group 243 and locked at tx 3,252; at five taps it locks at its first frame start, tx 1,700. The
+next slowest locks were at tx 2,886 (five taps) and 2,774 (three taps). So the loops acquire every MC3 start from
+reset, but 3,000 symbols is not a bound: MC2's figure held for its own 14,000 starts only.
+
+A first version of the sweep cut the sent symbols at 7,000 and listed only the frame starts at least 32 symbols
+before the cut, as ``corner_start`` in ``model/tests/test_loops.py`` does at 5,300. It reported 227 of 8,968
+starts as locking late, nearly all at frame lengths 527 to 529 and 546 to 547, whose last frame start falls in the
+last 32 symbols. ``check_output`` matched the flag of that unlisted start to an earlier frame and counted a slip
+and the symbols after it as wrong. On one of them (frames of 528, seed 41700) every output symbol was right when
+compared directly. That is a weakness of the checker and its callers, which it was not changed for. The model's
+tests are clear of it: their frames of 256 from tx 40 put the last listed start at 5,160 and the next at 5,416.
+
 Probes outside the specification
 --------------------------------
 

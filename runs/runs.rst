@@ -788,4 +788,4 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - lane 0 after detailed routing; top 15 when stopped
      - lane with the ECO ``SIGNOFF FAIL`` (slack, electrical); without it ``SIGNOFF FAIL`` (electrical: capacitance at 4 pins), setup +0.067; strict antenna check of both lane GDS: 0 faults; top not measured
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8 and MS9), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9). Function runs, with the model's carrier sweeps MC1 and MC2, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8 and MS9), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9). Function runs, with the model's carrier sweeps MC1, MC2 and MC3, are in ``function.rst``.
