@@ -610,3 +610,36 @@ hold +0.086 ns, workload power 49.916 mW, routing, LVS, DRC and antenna pass. Th
 lane's GDS found no fault either. These figures were not written to ``runs/signoff.csv``, which keeps MS8's. The ECO's capacitance step found no driver in that rerun (a variable in ``with_output_to_variable``'s
 body read nothing); b3b332a mends it, and on MS9's routed lane it upsizes the four registers to
 ``sg13g2_sdfrbpq_2``, but no run has used it yet.
+
+The lane in MS10
+----------------
+
+MS10 (``runs/top_route.rst``) ran the lane as MS9 did, with the same figures up to the routed database: 380 pin
+diodes, 10 gate diodes and 38 SRAM diodes, global route in 525 s and detailed routing in 1,578 s to 0 violations.
+The ECO stage (661 s) read setup +0.0667 ns, slew 0 and capacitance 4 pins on the routed database and -3.7084 ns,
+11 and 3 on its own, so the check kept the routed database. Sign-off: ``SIGNOFF OPEN``, 28 pass; setup +0.066692
+ns, hold +0.086368 ns, power 49.916 mW; capacitance over at 4 pins at slow (worst ``u_neighbour/nbr_in_q[6]`` Q
+340.6 fF, ``nbr_in_q[38]`` 319 fF, against 300) and 1 at typical. The strict antenna check finds no net over the
+limit in the lane's GDS.
+
+These registers sit near the lane's west edge and drive output buffers at its east edge: ``nbr_in_q[14]`` at
+x = 178 um drives ``output4955`` at x = 895 um, a ``max_cap`` buffer and the next scan flop's SCD. The global-route
+stage already ends with them over 300 fF on its own estimates (``reports/grt_electrical.rpt``: six registers, 0.31
+to 0.38 pF). Four lane-only trials ran the global-route stage from MS10's clock-tree database:
+
+====  ================================================================  ==============================================
+run   change in ``flow/demod_lane/grt.tcl``                             result
+====  ================================================================  ==============================================
+LT1   ``repair_design -cap_margin 25 -slew_margin 20`` after the last   the repair found 6 capacitance misses and added
+      setup repair, each side with an incremental route                 7 buffers; the shift-hold session then stopped
+                                                                        with GRT-0232 in its incremental route
+LT2   the same repair without the extra incremental routes              stage ends with 4 registers at 0.31 to 0.40 pF
+LT3   LT2 with ``-max_wire_length 400``                                 510 buffers in 335 nets; capacitance met on the
+                                                                        estimates, but setup -1.954 ns against MS10's
+                                                                        -1.280 ns there, and slew 3.06 ns at
+                                                                        ``u_interp/_15502_``
+LT4   the repair after the diodes' incremental route                    ``repair_design`` stopped with EST-0104
+                                                                        (inconsistent parasitics state)
+====  ================================================================  ==============================================
+
+None was routed or signed off, and the flow is unchanged; the capacitance miss stays listed.

@@ -787,5 +787,15 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - top 1,259 (allowed)
      - lane 0 after detailed routing; top 15 when stopped
      - lane with the ECO ``SIGNOFF FAIL`` (slack, electrical); without it ``SIGNOFF FAIL`` (electrical: capacitance at 4 pins), setup +0.067; strict antenna check of both lane GDS: 0 faults; top not measured
+   * - MS10
+     - 726bd18
+     - both
+     - ``make signoff`` on a fresh clone (the antenna diodes of MS9, the lane ECO's capacitance step and its check), finished in 16,194 s, exit status 1
+     - lane +0.067 (the ECO dropped: -3.708 after it); top -0.725 (sign-off)
+     - top -14.64
+     - lane +0.086; top met
+     - top 1,267 (allowed)
+     - top 1 after detailed routing, 0 in the final database; routing, LVS and DRC pass at both levels
+     - lane ``SIGNOFF OPEN`` (28 pass; electrical: capacitance at 4 pins); top ``SIGNOFF OPEN`` (26 pass; slack, clocks, electrical, levels open); strict antenna check: lane 0 nets, top 2 (219 and 200, on Metal3)
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8 and MS9), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9). Function runs, with the model's carrier sweeps MC1, MC2 and MC3, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8, MS9 and MS10, LT1 to LT4), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9, MS10). Function runs, with the model's carrier sweeps MC1, MC2 and MC3, are in ``function.rst``.

@@ -2,22 +2,24 @@
 
 Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation ground-receiver chip, in IHP SG13G2 at 137.5 MHz. It takes eight matched-filtered complex samples a cycle from the on-die 1.1 GS/s ADC and delivers 500 Msym/s of soft symbols to the LDPC decoder, four symbols a cycle at peak. The design is one top, `demod_top` (sample buffer of four two-port SRAMs, timing and carrier loops with look-ahead NCOs, shared sign-error LMS, sync-word correlator, output packer, register ring), around four identical hardened lanes, `demod_lane` (Farrow interpolator, derotator, T/2 equalizer, Gardner and Costas detectors, slicer, symbol SRAM).
 
-<img src="runs/demod_top_routed.png" width="600" alt="routed top of run MS8">
+<img src="runs/demod_top_routed.png" width="600" alt="routed top of run MS10">
 
-The picture shows the routed top of MS8, `make signoff` on a clean clone of f3e0937. The four lanes sit in a row along the north edge with 39.84 um channels and the buffer SRAMs along the south edge. The band between them carries the top's logic and wiring, most of it on Metal5 (red), and the supply straps are hidden. The routed lane of MS8 is in `runs/demod_lane_routed.png`.
+The picture shows the routed top of MS10, `make signoff` on a clean clone of 726bd18. The four lanes sit in a row along the north edge with 39.84 um channels and the buffer SRAMs along the south edge. The band between them carries the top's logic and wiring, most of it on Metal5 (red), and the supply straps are hidden. The routed lane of MS10 is in `runs/demod_lane_routed.png`.
 
-**Status: the lane is signed off; the top is not.** MS8, `make signoff` on a clean clone of f3e0937, is the latest whole run. Its RTL has the carrier loop's default CAR_GAIN 0xD4 and, in 8PSK, a carrier integrator that waits for a quiet timing loop, so that the loops acquire at every corner of the specified range (`doc/datapath.rst`, model runs MC1 and MC2 in `runs/function.rst`), and its flow holds every recovery check to 0.5 ns after the clock tree and after global routing (`flow/reset_trees.tcl`). MS8 ends the lane's sign-off `SIGNOFF PASS` with 29 checks, the lock among them. The top's sign-off ends `SIGNOFF OPEN` with 27 checks passing, routing, LVS, DRC, levels and recovery (+1.051 ns) among them. Setup (-0.757 ns), clock slew at 26 `adc_wclk` pins and electrical limits at 8 pins stay open in `signoff/pending`, and setup, signal slew, clock slew and the flat shift-mode hold are worse than the figures that MS6 (of 4222765) had set there. Flat timing across both levels meets insertion delay (3.673 ns), unscheduled skew (0.516 ns) and the window reset's clear (+0.842 ns), and misses setup, shift-mode hold and two clock-schedule rows. Commits after f3e0937 change only a test case (`runaway_8psk`, at a start that runs away on the RTL without the hold), the model's output checker, documents and records. Figures below name their run; earlier runs are in `runs/history.rst`, `runs/lane_route.rst` and `runs/top_route.rst`.
+**Status: neither level is signed off with the current flow.** MS10, `make signoff` on a clean clone of 726bd18 (16,194 s), is the latest whole run. Its flow puts an antenna diode under each of the lane's 380 input pins, beside each gate that a lane port drives more than 100 um from its pin, and beside each SRAM input that no tie cell holds. The lane's sign-off ends `SIGNOFF OPEN` with 28 checks passing: setup (+0.067 ns) and hold (+0.086 ns) are met, and capacitance is over at 4 pins at slow (worst `u_neighbour/nbr_in_q[6]` Q, 340.6 fF against 300), registers near the lane's west edge that drive output buffers at its east edge. MS8's lane, without the pin diodes, met every limit (`SIGNOFF PASS`). The top's sign-off ends `SIGNOFF OPEN` with 26 checks passing, routing, LVS, DRC, hold and recovery among them; open are setup (-0.725 ns, MS8 -0.757), clock slew (512.6 ps at 26 `adc_wclk` pins, MS8 430.2), electrical limits (slew at 3 pins, fanout at 1) and levels (the lane is open). Flat timing across both levels meets insertion delay (3.729 ns), unscheduled skew (0.623 ns) and the window reset's clear (+0.750 ns), and misses setup (-0.725 ns), shift-mode hold (-0.635 ns at slow, -0.239 ns at fast) and the clock schedule of the top SRAMs' A_CLK (-0.163 ns) and the loop boundary registers (-0.278 to +0.195 ns).
 
-**Antenna diodes since MS8 (MS9, not finished).** A strict antenna check of MS8's GDS, counting a diode or driver only from the metal that joins it and reading the lanes' and SRAMs' metal and gates, found 25 nets over the limit of 200 (worst `u_lane0/ring_in_data`, 903 on Metal4), which the router's check and sign-off's do not see. The flow now puts a diode under each of the lane's 380 input pins before placement and beside each SRAM input that no tie cell holds, and `make own-antenna` runs that strict check (`scripts/antenna_strict.py`). MS9 ran the lane through: its routed database met setup (+0.067 ns) with 4 capacitance misses, the lane's ECO then failed it (-4.804 ns at sign-off, after its reroute took two nets to 1,999 and 1,527 um), and the ECO is now kept only if no worse (`runs/lane_route.rst`); without it the lane meets setup and fails only capacitance, at 4 pins, which the ECO's mended capacitance step (not yet run in a whole run) upsizes. The strict check found no fault in the lane's GDS, with the ECO or without it. The top's back end stopped in detailed routing, so the strict check has not run on a top GDS with the new diodes, and no layout of the current flow is signed off. The figures below are MS8's but where they name MS9.
+**Antennas.** The strict antenna check (`make own-antenna`: the kit's rules with a diode or driver counted only from the metal that joins it, on the GDS with the lanes' and SRAMs' metal and gates) finds no fault in MS10's lane GDS and 2 nets over the limit of 200 in its top GDS, both at or below 220: 219 on Metal3 at two gates inside `u_buffer.u_sbuf2` (an SRAM input), and 200 on Metal3 at the clock gate `u_buffer.g_read_register[3].u_gate.u_cell_clone3`. MS8's top GDS had 25 nets over 200, the worst 903 on Metal4 at a lane input. The check fails MS10 on those two nets, and they are listed in `signoff/pending`.
+
+Rows of the table below that name only MS8 still give MS8's figures: MS10 ran the same checks, but its logs were read only for the figures given above and in `runs/top_route.rst`, `runs/lane_route.rst` and `runs/runs.rst`. Earlier runs are in `runs/history.rst`.
 
 ## Targets and results
 
-Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at the fast corner. MS8 is `make signoff` of f3e0937 (`runs/top_route.rst`, `runs/lane_route.rst`); its top was built around its own lane.
+Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at the fast corner. MS10 is `make signoff` of 726bd18 and MS8 of f3e0937 (`runs/top_route.rst`, `runs/lane_route.rst`); each top was built around its own lane.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| lane sign-off (`signoff run signoff/demod_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks (MS8); MS9's lane after its ECO SIGNOFF FAIL (setup -4.804 ns, slew 15 pins, capacitance 7); MS9's lane without the ECO fails only capacitance, at 4 pins (worst 340.6 fF against 300), with setup and hold met | MS8, MS9 | met in MS8, open for the current flow |
-| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 27 pass (levels, routing, LVS, DRC, hold, recovery, crossings, equivalence, gate-level simulation 24 of 24, IR drop, goals among them); open: slack, clocks, electrical | MS8 | open |
+| lane sign-off (`signoff run signoff/demod_lane.toml`) | SIGNOFF PASS | MS10 SIGNOFF OPEN, 28 pass; open: electrical (capacitance at 4 pins at slow, worst 340.6 fF against 300, 1 at typical); MS8 SIGNOFF PASS, 29 checks | MS10, MS8 | open for the current flow |
+| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | MS10 SIGNOFF OPEN, 26 pass (routing, LVS, DRC, hold, recovery, crossings, equivalence, gate-level simulation 24 of 24, IR drop, goals among them); open: slack, clocks, electrical, levels | MS10 | open |
 | throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s | MS8 bench | met |
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | MS8 bench | met |
 | carrier and timing loop latency | at most 10 and 11 cycles | 9 and 10 | MS8 bench | met |
@@ -40,8 +42,8 @@ Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at
 | hold buffers | under 8% of cell area | lane 1.26%, top 1.06% | `scripts/hold_buffers.tcl`, MS8 | met |
 | lane setup and hold, extracted, both modes | no negative slack | setup +0.120 ns, hold +0.071 ns, shift-mode output hold +0.006 ns at `ring_out_frame` | MS8 | met |
 | static IR drop | 1.5% a level | lane 0.436% (5.2 mV), top 0.981% (11.8 mV), both on the committed feed points | MS8 | met |
-| top setup, hold and electrical, extracted | no negative slack | setup -0.757 ns at slow (151 of 9,376 endpoints, TNS -24.57 ns, worst `u_buffer.read_ptr[0]` to `read_ptr[8]`); recovery +1.051 ns; hold +0.061 ns; slew over at 5 pins (lane diodes, worst 2.865 ns), capacitance at 2 (642 fF against 600), fanout at 1; clock slew 430.2 ps at typical at 26 adc_wclk pins | MS8 | open |
-| antennas, strict: a diode or driver counts only from the metal that joins it, macros' metal and gates read (`make own-antenna`) | no net over 200 (metal) or 20 (via) | MS8's top: 25 nets, worst 903 on Metal4 (a check outside the project's runs); MS9's lane GDS, with its ECO and without: 0; no top GDS with the new diodes measured | MS8, MS9 | open |
+| top setup, hold and electrical, extracted | no negative slack | MS10: setup -0.725 ns at slow (106 of 9,375 endpoints, TNS -14.64 ns, worst `u_carrier.car_omega[1]` to `car_phase_mid[11]`); hold and recovery met; slew over at 3 pins (worst `input2754/A` 3.257 ns, then `lane_diode_164/A` 3.015 ns), fanout at 1 (22 against 8); clock slew 512.6 ps at typical at 26 adc_wclk pins. MS8: setup -0.757 ns, slew at 5 pins, capacitance at 2, fanout at 1, clock slew 430.2 ps | MS10, MS8 | open |
+| antennas, strict: a diode or driver counts only from the metal that joins it, macros' metal and gates read (`make own-antenna`) | no net over 200 (metal) or 20 (via) | MS10: lane 0; top 2 nets, 219 on Metal3 inside `u_buffer.u_sbuf2` and 200 on Metal3 at clock gate `u_buffer.g_read_register[3].u_gate.u_cell_clone3`, none over 220; MS8's top 25 nets, worst 903 on Metal4 (a check outside the project's runs) | MS10 | open |
 | detailed routing, DRC, LVS, both levels | no violations | lane and top: routing, DRC and LVS pass; the router's checker finds 0 violations in the top's final database (`make top-check-routing`) | MS8 | met |
 
 ## Using it
@@ -52,7 +54,7 @@ The test command, which CI runs:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset simulation (`make reset-x`), the ADC reset near a core edge with one lane's window valid delayed (`make reset-step`), the reset-domain crossing check (`make own-reset-domains`), the strict antenna check on its four test layouts (`make antenna-strict-test`), the lane through global placement with its floorplan, scan and log checks, the lane's scan stitching with a trace of every chain (`scripts/check_chains.tcl`), and `signoff run --early` on the placed lane and the synthesized top. CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
-`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the router's checker on the top's final database (`make top-check-routing`), the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain, the IR feed points against the top's database, the reset-domain crossings and the strict antenna check of each level's GDS), the four-state reset simulation, `make reset-step` and `make handoff`. The top's synthesis and placement run beside the lane's back end, and the lane's sign-off beside the top's back end. It takes hours, so start it in the background. MS8 ran it in one piece in 12,137 s (3 h 22 min, `build/signoff.time`); it exits with status 1 while the own checks' flat timing fails.
+`make signoff` builds both levels from a clean checkout to GDS and views (`make lane`, `make top-routed`), runs the router's checker on the top's final database (`make top-check-routing`), the sign-off command on each and then the project's own checks (`make own-checks`: utilization, channels, hold-buffer area, flat timing with insertion delay, skew and the clock schedule, scan shift through every chain, the IR feed points against the top's database, the reset-domain crossings and the strict antenna check of each level's GDS), the four-state reset simulation, `make reset-step` and `make handoff`. The top's synthesis and placement run beside the lane's back end, and the lane's sign-off beside the top's back end. It takes hours, so start it in the background. MS10 ran it in one piece in 16,194 s (4 h 30 min, `build/signoff.time`; MS8 12,137 s); it exits with status 1 while the own checks' flat timing fails.
 
 `make handoff` writes the hand-off views of both levels (GDS, LEF with antenna areas, Liberty at three corners, netlist, SPEF and SDC by mode) into `build/handoff` and checks them against each other. It reads the final databases that `make signoff` leaves and rebuilds nothing (138 s in MS8, views PASS). `make exceptions` writes `doc/exceptions.rst`, the table of every timing exception, from the SDC files. Chip integration works from `doc/integration.rst`.
 
