@@ -96,7 +96,7 @@ lane-cts: lane-stitch
 
 lane-grt: lane-cts
 	@$(STAGE) $(LANE_BUILD)/grt.odb $(LANE_BUILD)/cts.odb $(LANE_TCL) $(LANE_RC) $(LANE_FLOW)/report.tcl $(LANE_FLOW)/grt.tcl \
-	  $(LANE_FLOW)/diodes.tcl flow/reset_trees.tcl \
+	  $(LANE_FLOW)/diodes.tcl $(LANE_FLOW)/load_sizing.tcl flow/reset_trees.tcl \
 	  $(LANE_FLOW)/grt_layers.tcl $(LANE_FLOW)/shift_hold.tcl $(LANE_SDC) -- sh -c '$(LANE_OPENROAD) $(LANE_FLOW)/grt.tcl && \
 	    $(LANE_ENV) SHIFT_IN=grt_func.odb SHIFT_OUT=grt.odb SHIFT_EST=global_routing openroad -no_init \
 	    -threads $(FLOW_THREADS) -exit $(LANE_FLOW)/shift_hold.tcl'

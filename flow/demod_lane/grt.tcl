@@ -66,6 +66,15 @@ add_gate_diodes $sram_master
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# REGISTERS ON LONG PORT NETS
+# A register whose load this last route took over 80% of its limit takes its next size (load_sizing.tcl).
+source [file dirname [info script]]/load_sizing.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+size_loaded_registers 0.8
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 estimate_parasitics -global_routing
 report_stage grt
 
