@@ -642,4 +642,27 @@ LT4   the repair after the diodes' incremental route                    ``repair
                                                                         (inconsistent parasitics state)
 ====  ================================================================  ==============================================
 
-None was routed or signed off, and the flow is unchanged; the capacitance miss stays listed.
+None of LT1 to LT4 was routed or signed off.
+
+LT5 ran the global-route stage of 726bd18 from a new clock-tree database of the same flow (built again from
+synthesis, with the same figures: the stage ends at setup -1.280 ns with the same six registers over 300 fF) and
+read the largest loads of single-strength registers on the stage's own estimates after each of its steps:
+
+================================================  ===================================  ======================
+after                                             registers over 240 fF, worst         worst register
+================================================  ===================================  ======================
+the first global route                            4, 302.2 fF                          ``nbr_in_q[3]``
+``repair_design -cap_margin 20`` and its reroute  0, 239.4 fF                          ``soft_sym[1]``
+the setup and hold repair and its reroute         8 or more, 373.4 fF                  ``nbr_in_q[13]``
+``repair_design -cap_margin 25`` and its reroute  1, 323.8 fF                          ``nbr_in_q[5]``
+the diodes and their reroute                      6, 311.8 to 382.7 fF                 ``nbr_in_q[28]``
+================================================  ===================================  ======================
+
+Each repair brings the registers under its margin, and each reroute after it puts some of the long
+``nbr_in_q`` to ``nbr_out_data`` nets on another detour. Which registers are over changes from one reroute to the
+next, so no repair can stand last: a reroute must follow every change. The stage (``load_sizing.tcl``, 06797fe)
+now gives each register whose load the diodes' reroute took over 80% of its limit the next size of its cell
+(``sg13g2_sdfrbpq_2``, 600 fF), before the last legalising and route. On the same database it sized the six
+registers (312 to 383 fF), and the stage ends with no capacitance violation, the same setup estimate
+(-1.280 ns, 54 endpoints) and no capacitance violation after the shift-hold session either. The routed result
+is MS11.
