@@ -666,3 +666,14 @@ now gives each register whose load the diodes' reroute took over 80% of its limi
 registers (312 to 383 fF), and the stage ends with no capacitance violation, the same setup estimate
 (-1.280 ns, 54 endpoints) and no capacitance violation after the shift-hold session either. The routed result
 is MS11.
+
+The lane in MS11
+----------------
+
+MS11 (``runs/top_route.rst``) ran the lane with the load sizing of 06797fe. The global-route stage (848 s) sized
+the same six ``nbr_in_q`` registers as LT5 and ended with no capacitance violation. Detailed routing took 2,435 s
+to 0 violations; the ECO read setup +0.159 ns, slew 0 and capacitance 0 before and after, and its check kept its
+database. Sign-off: ``SIGNOFF PASS``, 29 checks, setup +0.159 ns, hold +0.082 ns, power 49.96 mW (the first
+sign-off of the run ended ``SIGNOFF FAIL`` only on the pending row of the capacitance miss, under which nothing
+failed; the row was taken out and the sign-off run again on the same build). The strict antenna check finds no net
+over the limit in the lane's GDS.

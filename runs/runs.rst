@@ -797,5 +797,25 @@ One row for each run that decided something. Slack is at the slow corner (1.08 V
      - top 1,267 (allowed)
      - top 1 after detailed routing, 0 in the final database; routing, LVS and DRC pass at both levels
      - lane ``SIGNOFF OPEN`` (28 pass; electrical: capacitance at 4 pins); top ``SIGNOFF OPEN`` (26 pass; slack, clocks, electrical, levels open); strict antenna check: lane 0 nets, top 2 (219 and 200, on Metal3)
+   * - LT5
+     - 726bd18 (lane global-route stage with load probes)
+     - lane
+     - the global-route stage from a new clock-tree database, loads of single-strength registers read after each step
+     - -1.280 (stage estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - not routed; six ``nbr_in_q`` registers at 312 to 383 fF after the diodes' reroute, each repair undone by the next reroute
+   * - MS11
+     - 06797fe (pending row of the lane's capacitance taken out in 0283ba7 before the lane's second sign-off)
+     - both
+     - ``make signoff`` on a fresh clone (the lane's load sizing at global route)
+     - lane +0.159; top -0.496 (sign-off)
+     - top -15.38
+     - lane +0.082; top met
+     - top 1,252 (allowed)
+     - lane 0; top 1 after detailed routing, 0 in the final database; routing, LVS and DRC pass at both levels
+     - lane ``SIGNOFF PASS`` (29); top ``SIGNOFF OPEN`` (27 pass; slack, clocks, electrical open); ADC1, a placement trial beside it
 
-Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8, MS9 and MS10, LT1 to LT4), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9, MS10). Function runs, with the model's carrier sweeps MC1, MC2 and MC3, are in ``function.rst``.
+Records: ``lane_timing.rst`` (R1 to R4 and R6), ``top_placement.rst`` (R5), ``lane_route.rst`` (R7 to R15, L1, L2, the lanes of MS6, MS7, MS8, MS9, MS10 and MS11, LT1 to LT5), ``top_rtl_timing.rst`` (RT, RT2, and the third RTL round with TR19 to TR19c) and ``top_route.rst`` (TR1, TR2, TR4, TP, TR5 to TR11, TR13 to TR21z, MS1, CT1, CT2, MS2, MS3, T1 to T4, TW1 to TW3, MS5, TE1, TS1, MS6, TE2, RR1, MS7, MS7b, MS8, TE3, MS9, MS10, MS11, ADC1). Function runs, with the model's carrier sweeps MC1, MC2 and MC3, are in ``function.rst``.
