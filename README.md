@@ -2,24 +2,24 @@
 
 Igloolik-DEMOD is the parallel OQPSK/8PSK demodulator of an Earth-observation ground-receiver chip, in IHP SG13G2 at 137.5 MHz. It takes eight matched-filtered complex samples a cycle from the on-die 1.1 GS/s ADC and delivers 500 Msym/s of soft symbols to the LDPC decoder, four symbols a cycle at peak. The design is one top, `demod_top` (sample buffer of four two-port SRAMs, timing and carrier loops with look-ahead NCOs, shared sign-error LMS, sync-word correlator, output packer, register ring), around four identical hardened lanes, `demod_lane` (Farrow interpolator, derotator, T/2 equalizer, Gardner and Costas detectors, slicer, symbol SRAM).
 
-<img src="runs/demod_top_routed.png" width="600" alt="routed top of run MS10">
+<img src="runs/demod_top_routed.png" width="600" alt="routed top of run MS11">
 
-The picture shows the routed top of MS10, `make signoff` on a clean clone of 726bd18. The four lanes sit in a row along the north edge with 39.84 um channels and the buffer SRAMs along the south edge. The band between them carries the top's logic and wiring, most of it on Metal5 (red), and the supply straps are hidden. The routed lane of MS10 is in `runs/demod_lane_routed.png`.
+The picture shows the routed top of MS11, `make signoff` on a clean clone of 06797fe. The four lanes sit in a row along the north edge with 39.84 um channels and the buffer SRAMs along the south edge. The band between them carries the top's logic and wiring, most of it on Metal5 (red), and the supply straps are hidden. The routed lane of MS11 is in `runs/demod_lane_routed.png`.
 
-**Status: neither level is signed off with the current flow.** MS10, `make signoff` on a clean clone of 726bd18 (16,194 s), is the latest whole run. Its flow puts an antenna diode under each of the lane's 380 input pins, beside each gate that a lane port drives more than 100 um from its pin, and beside each SRAM input that no tie cell holds. The lane's sign-off ends `SIGNOFF OPEN` with 28 checks passing: setup (+0.067 ns) and hold (+0.086 ns) are met, and capacitance is over at 4 pins at slow (worst `u_neighbour/nbr_in_q[6]` Q, 340.6 fF against 300), registers near the lane's west edge that drive output buffers at its east edge. MS8's lane, without the pin diodes, met every limit (`SIGNOFF PASS`). The top's sign-off ends `SIGNOFF OPEN` with 26 checks passing, routing, LVS, DRC, hold and recovery among them; open are setup (-0.725 ns, MS8 -0.757), clock slew (512.6 ps at 26 `adc_wclk` pins, MS8 430.2), electrical limits (slew at 3 pins, fanout at 1) and levels (the lane is open). Flat timing across both levels meets insertion delay (3.729 ns), unscheduled skew (0.623 ns) and the window reset's clear (+0.750 ns), and misses setup (-0.725 ns), shift-mode hold (-0.635 ns at slow, -0.239 ns at fast) and the clock schedule of the top SRAMs' A_CLK (-0.163 ns) and the loop boundary registers (-0.278 to +0.195 ns).
+**Status: the lane is signed off; the top is not.** MS11, `make signoff` on a clean clone of 06797fe, is the latest whole run; 0283ba7 then took out the pending row of the lane's former capacitance miss, without a change to the flow, and the lane's sign-off ran again on the same build. The lane's sign-off ends `SIGNOFF PASS` with 29 checks: setup +0.159 ns, hold +0.082 ns, every electrical limit met, with an antenna diode under each of its 380 input pins. The top's sign-off ends `SIGNOFF OPEN` with 27 checks passing, routing, LVS, DRC, levels, hold and recovery among them; open are setup (-0.496 ns), clock slew (367.42 ps at 25 `adc_wclk` pins) and electrical limits (slew at 8 pins, capacitance at 5, fanout at 1). Flat timing across both levels meets insertion delay (3.682 ns), unscheduled skew (0.588 ns), the window reset's clear (+0.670 ns) and the top and lane SRAM clock offsets, and misses setup (-0.496 ns), shift-mode hold (-0.670 ns at slow, -0.287 ns at fast) and the loop boundary registers' offsets (-0.278 to +0.274 ns). Against MS6's figures, the last that `signoff/pending` listed before the antenna diodes, the top's setup, worst slew, capacitance and fanout are better, and its clock slew, shift-mode hold, loop boundary offsets and number of slew pins are worse.
 
-**Antennas.** The strict antenna check (`make own-antenna`: the kit's rules with a diode or driver counted only from the metal that joins it, on the GDS with the lanes' and SRAMs' metal and gates) finds no fault in MS10's lane GDS and 2 nets over the limit of 200 in its top GDS, both at or below 220: 219 on Metal3 at two gates inside `u_buffer.u_sbuf2` (an SRAM input), and 200 on Metal3 at the clock gate `u_buffer.g_read_register[3].u_gate.u_cell_clone3`. MS8's top GDS had 25 nets over 200, the worst 903 on Metal4 at a lane input. The check fails MS10 on those two nets, and they are listed in `signoff/pending`.
+**Antennas.** The strict antenna check (`make own-antenna`: the kit's rules with a diode or driver counted only from the metal that joins it, on the GDS with the lanes' and SRAMs' metal and gates) finds no fault in MS11's lane GDS; in its top GDS it finds 2 nets over the limit of 200, 1 of them over 220 (MS10: 2 nets, none over 220), so the check fails MS11; which nets they are was not read. They are listed in `signoff/pending`.
 
-Rows of the table below that name only MS8 still give MS8's figures: MS10 ran the same checks, but its logs were read only for the figures given above and in `runs/top_route.rst`, `runs/lane_route.rst` and `runs/runs.rst`. Earlier runs are in `runs/history.rst`.
+Rows of the table below that name MS8 give MS8's figures: MS11 ran the same checks, but its logs were read only for the figures given above and in `runs/top_route.rst`, `runs/lane_route.rst` and `runs/runs.rst`. Earlier runs are in `runs/history.rst`.
 
 ## Targets and results
 
-Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at the fast corner. MS10 is `make signoff` of 726bd18 and MS8 of f3e0937 (`runs/top_route.rst`, `runs/lane_route.rst`); each top was built around its own lane.
+Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at the fast corner. MS11 is `make signoff` of 06797fe and MS8 of f3e0937 (`runs/top_route.rst`, `runs/lane_route.rst`); each top was built around its own lane.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| lane sign-off (`signoff run signoff/demod_lane.toml`) | SIGNOFF PASS | MS10 SIGNOFF OPEN, 28 pass; open: electrical (capacitance at 4 pins at slow, worst 340.6 fF against 300, 1 at typical); MS8 SIGNOFF PASS, 29 checks | MS10, MS8 | open for the current flow |
-| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | MS10 SIGNOFF OPEN, 26 pass (routing, LVS, DRC, hold, recovery, crossings, equivalence, gate-level simulation 24 of 24, IR drop, goals among them); open: slack, clocks, electrical, levels | MS10 | open |
+| lane sign-off (`signoff run signoff/demod_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | MS11 | met |
+| top sign-off (`signoff run signoff/demod_top.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 27 pass (routing, LVS, DRC, levels, hold, recovery, crossings, equivalence, gate-level simulation 24 of 24, IR drop, goals among them); open: slack, clocks, electrical | MS11 | open |
 | throughput, 8PSK workload, transmitter +100 ppm | at least 500 Msym/s | 500.05 Msym/s | MS8 bench | met |
 | peak symbols a cycle | 4 | 4 (10 cycles in a row), 3.6372 on average | MS8 bench | met |
 | carrier and timing loop latency | at most 10 and 11 cycles | 9 and 10 | MS8 bench | met |
@@ -31,20 +31,20 @@ Slack is at the slow corner with 5% OCV and 220 ps setup uncertainty; hold is at
 | cells a lane (estimate 18,000; locked 36,000) | | 34,488 synthesized | MS8 | about twice the estimate |
 | cells at the top (estimate 13,000; locked 26,000) | | 36,330 synthesized, 40,171 in the final database | MS8 | about twice the estimate |
 | die area, lane / top (locked goals) | 876,000 / 5,396,000 um2 | lane 875,644 um2, top 5,395,726 um2 | MS8 | met |
-| starting utilization, lane / top | 56% | lane 55.95%, top 55.99% | `scripts/utilization.tcl`, MS8 | met |
-| channels between lanes | at most 40 um | 39.84 um | `make own-channels`, MS8 | met |
-| top global route | no overflow | 1,303 gcells in the first global route (taken on with -allow_congestion; MS6 1,551); the route ECO ends with 0 router violations | MS8 | open |
-| scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane chains of 283 to 284 flops and top chains of 1,609 to 1,614 through all four lanes shift | `make own-scan`, MS8 | met |
-| core_clk insertion delay, flat | 4.6 ns | 3.673 ns | `make own-flat`, MS8 | met |
-| unscheduled skew, flat | 0.7 ns | 0.516 ns with the lane's useful skew as a planned offset | `make own-flat`, MS8 | met |
-| hold, flat, both modes | no negative slack | functional +0.061 ns at fast; shift -0.659 ns at slow (47 endpoints) and -0.269 ns at fast (32); the worst three at each corner are, as in MS6, D pins of ring nodes' crossing registers inside the lanes (`u_node.u_ack_sync.meta`, `u_node.data[]`), which the scan flop deselects while scan_en is high (the kit's hold check on D has no condition on it); the other endpoints were not read | `make own-flat`, MS8 | open |
-| clock schedule offsets | within 150 ps of plan | lane SRAM clocks -0.006 to 0.061 ns, top A_CLK -0.046 to 0.014 ns and the lane's useful skew 0.324 to 0.406 ns against 0.45 (met); top B_CLK -0.016 to 0.158 ns and loop boundary registers -0.196 to 0.212 ns (over) | `make own-flat`, MS8 | open |
-| hold buffers | under 8% of cell area | lane 1.26%, top 1.06% | `scripts/hold_buffers.tcl`, MS8 | met |
-| lane setup and hold, extracted, both modes | no negative slack | setup +0.120 ns, hold +0.071 ns, shift-mode output hold +0.006 ns at `ring_out_frame` | MS8 | met |
+| starting utilization, lane / top | 56% | lane 55.95%, top 55.99% | `scripts/utilization.tcl`, MS11 | met |
+| channels between lanes | at most 40 um | 39.84 um | `make own-channels`, MS11 | met |
+| top global route | no overflow | 1,252 gcells in the first global route (taken on with -allow_congestion; MS6 1,551); the route ECO ends with 0 router violations | MS11 | open |
+| scan chains | 8 a lane, 8 at the top through every lane, shift passes | lane chains of 283 to 284 flops and top chains of 1,609 to 1,614 through all four lanes shift | `make own-scan`, MS11 | met |
+| core_clk insertion delay, flat | 4.6 ns | 3.682 ns | `make own-flat`, MS11 | met |
+| unscheduled skew, flat | 0.7 ns | 0.588 ns with the lane's useful skew as a planned offset | `make own-flat`, MS11 | met |
+| hold, flat, both modes | no negative slack | functional +0.071 ns at fast; shift -0.670 ns at slow (64 endpoints) and -0.287 ns at fast (40), worse than MS6's -0.340 and -0.113 ns; in MS6 and MS8 the worst endpoints read were D pins of ring nodes' crossing registers inside the lanes (`u_node.u_ack_sync.meta`, `u_node.data[]`), which the scan flop deselects while scan_en is high (the kit's hold check on D has no condition on it); MS11's endpoints were not read | `make own-flat`, MS11 | open |
+| clock schedule offsets | within 150 ps of plan | lane SRAM clocks -0.115 to -0.019 ns, top A_CLK -0.087 to 0.044 ns, top B_CLK 0.082 to 0.131 ns and the lane's useful skew 0.358 to 0.470 ns against 0.45 (met); loop boundary registers -0.278 to 0.274 ns (over) | `make own-flat`, MS11 | open |
+| hold buffers | under 8% of cell area | lane 1.33%, top 1.03% | `scripts/hold_buffers.tcl`, MS11 | met |
+| lane setup and hold, extracted, both modes | no negative slack | setup +0.159 ns, hold +0.082 ns | MS11 | met |
 | static IR drop | 1.5% a level | lane 0.436% (5.2 mV), top 0.981% (11.8 mV), both on the committed feed points | MS8 | met |
-| top setup, hold and electrical, extracted | no negative slack | MS10: setup -0.725 ns at slow (106 of 9,375 endpoints, TNS -14.64 ns, worst `u_carrier.car_omega[1]` to `car_phase_mid[11]`); hold and recovery met; slew over at 3 pins (worst `input2754/A` 3.257 ns, then `lane_diode_164/A` 3.015 ns), fanout at 1 (22 against 8); clock slew 512.6 ps at typical at 26 adc_wclk pins. MS8: setup -0.757 ns, slew at 5 pins, capacitance at 2, fanout at 1, clock slew 430.2 ps | MS10, MS8 | open |
+| top setup, hold and electrical, extracted | no negative slack | setup -0.496 ns at slow (108 of 9,376 endpoints, 15.38 ns in all, worst `u_window.head_hot[22]` to `win_data_west[78]`); hold and recovery met; slew over at 8 pins (worst `lane_diode_1948/A` 2.78 ns against 2.507), capacitance at 5 (worst `u_window.win_data_east[84]` Q 720.5 fF against 600), fanout at 1 (22 against 8); clock slew 367.42 ps at typical at 25 adc_wclk pins | MS11 | open |
 | antennas, strict: a diode or driver counts only from the metal that joins it, macros' metal and gates read (`make own-antenna`) | no net over 200 (metal) or 20 (via) | MS10: lane 0; top 2 nets, 219 on Metal3 inside `u_buffer.u_sbuf2` and 200 on Metal3 at clock gate `u_buffer.g_read_register[3].u_gate.u_cell_clone3`, none over 220; MS8's top 25 nets, worst 903 on Metal4 (a check outside the project's runs) | MS10 | open |
-| detailed routing, DRC, LVS, both levels | no violations | lane and top: routing, DRC and LVS pass; the router's checker finds 0 violations in the top's final database (`make top-check-routing`) | MS8 | met |
+| detailed routing, DRC, LVS, both levels | no violations | lane and top: routing, DRC and LVS pass; the router's checker finds 0 violations in the top's final database (`make top-check-routing`) | MS11 | met |
 
 ## Using it
 
